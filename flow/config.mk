@@ -78,15 +78,24 @@ export MACRO_ROWS_HALO_Y        = $(MACRO_HALO)
 export MACRO_PLACE_HALO         = $(MACRO_HALO) $(MACRO_HALO)
 export BANK_WIDTH               = 107.0
 export BANK_HEIGHT              = 176.0
-export REGION_DENSITY           = 0.6
+export REGION_DENSITY           = 0.45
 export MAIN_REGION_INSTANCES    = u_tag_main
 export CHECKER_REGION_INSTANCES = u_tag_checker
 
 # --------------------------------------------------------------
-#  Power grid
+#  Power
 # --------------------------------------------------------------
 
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# --------------------------------------------------------------
+#  Scan
+# --------------------------------------------------------------
+
+# Every functional flip-flop becomes its scan twin after the floorplan is
+# made, before the macros and regions are placed; placed_cells.tcl stitches
+# the chains by location after global placement.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # --------------------------------------------------------------
 #  Placement
@@ -99,9 +108,32 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/placed_cells.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placed_cells.tcl
 
 # --------------------------------------------------------------
+#  CTS
+# --------------------------------------------------------------
+
+# cts.tcl lays the trunks and takes the macro clock pins off the tree;
+# post_cts.tcl hangs them on their taps, reads the constraints again with
+# the built tree and repairs setup and hold at both corners.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_SL \
+                                -root_buf BUFx12_ASAP7_75t_SL -apply_ndr none -dont_use_dummy_load
+export HOLD_SLACK_MARGIN      = 10
+
+# --------------------------------------------------------------
 #  Routing
 # --------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+# Timing is repaired once, after the tree, at both corners
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# --------------------------------------------------------------
+#  Finishing
+# --------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -46,6 +46,21 @@ set spine_x1  $bank_x0(east)
 set spine_y1  [expr {max($bank_y1(west), $bank_y1(east))}]
 set tap_x     [expr {($spine_x0 + $spine_x1) / 2.0}]
 
+# The tap stands on the spine's centre line at the mean height of the clk
+# registers. At the spine's north end, run T1 reached the checker copy at
+# the south end through 9 to 10 tree stages and 509 ps at the slow corner.
+set register_y 0.0
+set registers 0
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set register_y [expr {$register_y + [microns [expr {[$box yMin] + [$box yMax]}]] / 2.0}]
+  incr registers
+}
+set tap_y [expr {min($spine_y1, max($south_y, $register_y / max(1, $registers)))}]
+
 # --------------------------------------------------------------
 #  Clock gates
 # --------------------------------------------------------------
@@ -135,17 +150,17 @@ proc halfway {path} {
 # --------------------------------------------------------------
 
 # From the pin at the south-west corner east along the south edge of the
-# west bank, north up the west edge of the spine and east to the tap at the
-# middle of the spine's north end. The first buffer stands in the bank
+# west bank, north up the west edge of the spine and east to the tap on the
+# spine's centre line. The first buffer stands in the bank
 # channel, in the rows nearest to the pin, and the second halfway along the
 # rest of the trunk. Shorter segments were slower, because each further
 # buffer cost more delay than its shorter wire saved.
 set trunk_cell BUFx24_ASAP7_75t_SL
-set trunk_path [list $channel_x $south_y $spine_x0 $south_y $spine_x0 $spine_y1 $tap_x $spine_y1]
+set trunk_path [list $channel_x $south_y $spine_x0 $south_y $spine_x0 $tap_y $tap_x $tap_y]
 lassign [halfway $trunk_path] middle_x middle_y
 
 set net clk
-foreach {name x y} [list clk_trunk_0 $channel_x $south_y clk_trunk_1 $middle_x $middle_y clk_tap $tap_x $spine_y1] {
+foreach {name x y} [list clk_trunk_0 $channel_x $south_y clk_trunk_1 $middle_x $middle_y clk_tap $tap_x $tap_y] {
   set net [trunk_buffer $net $trunk_cell $name $x $y]
 }
 set clk_tap $net
@@ -200,7 +215,7 @@ foreach name {ring_clk ring_clk_trunk_0 ring_clk_trunk_1} {
 }
 
 utl::info FLW 31 [format "clk tap at (%.1f, %.1f), ring_clk tap at (%.1f, %.1f) for %d registers." \
-  $tap_x $spine_y1 $ring_x $ring_y $ring_sinks]
+  $tap_x $tap_y $ring_x $ring_y $ring_sinks]
 
 # --------------------------------------------------------------
 #  Placement regions

@@ -2,6 +2,9 @@
 #  placed_cells.tcl  Supplies and regions of cells added in placement
 # ==============================================================
 
+# Scan chains, stitched once by location after global placement
+source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
+
 # Placement and repair add buffers, which stay off VDD and VSS until the
 # grid's connection rules are applied again.
 global_connect
