@@ -114,7 +114,7 @@ def main():
             under = [strap for strap in strap_x[net]
                      if x - half <= strap - straps["width"] / 2 and strap + straps["width"] / 2 <= x + half]
             if len(under) < 2:
-                fail(f"the {net} pad at ({x:.3f}, {y:.3f}) covers {len(under)} straps of its rail")
+                fail(f"fewer than two {net} straps lie under the pad at ({x:.3f}, {y:.3f})")
             count = int(PAD_UM / POINT_STEP_UM) + 1
             for strap in under:
                 points[net].append((x, y, [(strap, y - half + POINT_STEP_UM * k) for k in range(count)]))
