@@ -45,6 +45,7 @@ model:
 # --------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/backend.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
