@@ -58,15 +58,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 #  Floorplan
 # --------------------------------------------------------------
 
-# Core at 53% utilisation, macros included, from the first synthesis of the
-# full design:
-#   cells   67,803 at 9,047 um2 (LEF area)
+# Core at 53% utilisation, macros and taps included, from the synthesis of
+# the frozen RTL with every flip-flop swapped for its scan twin:
+#   cells   70,371 at 10,622 um2 (LEF area, scan flip-flops)
 #   macros  20 at 26,598 um2
-#   core    35,645 / 0.53 = 67,254 um2, at 1.3:1 = 295.7 x 227.4 um
-#   grid    5473 sites of 0.054 by 842 rows of 0.27 = 295.542 x 227.34 um
+#   taps    246 um2
+#   core    37,466 / 0.53 = 70,691 um2, at 1.3:1 = 303.1 x 233.2 um
+#   grid    5614 sites of 0.054 by 864 rows of 0.27 = 303.156 x 233.28 um
 # The margins are 52 sites and 8 rows, so the die keeps 1.3:1 as well.
-export CORE_AREA = 2.808 2.16 298.35 229.5
-export DIE_AREA  = 0 0 301.158 231.66
+export CORE_AREA = 2.808 2.16 305.964 235.44
+export DIE_AREA  = 0 0 308.772 237.6
 
 # Pins are placed after the macros and left firm, so the flow's own pin
 # placement keeps them where they are.
@@ -78,7 +79,7 @@ export MACRO_ROWS_HALO_Y        = $(MACRO_HALO)
 export MACRO_PLACE_HALO         = $(MACRO_HALO) $(MACRO_HALO)
 export BANK_WIDTH               = 107.0
 export BANK_HEIGHT              = 176.0
-export REGION_DENSITY           = 0.45
+export REGION_DENSITY           = 0.40
 export MAIN_REGION_INSTANCES    = u_tag_main
 export CHECKER_REGION_INSTANCES = u_tag_checker
 

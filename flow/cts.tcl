@@ -103,16 +103,18 @@ utl::info FLW 32 "$gates clock gates sized to [$gate_master getName] and moved t
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
-# Insert one buffer after the driver of a net and name the buffer and the
-# net that it drives alike. insert_buffer numbers its new names, and it
-# keeps the old net on the load side when the driver is a cell. The buffer
-# is marked as placed by the user, because the tree builder skips every net
-# that a buffer of its own list drives as an inserted cell.
+# Insert one buffer after the driver of a net. The net that it drives takes
+# the given name and the buffer the same with _buf, since a netlist cannot
+# hold an instance and a net of one name. insert_buffer numbers its new
+# names, and it keeps the old net on the load side when the driver is a
+# cell. The buffer is marked as placed by the user, because the tree
+# builder skips every net that a buffer of its own list drives as an
+# inserted cell.
 proc trunk_buffer {net cell name x y} {
   set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
-                -buffer_name $name -net_name $name]
+                -buffer_name ${name}_buf -net_name $name]
   set inst [sta::sta_to_db_inst $buffer]
-  $inst rename $name
+  $inst rename ${name}_buf
   $inst setSourceType USER
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -224,8 +226,8 @@ utl::info FLW 31 [format "clk tap at (%.1f, %.1f), ring_clk tap at (%.1f, %.1f) 
 # The tree puts leaf buffers among the registers of the tag regions, and the
 # legalisation that follows clock_tree_synthesis finds no room for them
 # outside the groups, because the tag macros flank the main region
-# (DPL-0036). The groups let go of their regions until post_cts.tcl has
-# added the new cells to them.
+# (DPL-0036). The groups let go of their regions for the rest of the flow,
+# and post_cts.tcl counts the cells on the wrong side of each edge.
 set ::region_groups {}
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {

@@ -8,10 +8,10 @@ global block dbu candidates
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Add a placed clock buffer that drives a new net of its own name
+# Add a placed clock buffer that drives a new net of the given name
 proc clock_buffer {cell name input x y} {
   global block dbu
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buf]
   $inst setSourceType TIMING
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -146,7 +146,7 @@ foreach group {bank_west bank_east tag} {
     lappend late [get_property [get_pins [join $pin /]] arrival_max_rise]
   }
   set lead [expr {$register_late - [tcl::mathop::+ {*}$late] / [llength $late]}]
-  set input [[$block findInst clk_macro_$group] findITerm A]
+  set input [[$block findInst clk_macro_${group}_buf] findITerm A]
   $input connect [tree_net $group_x $group_y [expr {$target + $lead - $macro_lead}]]
 }
 global_connect
@@ -185,38 +185,39 @@ report_clock_skew -hold
 repair_timing_helper
 
 # --------------------------------------------------------------
-#  Placement regions
+#  Legalisation
 # --------------------------------------------------------------
 
-# Cells that the tree, the macro taps and the repair added inside a region
-# join its group, and the groups are tied to their regions again before
-# legalisation. Older cells that the legalisation after the tree pushed
-# into a region are moved out again.
-foreach {region_name group_name} $::region_groups {
-  set region [$block findRegion $region_name]
-  set group  [$block findGroup $group_name]
-  set added 0
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst getSourceType] ne "TIMING"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr added
-      }
-    }
-  }
-  $region addGroup $group
-  utl::info FLW 42 "Region $region_name: $added cells added."
-}
-
+# The groups stay apart from their regions. With a group bound to its
+# region, the legaliser anneals every member of a group that has overlaps:
+# in the first full run, 9,262 checker cells moved by up to 30 um and slack
+# fell from -3.8 to -321 ps. Without the groups each cell moves only to the
+# nearest free site, so the regions are counted here instead of held.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+
+foreach {region_name group_name} $::region_groups {
+  set box   [lindex [[$block findRegion $region_name] getBoundaries] 0]
+  set group [$block findGroup $group_name]
+  set outside 0
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+    if {[$inst getGroup] eq $group && !$inside} {
+      incr outside
+    } elseif {[$inst getGroup] ne $group && $inside && [$inst getSourceType] ne "TIMING"} {
+      incr intruders
+    }
+  }
+  utl::info FLW 42 "Region $region_name: $outside members outside, $intruders older cells of other modules inside."
+}
 estimate_parasitics -placement
 
 report_clock_latency -clocks {clk ring_clk}

@@ -108,136 +108,133 @@ workload = "test=workload"
 # from flow/config.mk and flow/pdn.tcl. Each line is one strap under one pad.
 [power.sources]
 VDD = [
-    ["M9", 7.668, 7.830], ["M9", 7.668, 11.830], ["M9", 7.668, 15.830], ["M9", 7.668, 19.830], ["M9", 7.668, 23.830],
-    ["M9", 14.148, 7.830], ["M9", 14.148, 11.830], ["M9", 14.148, 15.830], ["M9", 14.148, 19.830], ["M9", 14.148, 23.830],
-    ["M9", 20.628, 7.830], ["M9", 20.628, 11.830], ["M9", 20.628, 15.830], ["M9", 20.628, 19.830], ["M9", 20.628, 23.830],
-    ["M9", 7.668, 57.830], ["M9", 7.668, 61.830], ["M9", 7.668, 65.830], ["M9", 7.668, 69.830], ["M9", 7.668, 73.830],
-    ["M9", 14.148, 57.830], ["M9", 14.148, 61.830], ["M9", 14.148, 65.830], ["M9", 14.148, 69.830], ["M9", 14.148, 73.830],
-    ["M9", 20.628, 57.830], ["M9", 20.628, 61.830], ["M9", 20.628, 65.830], ["M9", 20.628, 69.830], ["M9", 20.628, 73.830],
-    ["M9", 7.668, 107.830], ["M9", 7.668, 111.830], ["M9", 7.668, 115.830], ["M9", 7.668, 119.830], ["M9", 7.668, 123.830],
-    ["M9", 14.148, 107.830], ["M9", 14.148, 111.830], ["M9", 14.148, 115.830], ["M9", 14.148, 119.830], ["M9", 14.148, 123.830],
-    ["M9", 20.628, 107.830], ["M9", 20.628, 111.830], ["M9", 20.628, 115.830], ["M9", 20.628, 119.830], ["M9", 20.628, 123.830],
-    ["M9", 7.668, 157.830], ["M9", 7.668, 161.830], ["M9", 7.668, 165.830], ["M9", 7.668, 169.830], ["M9", 7.668, 173.830],
-    ["M9", 14.148, 157.830], ["M9", 14.148, 161.830], ["M9", 14.148, 165.830], ["M9", 14.148, 169.830], ["M9", 14.148, 173.830],
-    ["M9", 20.628, 157.830], ["M9", 20.628, 161.830], ["M9", 20.628, 165.830], ["M9", 20.628, 169.830], ["M9", 20.628, 173.830],
-    ["M9", 7.668, 207.830], ["M9", 7.668, 211.830], ["M9", 7.668, 215.830], ["M9", 7.668, 219.830], ["M9", 7.668, 223.830],
-    ["M9", 14.148, 207.830], ["M9", 14.148, 211.830], ["M9", 14.148, 215.830], ["M9", 14.148, 219.830], ["M9", 14.148, 223.830],
-    ["M9", 20.628, 207.830], ["M9", 20.628, 211.830], ["M9", 20.628, 215.830], ["M9", 20.628, 219.830], ["M9", 20.628, 223.830],
-    ["M9", 59.508, 7.830], ["M9", 59.508, 11.830], ["M9", 59.508, 15.830], ["M9", 59.508, 19.830], ["M9", 59.508, 23.830],
-    ["M9", 65.988, 7.830], ["M9", 65.988, 11.830], ["M9", 65.988, 15.830], ["M9", 65.988, 19.830], ["M9", 65.988, 23.830],
-    ["M9", 59.508, 57.830], ["M9", 59.508, 61.830], ["M9", 59.508, 65.830], ["M9", 59.508, 69.830], ["M9", 59.508, 73.830],
-    ["M9", 65.988, 57.830], ["M9", 65.988, 61.830], ["M9", 65.988, 65.830], ["M9", 65.988, 69.830], ["M9", 65.988, 73.830],
-    ["M9", 59.508, 107.830], ["M9", 59.508, 111.830], ["M9", 59.508, 115.830], ["M9", 59.508, 119.830], ["M9", 59.508, 123.830],
-    ["M9", 65.988, 107.830], ["M9", 65.988, 111.830], ["M9", 65.988, 115.830], ["M9", 65.988, 119.830], ["M9", 65.988, 123.830],
-    ["M9", 59.508, 157.830], ["M9", 59.508, 161.830], ["M9", 59.508, 165.830], ["M9", 59.508, 169.830], ["M9", 59.508, 173.830],
-    ["M9", 65.988, 157.830], ["M9", 65.988, 161.830], ["M9", 65.988, 165.830], ["M9", 65.988, 169.830], ["M9", 65.988, 173.830],
-    ["M9", 59.508, 207.830], ["M9", 59.508, 211.830], ["M9", 59.508, 215.830], ["M9", 59.508, 219.830], ["M9", 59.508, 223.830],
-    ["M9", 65.988, 207.830], ["M9", 65.988, 211.830], ["M9", 65.988, 215.830], ["M9", 65.988, 219.830], ["M9", 65.988, 223.830],
-    ["M9", 111.348, 7.830], ["M9", 111.348, 11.830], ["M9", 111.348, 15.830], ["M9", 111.348, 19.830], ["M9", 111.348, 23.830],
-    ["M9", 117.828, 7.830], ["M9", 117.828, 11.830], ["M9", 117.828, 15.830], ["M9", 117.828, 19.830], ["M9", 117.828, 23.830],
-    ["M9", 111.348, 57.830], ["M9", 111.348, 61.830], ["M9", 111.348, 65.830], ["M9", 111.348, 69.830], ["M9", 111.348, 73.830],
-    ["M9", 117.828, 57.830], ["M9", 117.828, 61.830], ["M9", 117.828, 65.830], ["M9", 117.828, 69.830], ["M9", 117.828, 73.830],
-    ["M9", 111.348, 107.830], ["M9", 111.348, 111.830], ["M9", 111.348, 115.830], ["M9", 111.348, 119.830], ["M9", 111.348, 123.830],
-    ["M9", 117.828, 107.830], ["M9", 117.828, 111.830], ["M9", 117.828, 115.830], ["M9", 117.828, 119.830], ["M9", 117.828, 123.830],
-    ["M9", 111.348, 157.830], ["M9", 111.348, 161.830], ["M9", 111.348, 165.830], ["M9", 111.348, 169.830], ["M9", 111.348, 173.830],
-    ["M9", 117.828, 157.830], ["M9", 117.828, 161.830], ["M9", 117.828, 165.830], ["M9", 117.828, 169.830], ["M9", 117.828, 173.830],
-    ["M9", 111.348, 207.830], ["M9", 111.348, 211.830], ["M9", 111.348, 215.830], ["M9", 111.348, 219.830], ["M9", 111.348, 223.830],
-    ["M9", 117.828, 207.830], ["M9", 117.828, 211.830], ["M9", 117.828, 215.830], ["M9", 117.828, 219.830], ["M9", 117.828, 223.830],
-    ["M9", 156.708, 7.830], ["M9", 156.708, 11.830], ["M9", 156.708, 15.830], ["M9", 156.708, 19.830], ["M9", 156.708, 23.830],
-    ["M9", 163.188, 7.830], ["M9", 163.188, 11.830], ["M9", 163.188, 15.830], ["M9", 163.188, 19.830], ["M9", 163.188, 23.830],
-    ["M9", 169.668, 7.830], ["M9", 169.668, 11.830], ["M9", 169.668, 15.830], ["M9", 169.668, 19.830], ["M9", 169.668, 23.830],
-    ["M9", 156.708, 57.830], ["M9", 156.708, 61.830], ["M9", 156.708, 65.830], ["M9", 156.708, 69.830], ["M9", 156.708, 73.830],
-    ["M9", 163.188, 57.830], ["M9", 163.188, 61.830], ["M9", 163.188, 65.830], ["M9", 163.188, 69.830], ["M9", 163.188, 73.830],
-    ["M9", 169.668, 57.830], ["M9", 169.668, 61.830], ["M9", 169.668, 65.830], ["M9", 169.668, 69.830], ["M9", 169.668, 73.830],
-    ["M9", 156.708, 107.830], ["M9", 156.708, 111.830], ["M9", 156.708, 115.830], ["M9", 156.708, 119.830], ["M9", 156.708, 123.830],
-    ["M9", 163.188, 107.830], ["M9", 163.188, 111.830], ["M9", 163.188, 115.830], ["M9", 163.188, 119.830], ["M9", 163.188, 123.830],
-    ["M9", 169.668, 107.830], ["M9", 169.668, 111.830], ["M9", 169.668, 115.830], ["M9", 169.668, 119.830], ["M9", 169.668, 123.830],
-    ["M9", 156.708, 157.830], ["M9", 156.708, 161.830], ["M9", 156.708, 165.830], ["M9", 156.708, 169.830], ["M9", 156.708, 173.830],
-    ["M9", 163.188, 157.830], ["M9", 163.188, 161.830], ["M9", 163.188, 165.830], ["M9", 163.188, 169.830], ["M9", 163.188, 173.830],
-    ["M9", 169.668, 157.830], ["M9", 169.668, 161.830], ["M9", 169.668, 165.830], ["M9", 169.668, 169.830], ["M9", 169.668, 173.830],
-    ["M9", 156.708, 207.830], ["M9", 156.708, 211.830], ["M9", 156.708, 215.830], ["M9", 156.708, 219.830], ["M9", 156.708, 223.830],
-    ["M9", 163.188, 207.830], ["M9", 163.188, 211.830], ["M9", 163.188, 215.830], ["M9", 163.188, 219.830], ["M9", 163.188, 223.830],
-    ["M9", 169.668, 207.830], ["M9", 169.668, 211.830], ["M9", 169.668, 215.830], ["M9", 169.668, 219.830], ["M9", 169.668, 223.830],
-    ["M9", 208.548, 7.830], ["M9", 208.548, 11.830], ["M9", 208.548, 15.830], ["M9", 208.548, 19.830], ["M9", 208.548, 23.830],
-    ["M9", 215.028, 7.830], ["M9", 215.028, 11.830], ["M9", 215.028, 15.830], ["M9", 215.028, 19.830], ["M9", 215.028, 23.830],
-    ["M9", 208.548, 57.830], ["M9", 208.548, 61.830], ["M9", 208.548, 65.830], ["M9", 208.548, 69.830], ["M9", 208.548, 73.830],
-    ["M9", 215.028, 57.830], ["M9", 215.028, 61.830], ["M9", 215.028, 65.830], ["M9", 215.028, 69.830], ["M9", 215.028, 73.830],
-    ["M9", 208.548, 107.830], ["M9", 208.548, 111.830], ["M9", 208.548, 115.830], ["M9", 208.548, 119.830], ["M9", 208.548, 123.830],
-    ["M9", 215.028, 107.830], ["M9", 215.028, 111.830], ["M9", 215.028, 115.830], ["M9", 215.028, 119.830], ["M9", 215.028, 123.830],
-    ["M9", 208.548, 157.830], ["M9", 208.548, 161.830], ["M9", 208.548, 165.830], ["M9", 208.548, 169.830], ["M9", 208.548, 173.830],
-    ["M9", 215.028, 157.830], ["M9", 215.028, 161.830], ["M9", 215.028, 165.830], ["M9", 215.028, 169.830], ["M9", 215.028, 173.830],
-    ["M9", 208.548, 207.830], ["M9", 208.548, 211.830], ["M9", 208.548, 215.830], ["M9", 208.548, 219.830], ["M9", 208.548, 223.830],
-    ["M9", 215.028, 207.830], ["M9", 215.028, 211.830], ["M9", 215.028, 215.830], ["M9", 215.028, 219.830], ["M9", 215.028, 223.830],
-    ["M9", 260.388, 7.830], ["M9", 260.388, 11.830], ["M9", 260.388, 15.830], ["M9", 260.388, 19.830], ["M9", 260.388, 23.830],
-    ["M9", 266.868, 7.830], ["M9", 266.868, 11.830], ["M9", 266.868, 15.830], ["M9", 266.868, 19.830], ["M9", 266.868, 23.830],
-    ["M9", 260.388, 57.830], ["M9", 260.388, 61.830], ["M9", 260.388, 65.830], ["M9", 260.388, 69.830], ["M9", 260.388, 73.830],
-    ["M9", 266.868, 57.830], ["M9", 266.868, 61.830], ["M9", 266.868, 65.830], ["M9", 266.868, 69.830], ["M9", 266.868, 73.830],
-    ["M9", 260.388, 107.830], ["M9", 260.388, 111.830], ["M9", 260.388, 115.830], ["M9", 260.388, 119.830], ["M9", 260.388, 123.830],
-    ["M9", 266.868, 107.830], ["M9", 266.868, 111.830], ["M9", 266.868, 115.830], ["M9", 266.868, 119.830], ["M9", 266.868, 123.830],
-    ["M9", 260.388, 157.830], ["M9", 260.388, 161.830], ["M9", 260.388, 165.830], ["M9", 260.388, 169.830], ["M9", 260.388, 173.830],
-    ["M9", 266.868, 157.830], ["M9", 266.868, 161.830], ["M9", 266.868, 165.830], ["M9", 266.868, 169.830], ["M9", 266.868, 173.830],
-    ["M9", 260.388, 207.830], ["M9", 260.388, 211.830], ["M9", 260.388, 215.830], ["M9", 260.388, 219.830], ["M9", 260.388, 223.830],
-    ["M9", 266.868, 207.830], ["M9", 266.868, 211.830], ["M9", 266.868, 215.830], ["M9", 266.868, 219.830], ["M9", 266.868, 223.830],
+    ["M9", 14.148, 10.800], ["M9", 14.148, 14.800], ["M9", 14.148, 18.800], ["M9", 14.148, 22.800], ["M9", 14.148, 26.800],
+    ["M9", 20.628, 10.800], ["M9", 20.628, 14.800], ["M9", 20.628, 18.800], ["M9", 20.628, 22.800], ["M9", 20.628, 26.800],
+    ["M9", 14.148, 60.800], ["M9", 14.148, 64.800], ["M9", 14.148, 68.800], ["M9", 14.148, 72.800], ["M9", 14.148, 76.800],
+    ["M9", 20.628, 60.800], ["M9", 20.628, 64.800], ["M9", 20.628, 68.800], ["M9", 20.628, 72.800], ["M9", 20.628, 76.800],
+    ["M9", 14.148, 110.800], ["M9", 14.148, 114.800], ["M9", 14.148, 118.800], ["M9", 14.148, 122.800], ["M9", 14.148, 126.800],
+    ["M9", 20.628, 110.800], ["M9", 20.628, 114.800], ["M9", 20.628, 118.800], ["M9", 20.628, 122.800], ["M9", 20.628, 126.800],
+    ["M9", 14.148, 160.800], ["M9", 14.148, 164.800], ["M9", 14.148, 168.800], ["M9", 14.148, 172.800], ["M9", 14.148, 176.800],
+    ["M9", 20.628, 160.800], ["M9", 20.628, 164.800], ["M9", 20.628, 168.800], ["M9", 20.628, 172.800], ["M9", 20.628, 176.800],
+    ["M9", 14.148, 210.800], ["M9", 14.148, 214.800], ["M9", 14.148, 218.800], ["M9", 14.148, 222.800], ["M9", 14.148, 226.800],
+    ["M9", 20.628, 210.800], ["M9", 20.628, 214.800], ["M9", 20.628, 218.800], ["M9", 20.628, 222.800], ["M9", 20.628, 226.800],
+    ["M9", 59.508, 10.800], ["M9", 59.508, 14.800], ["M9", 59.508, 18.800], ["M9", 59.508, 22.800], ["M9", 59.508, 26.800],
+    ["M9", 65.988, 10.800], ["M9", 65.988, 14.800], ["M9", 65.988, 18.800], ["M9", 65.988, 22.800], ["M9", 65.988, 26.800],
+    ["M9", 72.468, 10.800], ["M9", 72.468, 14.800], ["M9", 72.468, 18.800], ["M9", 72.468, 22.800], ["M9", 72.468, 26.800],
+    ["M9", 59.508, 60.800], ["M9", 59.508, 64.800], ["M9", 59.508, 68.800], ["M9", 59.508, 72.800], ["M9", 59.508, 76.800],
+    ["M9", 65.988, 60.800], ["M9", 65.988, 64.800], ["M9", 65.988, 68.800], ["M9", 65.988, 72.800], ["M9", 65.988, 76.800],
+    ["M9", 72.468, 60.800], ["M9", 72.468, 64.800], ["M9", 72.468, 68.800], ["M9", 72.468, 72.800], ["M9", 72.468, 76.800],
+    ["M9", 59.508, 110.800], ["M9", 59.508, 114.800], ["M9", 59.508, 118.800], ["M9", 59.508, 122.800], ["M9", 59.508, 126.800],
+    ["M9", 65.988, 110.800], ["M9", 65.988, 114.800], ["M9", 65.988, 118.800], ["M9", 65.988, 122.800], ["M9", 65.988, 126.800],
+    ["M9", 72.468, 110.800], ["M9", 72.468, 114.800], ["M9", 72.468, 118.800], ["M9", 72.468, 122.800], ["M9", 72.468, 126.800],
+    ["M9", 59.508, 160.800], ["M9", 59.508, 164.800], ["M9", 59.508, 168.800], ["M9", 59.508, 172.800], ["M9", 59.508, 176.800],
+    ["M9", 65.988, 160.800], ["M9", 65.988, 164.800], ["M9", 65.988, 168.800], ["M9", 65.988, 172.800], ["M9", 65.988, 176.800],
+    ["M9", 72.468, 160.800], ["M9", 72.468, 164.800], ["M9", 72.468, 168.800], ["M9", 72.468, 172.800], ["M9", 72.468, 176.800],
+    ["M9", 59.508, 210.800], ["M9", 59.508, 214.800], ["M9", 59.508, 218.800], ["M9", 59.508, 222.800], ["M9", 59.508, 226.800],
+    ["M9", 65.988, 210.800], ["M9", 65.988, 214.800], ["M9", 65.988, 218.800], ["M9", 65.988, 222.800], ["M9", 65.988, 226.800],
+    ["M9", 72.468, 210.800], ["M9", 72.468, 214.800], ["M9", 72.468, 218.800], ["M9", 72.468, 222.800], ["M9", 72.468, 226.800],
+    ["M9", 111.348, 10.800], ["M9", 111.348, 14.800], ["M9", 111.348, 18.800], ["M9", 111.348, 22.800], ["M9", 111.348, 26.800],
+    ["M9", 117.828, 10.800], ["M9", 117.828, 14.800], ["M9", 117.828, 18.800], ["M9", 117.828, 22.800], ["M9", 117.828, 26.800],
+    ["M9", 124.308, 10.800], ["M9", 124.308, 14.800], ["M9", 124.308, 18.800], ["M9", 124.308, 22.800], ["M9", 124.308, 26.800],
+    ["M9", 111.348, 60.800], ["M9", 111.348, 64.800], ["M9", 111.348, 68.800], ["M9", 111.348, 72.800], ["M9", 111.348, 76.800],
+    ["M9", 117.828, 60.800], ["M9", 117.828, 64.800], ["M9", 117.828, 68.800], ["M9", 117.828, 72.800], ["M9", 117.828, 76.800],
+    ["M9", 124.308, 60.800], ["M9", 124.308, 64.800], ["M9", 124.308, 68.800], ["M9", 124.308, 72.800], ["M9", 124.308, 76.800],
+    ["M9", 111.348, 110.800], ["M9", 111.348, 114.800], ["M9", 111.348, 118.800], ["M9", 111.348, 122.800], ["M9", 111.348, 126.800],
+    ["M9", 117.828, 110.800], ["M9", 117.828, 114.800], ["M9", 117.828, 118.800], ["M9", 117.828, 122.800], ["M9", 117.828, 126.800],
+    ["M9", 124.308, 110.800], ["M9", 124.308, 114.800], ["M9", 124.308, 118.800], ["M9", 124.308, 122.800], ["M9", 124.308, 126.800],
+    ["M9", 111.348, 160.800], ["M9", 111.348, 164.800], ["M9", 111.348, 168.800], ["M9", 111.348, 172.800], ["M9", 111.348, 176.800],
+    ["M9", 117.828, 160.800], ["M9", 117.828, 164.800], ["M9", 117.828, 168.800], ["M9", 117.828, 172.800], ["M9", 117.828, 176.800],
+    ["M9", 124.308, 160.800], ["M9", 124.308, 164.800], ["M9", 124.308, 168.800], ["M9", 124.308, 172.800], ["M9", 124.308, 176.800],
+    ["M9", 111.348, 210.800], ["M9", 111.348, 214.800], ["M9", 111.348, 218.800], ["M9", 111.348, 222.800], ["M9", 111.348, 226.800],
+    ["M9", 117.828, 210.800], ["M9", 117.828, 214.800], ["M9", 117.828, 218.800], ["M9", 117.828, 222.800], ["M9", 117.828, 226.800],
+    ["M9", 124.308, 210.800], ["M9", 124.308, 214.800], ["M9", 124.308, 218.800], ["M9", 124.308, 222.800], ["M9", 124.308, 226.800],
+    ["M9", 163.188, 10.800], ["M9", 163.188, 14.800], ["M9", 163.188, 18.800], ["M9", 163.188, 22.800], ["M9", 163.188, 26.800],
+    ["M9", 169.668, 10.800], ["M9", 169.668, 14.800], ["M9", 169.668, 18.800], ["M9", 169.668, 22.800], ["M9", 169.668, 26.800],
+    ["M9", 163.188, 60.800], ["M9", 163.188, 64.800], ["M9", 163.188, 68.800], ["M9", 163.188, 72.800], ["M9", 163.188, 76.800],
+    ["M9", 169.668, 60.800], ["M9", 169.668, 64.800], ["M9", 169.668, 68.800], ["M9", 169.668, 72.800], ["M9", 169.668, 76.800],
+    ["M9", 163.188, 110.800], ["M9", 163.188, 114.800], ["M9", 163.188, 118.800], ["M9", 163.188, 122.800], ["M9", 163.188, 126.800],
+    ["M9", 169.668, 110.800], ["M9", 169.668, 114.800], ["M9", 169.668, 118.800], ["M9", 169.668, 122.800], ["M9", 169.668, 126.800],
+    ["M9", 163.188, 160.800], ["M9", 163.188, 164.800], ["M9", 163.188, 168.800], ["M9", 163.188, 172.800], ["M9", 163.188, 176.800],
+    ["M9", 169.668, 160.800], ["M9", 169.668, 164.800], ["M9", 169.668, 168.800], ["M9", 169.668, 172.800], ["M9", 169.668, 176.800],
+    ["M9", 163.188, 210.800], ["M9", 163.188, 214.800], ["M9", 163.188, 218.800], ["M9", 163.188, 222.800], ["M9", 163.188, 226.800],
+    ["M9", 169.668, 210.800], ["M9", 169.668, 214.800], ["M9", 169.668, 218.800], ["M9", 169.668, 222.800], ["M9", 169.668, 226.800],
+    ["M9", 215.028, 10.800], ["M9", 215.028, 14.800], ["M9", 215.028, 18.800], ["M9", 215.028, 22.800], ["M9", 215.028, 26.800],
+    ["M9", 221.508, 10.800], ["M9", 221.508, 14.800], ["M9", 221.508, 18.800], ["M9", 221.508, 22.800], ["M9", 221.508, 26.800],
+    ["M9", 215.028, 60.800], ["M9", 215.028, 64.800], ["M9", 215.028, 68.800], ["M9", 215.028, 72.800], ["M9", 215.028, 76.800],
+    ["M9", 221.508, 60.800], ["M9", 221.508, 64.800], ["M9", 221.508, 68.800], ["M9", 221.508, 72.800], ["M9", 221.508, 76.800],
+    ["M9", 215.028, 110.800], ["M9", 215.028, 114.800], ["M9", 215.028, 118.800], ["M9", 215.028, 122.800], ["M9", 215.028, 126.800],
+    ["M9", 221.508, 110.800], ["M9", 221.508, 114.800], ["M9", 221.508, 118.800], ["M9", 221.508, 122.800], ["M9", 221.508, 126.800],
+    ["M9", 215.028, 160.800], ["M9", 215.028, 164.800], ["M9", 215.028, 168.800], ["M9", 215.028, 172.800], ["M9", 215.028, 176.800],
+    ["M9", 221.508, 160.800], ["M9", 221.508, 164.800], ["M9", 221.508, 168.800], ["M9", 221.508, 172.800], ["M9", 221.508, 176.800],
+    ["M9", 215.028, 210.800], ["M9", 215.028, 214.800], ["M9", 215.028, 218.800], ["M9", 215.028, 222.800], ["M9", 215.028, 226.800],
+    ["M9", 221.508, 210.800], ["M9", 221.508, 214.800], ["M9", 221.508, 218.800], ["M9", 221.508, 222.800], ["M9", 221.508, 226.800],
+    ["M9", 260.388, 10.800], ["M9", 260.388, 14.800], ["M9", 260.388, 18.800], ["M9", 260.388, 22.800], ["M9", 260.388, 26.800],
+    ["M9", 266.868, 10.800], ["M9", 266.868, 14.800], ["M9", 266.868, 18.800], ["M9", 266.868, 22.800], ["M9", 266.868, 26.800],
+    ["M9", 273.348, 10.800], ["M9", 273.348, 14.800], ["M9", 273.348, 18.800], ["M9", 273.348, 22.800], ["M9", 273.348, 26.800],
+    ["M9", 260.388, 60.800], ["M9", 260.388, 64.800], ["M9", 260.388, 68.800], ["M9", 260.388, 72.800], ["M9", 260.388, 76.800],
+    ["M9", 266.868, 60.800], ["M9", 266.868, 64.800], ["M9", 266.868, 68.800], ["M9", 266.868, 72.800], ["M9", 266.868, 76.800],
+    ["M9", 273.348, 60.800], ["M9", 273.348, 64.800], ["M9", 273.348, 68.800], ["M9", 273.348, 72.800], ["M9", 273.348, 76.800],
+    ["M9", 260.388, 110.800], ["M9", 260.388, 114.800], ["M9", 260.388, 118.800], ["M9", 260.388, 122.800], ["M9", 260.388, 126.800],
+    ["M9", 266.868, 110.800], ["M9", 266.868, 114.800], ["M9", 266.868, 118.800], ["M9", 266.868, 122.800], ["M9", 266.868, 126.800],
+    ["M9", 273.348, 110.800], ["M9", 273.348, 114.800], ["M9", 273.348, 118.800], ["M9", 273.348, 122.800], ["M9", 273.348, 126.800],
+    ["M9", 260.388, 160.800], ["M9", 260.388, 164.800], ["M9", 260.388, 168.800], ["M9", 260.388, 172.800], ["M9", 260.388, 176.800],
+    ["M9", 266.868, 160.800], ["M9", 266.868, 164.800], ["M9", 266.868, 168.800], ["M9", 266.868, 172.800], ["M9", 266.868, 176.800],
+    ["M9", 273.348, 160.800], ["M9", 273.348, 164.800], ["M9", 273.348, 168.800], ["M9", 273.348, 172.800], ["M9", 273.348, 176.800],
+    ["M9", 260.388, 210.800], ["M9", 260.388, 214.800], ["M9", 260.388, 218.800], ["M9", 260.388, 222.800], ["M9", 260.388, 226.800],
+    ["M9", 266.868, 210.800], ["M9", 266.868, 214.800], ["M9", 266.868, 218.800], ["M9", 266.868, 222.800], ["M9", 266.868, 226.800],
+    ["M9", 273.348, 210.800], ["M9", 273.348, 214.800], ["M9", 273.348, 218.800], ["M9", 273.348, 222.800], ["M9", 273.348, 226.800],
 ]
 VSS = [
-    ["M9", 30.348, 32.830], ["M9", 30.348, 36.830], ["M9", 30.348, 40.830], ["M9", 30.348, 44.830], ["M9", 30.348, 48.830],
-    ["M9", 36.828, 32.830], ["M9", 36.828, 36.830], ["M9", 36.828, 40.830], ["M9", 36.828, 44.830], ["M9", 36.828, 48.830],
-    ["M9", 43.308, 32.830], ["M9", 43.308, 36.830], ["M9", 43.308, 40.830], ["M9", 43.308, 44.830], ["M9", 43.308, 48.830],
-    ["M9", 30.348, 82.830], ["M9", 30.348, 86.830], ["M9", 30.348, 90.830], ["M9", 30.348, 94.830], ["M9", 30.348, 98.830],
-    ["M9", 36.828, 82.830], ["M9", 36.828, 86.830], ["M9", 36.828, 90.830], ["M9", 36.828, 94.830], ["M9", 36.828, 98.830],
-    ["M9", 43.308, 82.830], ["M9", 43.308, 86.830], ["M9", 43.308, 90.830], ["M9", 43.308, 94.830], ["M9", 43.308, 98.830],
-    ["M9", 30.348, 132.830], ["M9", 30.348, 136.830], ["M9", 30.348, 140.830], ["M9", 30.348, 144.830], ["M9", 30.348, 148.830],
-    ["M9", 36.828, 132.830], ["M9", 36.828, 136.830], ["M9", 36.828, 140.830], ["M9", 36.828, 144.830], ["M9", 36.828, 148.830],
-    ["M9", 43.308, 132.830], ["M9", 43.308, 136.830], ["M9", 43.308, 140.830], ["M9", 43.308, 144.830], ["M9", 43.308, 148.830],
-    ["M9", 30.348, 182.830], ["M9", 30.348, 186.830], ["M9", 30.348, 190.830], ["M9", 30.348, 194.830], ["M9", 30.348, 198.830],
-    ["M9", 36.828, 182.830], ["M9", 36.828, 186.830], ["M9", 36.828, 190.830], ["M9", 36.828, 194.830], ["M9", 36.828, 198.830],
-    ["M9", 43.308, 182.830], ["M9", 43.308, 186.830], ["M9", 43.308, 190.830], ["M9", 43.308, 194.830], ["M9", 43.308, 198.830],
-    ["M9", 82.188, 32.830], ["M9", 82.188, 36.830], ["M9", 82.188, 40.830], ["M9", 82.188, 44.830], ["M9", 82.188, 48.830],
-    ["M9", 88.668, 32.830], ["M9", 88.668, 36.830], ["M9", 88.668, 40.830], ["M9", 88.668, 44.830], ["M9", 88.668, 48.830],
-    ["M9", 95.148, 32.830], ["M9", 95.148, 36.830], ["M9", 95.148, 40.830], ["M9", 95.148, 44.830], ["M9", 95.148, 48.830],
-    ["M9", 82.188, 82.830], ["M9", 82.188, 86.830], ["M9", 82.188, 90.830], ["M9", 82.188, 94.830], ["M9", 82.188, 98.830],
-    ["M9", 88.668, 82.830], ["M9", 88.668, 86.830], ["M9", 88.668, 90.830], ["M9", 88.668, 94.830], ["M9", 88.668, 98.830],
-    ["M9", 95.148, 82.830], ["M9", 95.148, 86.830], ["M9", 95.148, 90.830], ["M9", 95.148, 94.830], ["M9", 95.148, 98.830],
-    ["M9", 82.188, 132.830], ["M9", 82.188, 136.830], ["M9", 82.188, 140.830], ["M9", 82.188, 144.830], ["M9", 82.188, 148.830],
-    ["M9", 88.668, 132.830], ["M9", 88.668, 136.830], ["M9", 88.668, 140.830], ["M9", 88.668, 144.830], ["M9", 88.668, 148.830],
-    ["M9", 95.148, 132.830], ["M9", 95.148, 136.830], ["M9", 95.148, 140.830], ["M9", 95.148, 144.830], ["M9", 95.148, 148.830],
-    ["M9", 82.188, 182.830], ["M9", 82.188, 186.830], ["M9", 82.188, 190.830], ["M9", 82.188, 194.830], ["M9", 82.188, 198.830],
-    ["M9", 88.668, 182.830], ["M9", 88.668, 186.830], ["M9", 88.668, 190.830], ["M9", 88.668, 194.830], ["M9", 88.668, 198.830],
-    ["M9", 95.148, 182.830], ["M9", 95.148, 186.830], ["M9", 95.148, 190.830], ["M9", 95.148, 194.830], ["M9", 95.148, 198.830],
-    ["M9", 134.028, 32.830], ["M9", 134.028, 36.830], ["M9", 134.028, 40.830], ["M9", 134.028, 44.830], ["M9", 134.028, 48.830],
-    ["M9", 140.508, 32.830], ["M9", 140.508, 36.830], ["M9", 140.508, 40.830], ["M9", 140.508, 44.830], ["M9", 140.508, 48.830],
-    ["M9", 134.028, 82.830], ["M9", 134.028, 86.830], ["M9", 134.028, 90.830], ["M9", 134.028, 94.830], ["M9", 134.028, 98.830],
-    ["M9", 140.508, 82.830], ["M9", 140.508, 86.830], ["M9", 140.508, 90.830], ["M9", 140.508, 94.830], ["M9", 140.508, 98.830],
-    ["M9", 134.028, 132.830], ["M9", 134.028, 136.830], ["M9", 134.028, 140.830], ["M9", 134.028, 144.830], ["M9", 134.028, 148.830],
-    ["M9", 140.508, 132.830], ["M9", 140.508, 136.830], ["M9", 140.508, 140.830], ["M9", 140.508, 144.830], ["M9", 140.508, 148.830],
-    ["M9", 134.028, 182.830], ["M9", 134.028, 186.830], ["M9", 134.028, 190.830], ["M9", 134.028, 194.830], ["M9", 134.028, 198.830],
-    ["M9", 140.508, 182.830], ["M9", 140.508, 186.830], ["M9", 140.508, 190.830], ["M9", 140.508, 194.830], ["M9", 140.508, 198.830],
-    ["M9", 185.868, 32.830], ["M9", 185.868, 36.830], ["M9", 185.868, 40.830], ["M9", 185.868, 44.830], ["M9", 185.868, 48.830],
-    ["M9", 192.348, 32.830], ["M9", 192.348, 36.830], ["M9", 192.348, 40.830], ["M9", 192.348, 44.830], ["M9", 192.348, 48.830],
-    ["M9", 185.868, 82.830], ["M9", 185.868, 86.830], ["M9", 185.868, 90.830], ["M9", 185.868, 94.830], ["M9", 185.868, 98.830],
-    ["M9", 192.348, 82.830], ["M9", 192.348, 86.830], ["M9", 192.348, 90.830], ["M9", 192.348, 94.830], ["M9", 192.348, 98.830],
-    ["M9", 185.868, 132.830], ["M9", 185.868, 136.830], ["M9", 185.868, 140.830], ["M9", 185.868, 144.830], ["M9", 185.868, 148.830],
-    ["M9", 192.348, 132.830], ["M9", 192.348, 136.830], ["M9", 192.348, 140.830], ["M9", 192.348, 144.830], ["M9", 192.348, 148.830],
-    ["M9", 185.868, 182.830], ["M9", 185.868, 186.830], ["M9", 185.868, 190.830], ["M9", 185.868, 194.830], ["M9", 185.868, 198.830],
-    ["M9", 192.348, 182.830], ["M9", 192.348, 186.830], ["M9", 192.348, 190.830], ["M9", 192.348, 194.830], ["M9", 192.348, 198.830],
-    ["M9", 231.228, 32.830], ["M9", 231.228, 36.830], ["M9", 231.228, 40.830], ["M9", 231.228, 44.830], ["M9", 231.228, 48.830],
-    ["M9", 237.708, 32.830], ["M9", 237.708, 36.830], ["M9", 237.708, 40.830], ["M9", 237.708, 44.830], ["M9", 237.708, 48.830],
-    ["M9", 244.188, 32.830], ["M9", 244.188, 36.830], ["M9", 244.188, 40.830], ["M9", 244.188, 44.830], ["M9", 244.188, 48.830],
-    ["M9", 231.228, 82.830], ["M9", 231.228, 86.830], ["M9", 231.228, 90.830], ["M9", 231.228, 94.830], ["M9", 231.228, 98.830],
-    ["M9", 237.708, 82.830], ["M9", 237.708, 86.830], ["M9", 237.708, 90.830], ["M9", 237.708, 94.830], ["M9", 237.708, 98.830],
-    ["M9", 244.188, 82.830], ["M9", 244.188, 86.830], ["M9", 244.188, 90.830], ["M9", 244.188, 94.830], ["M9", 244.188, 98.830],
-    ["M9", 231.228, 132.830], ["M9", 231.228, 136.830], ["M9", 231.228, 140.830], ["M9", 231.228, 144.830], ["M9", 231.228, 148.830],
-    ["M9", 237.708, 132.830], ["M9", 237.708, 136.830], ["M9", 237.708, 140.830], ["M9", 237.708, 144.830], ["M9", 237.708, 148.830],
-    ["M9", 244.188, 132.830], ["M9", 244.188, 136.830], ["M9", 244.188, 140.830], ["M9", 244.188, 144.830], ["M9", 244.188, 148.830],
-    ["M9", 231.228, 182.830], ["M9", 231.228, 186.830], ["M9", 231.228, 190.830], ["M9", 231.228, 194.830], ["M9", 231.228, 198.830],
-    ["M9", 237.708, 182.830], ["M9", 237.708, 186.830], ["M9", 237.708, 190.830], ["M9", 237.708, 194.830], ["M9", 237.708, 198.830],
-    ["M9", 244.188, 182.830], ["M9", 244.188, 186.830], ["M9", 244.188, 190.830], ["M9", 244.188, 194.830], ["M9", 244.188, 198.830],
-    ["M9", 283.068, 32.830], ["M9", 283.068, 36.830], ["M9", 283.068, 40.830], ["M9", 283.068, 44.830], ["M9", 283.068, 48.830],
-    ["M9", 289.548, 32.830], ["M9", 289.548, 36.830], ["M9", 289.548, 40.830], ["M9", 289.548, 44.830], ["M9", 289.548, 48.830],
-    ["M9", 283.068, 82.830], ["M9", 283.068, 86.830], ["M9", 283.068, 90.830], ["M9", 283.068, 94.830], ["M9", 283.068, 98.830],
-    ["M9", 289.548, 82.830], ["M9", 289.548, 86.830], ["M9", 289.548, 90.830], ["M9", 289.548, 94.830], ["M9", 289.548, 98.830],
-    ["M9", 283.068, 132.830], ["M9", 283.068, 136.830], ["M9", 283.068, 140.830], ["M9", 283.068, 144.830], ["M9", 283.068, 148.830],
-    ["M9", 289.548, 132.830], ["M9", 289.548, 136.830], ["M9", 289.548, 140.830], ["M9", 289.548, 144.830], ["M9", 289.548, 148.830],
-    ["M9", 283.068, 182.830], ["M9", 283.068, 186.830], ["M9", 283.068, 190.830], ["M9", 283.068, 194.830], ["M9", 283.068, 198.830],
-    ["M9", 289.548, 182.830], ["M9", 289.548, 186.830], ["M9", 289.548, 190.830], ["M9", 289.548, 194.830], ["M9", 289.548, 198.830],
+    ["M9", 36.828, 35.800], ["M9", 36.828, 39.800], ["M9", 36.828, 43.800], ["M9", 36.828, 47.800], ["M9", 36.828, 51.800],
+    ["M9", 43.308, 35.800], ["M9", 43.308, 39.800], ["M9", 43.308, 43.800], ["M9", 43.308, 47.800], ["M9", 43.308, 51.800],
+    ["M9", 36.828, 85.800], ["M9", 36.828, 89.800], ["M9", 36.828, 93.800], ["M9", 36.828, 97.800], ["M9", 36.828, 101.800],
+    ["M9", 43.308, 85.800], ["M9", 43.308, 89.800], ["M9", 43.308, 93.800], ["M9", 43.308, 97.800], ["M9", 43.308, 101.800],
+    ["M9", 36.828, 135.800], ["M9", 36.828, 139.800], ["M9", 36.828, 143.800], ["M9", 36.828, 147.800], ["M9", 36.828, 151.800],
+    ["M9", 43.308, 135.800], ["M9", 43.308, 139.800], ["M9", 43.308, 143.800], ["M9", 43.308, 147.800], ["M9", 43.308, 151.800],
+    ["M9", 36.828, 185.800], ["M9", 36.828, 189.800], ["M9", 36.828, 193.800], ["M9", 36.828, 197.800], ["M9", 36.828, 201.800],
+    ["M9", 43.308, 185.800], ["M9", 43.308, 189.800], ["M9", 43.308, 193.800], ["M9", 43.308, 197.800], ["M9", 43.308, 201.800],
+    ["M9", 88.668, 35.800], ["M9", 88.668, 39.800], ["M9", 88.668, 43.800], ["M9", 88.668, 47.800], ["M9", 88.668, 51.800],
+    ["M9", 95.148, 35.800], ["M9", 95.148, 39.800], ["M9", 95.148, 43.800], ["M9", 95.148, 47.800], ["M9", 95.148, 51.800],
+    ["M9", 88.668, 85.800], ["M9", 88.668, 89.800], ["M9", 88.668, 93.800], ["M9", 88.668, 97.800], ["M9", 88.668, 101.800],
+    ["M9", 95.148, 85.800], ["M9", 95.148, 89.800], ["M9", 95.148, 93.800], ["M9", 95.148, 97.800], ["M9", 95.148, 101.800],
+    ["M9", 88.668, 135.800], ["M9", 88.668, 139.800], ["M9", 88.668, 143.800], ["M9", 88.668, 147.800], ["M9", 88.668, 151.800],
+    ["M9", 95.148, 135.800], ["M9", 95.148, 139.800], ["M9", 95.148, 143.800], ["M9", 95.148, 147.800], ["M9", 95.148, 151.800],
+    ["M9", 88.668, 185.800], ["M9", 88.668, 189.800], ["M9", 88.668, 193.800], ["M9", 88.668, 197.800], ["M9", 88.668, 201.800],
+    ["M9", 95.148, 185.800], ["M9", 95.148, 189.800], ["M9", 95.148, 193.800], ["M9", 95.148, 197.800], ["M9", 95.148, 201.800],
+    ["M9", 140.508, 35.800], ["M9", 140.508, 39.800], ["M9", 140.508, 43.800], ["M9", 140.508, 47.800], ["M9", 140.508, 51.800],
+    ["M9", 146.988, 35.800], ["M9", 146.988, 39.800], ["M9", 146.988, 43.800], ["M9", 146.988, 47.800], ["M9", 146.988, 51.800],
+    ["M9", 140.508, 85.800], ["M9", 140.508, 89.800], ["M9", 140.508, 93.800], ["M9", 140.508, 97.800], ["M9", 140.508, 101.800],
+    ["M9", 146.988, 85.800], ["M9", 146.988, 89.800], ["M9", 146.988, 93.800], ["M9", 146.988, 97.800], ["M9", 146.988, 101.800],
+    ["M9", 140.508, 135.800], ["M9", 140.508, 139.800], ["M9", 140.508, 143.800], ["M9", 140.508, 147.800], ["M9", 140.508, 151.800],
+    ["M9", 146.988, 135.800], ["M9", 146.988, 139.800], ["M9", 146.988, 143.800], ["M9", 146.988, 147.800], ["M9", 146.988, 151.800],
+    ["M9", 140.508, 185.800], ["M9", 140.508, 189.800], ["M9", 140.508, 193.800], ["M9", 140.508, 197.800], ["M9", 140.508, 201.800],
+    ["M9", 146.988, 185.800], ["M9", 146.988, 189.800], ["M9", 146.988, 193.800], ["M9", 146.988, 197.800], ["M9", 146.988, 201.800],
+    ["M9", 185.868, 35.800], ["M9", 185.868, 39.800], ["M9", 185.868, 43.800], ["M9", 185.868, 47.800], ["M9", 185.868, 51.800],
+    ["M9", 192.348, 35.800], ["M9", 192.348, 39.800], ["M9", 192.348, 43.800], ["M9", 192.348, 47.800], ["M9", 192.348, 51.800],
+    ["M9", 198.828, 35.800], ["M9", 198.828, 39.800], ["M9", 198.828, 43.800], ["M9", 198.828, 47.800], ["M9", 198.828, 51.800],
+    ["M9", 185.868, 85.800], ["M9", 185.868, 89.800], ["M9", 185.868, 93.800], ["M9", 185.868, 97.800], ["M9", 185.868, 101.800],
+    ["M9", 192.348, 85.800], ["M9", 192.348, 89.800], ["M9", 192.348, 93.800], ["M9", 192.348, 97.800], ["M9", 192.348, 101.800],
+    ["M9", 198.828, 85.800], ["M9", 198.828, 89.800], ["M9", 198.828, 93.800], ["M9", 198.828, 97.800], ["M9", 198.828, 101.800],
+    ["M9", 185.868, 135.800], ["M9", 185.868, 139.800], ["M9", 185.868, 143.800], ["M9", 185.868, 147.800], ["M9", 185.868, 151.800],
+    ["M9", 192.348, 135.800], ["M9", 192.348, 139.800], ["M9", 192.348, 143.800], ["M9", 192.348, 147.800], ["M9", 192.348, 151.800],
+    ["M9", 198.828, 135.800], ["M9", 198.828, 139.800], ["M9", 198.828, 143.800], ["M9", 198.828, 147.800], ["M9", 198.828, 151.800],
+    ["M9", 185.868, 185.800], ["M9", 185.868, 189.800], ["M9", 185.868, 193.800], ["M9", 185.868, 197.800], ["M9", 185.868, 201.800],
+    ["M9", 192.348, 185.800], ["M9", 192.348, 189.800], ["M9", 192.348, 193.800], ["M9", 192.348, 197.800], ["M9", 192.348, 201.800],
+    ["M9", 198.828, 185.800], ["M9", 198.828, 189.800], ["M9", 198.828, 193.800], ["M9", 198.828, 197.800], ["M9", 198.828, 201.800],
+    ["M9", 237.708, 35.800], ["M9", 237.708, 39.800], ["M9", 237.708, 43.800], ["M9", 237.708, 47.800], ["M9", 237.708, 51.800],
+    ["M9", 244.188, 35.800], ["M9", 244.188, 39.800], ["M9", 244.188, 43.800], ["M9", 244.188, 47.800], ["M9", 244.188, 51.800],
+    ["M9", 237.708, 85.800], ["M9", 237.708, 89.800], ["M9", 237.708, 93.800], ["M9", 237.708, 97.800], ["M9", 237.708, 101.800],
+    ["M9", 244.188, 85.800], ["M9", 244.188, 89.800], ["M9", 244.188, 93.800], ["M9", 244.188, 97.800], ["M9", 244.188, 101.800],
+    ["M9", 237.708, 135.800], ["M9", 237.708, 139.800], ["M9", 237.708, 143.800], ["M9", 237.708, 147.800], ["M9", 237.708, 151.800],
+    ["M9", 244.188, 135.800], ["M9", 244.188, 139.800], ["M9", 244.188, 143.800], ["M9", 244.188, 147.800], ["M9", 244.188, 151.800],
+    ["M9", 237.708, 185.800], ["M9", 237.708, 189.800], ["M9", 237.708, 193.800], ["M9", 237.708, 197.800], ["M9", 237.708, 201.800],
+    ["M9", 244.188, 185.800], ["M9", 244.188, 189.800], ["M9", 244.188, 193.800], ["M9", 244.188, 197.800], ["M9", 244.188, 201.800],
+    ["M9", 289.548, 35.800], ["M9", 289.548, 39.800], ["M9", 289.548, 43.800], ["M9", 289.548, 47.800], ["M9", 289.548, 51.800],
+    ["M9", 296.028, 35.800], ["M9", 296.028, 39.800], ["M9", 296.028, 43.800], ["M9", 296.028, 47.800], ["M9", 296.028, 51.800],
+    ["M9", 289.548, 85.800], ["M9", 289.548, 89.800], ["M9", 289.548, 93.800], ["M9", 289.548, 97.800], ["M9", 289.548, 101.800],
+    ["M9", 296.028, 85.800], ["M9", 296.028, 89.800], ["M9", 296.028, 93.800], ["M9", 296.028, 97.800], ["M9", 296.028, 101.800],
+    ["M9", 289.548, 135.800], ["M9", 289.548, 139.800], ["M9", 289.548, 143.800], ["M9", 289.548, 147.800], ["M9", 289.548, 151.800],
+    ["M9", 296.028, 135.800], ["M9", 296.028, 139.800], ["M9", 296.028, 143.800], ["M9", 296.028, 147.800], ["M9", 296.028, 151.800],
+    ["M9", 289.548, 185.800], ["M9", 289.548, 189.800], ["M9", 289.548, 193.800], ["M9", 289.548, 197.800], ["M9", 289.548, 201.800],
+    ["M9", 296.028, 185.800], ["M9", 296.028, 189.800], ["M9", 296.028, 193.800], ["M9", 296.028, 197.800], ["M9", 296.028, 201.800],
 ]
