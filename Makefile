@@ -25,7 +25,7 @@ pytest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 early: ci-place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/ci-early

@@ -828,10 +828,28 @@ total                                  34,840
 core at 53%                            65,740
 =====================================  ===========
 
-A core of 65,740 um2 at 1.3:1 is 292.4 um wide and 224.9 um high. On the
-placement grid (0.054 um sites, 0.27 um rows) the planned core is 5,414 sites
-by 833 rows, 292.36 x 224.91 um. The outline is fixed at RTL freeze from the
-synthesised area.
+A core of 65,740 um2 at 1.3:1 is 292.4 um wide and 224.9 um high.
+
+The outline was fixed at RTL freeze (section 17) from the synthesised
+netlist of the frozen RTL, after every flip-flop was swapped for its scan
+twin. The table below gives the areas that the flow reported.
+
+=====================================  ===========
+Item                                   Area (um2)
+=====================================  ===========
+20 macros                              26,598
+70,371 cells, 14,303 of them scan      10,622
+flip-flops
+taps and end caps                      246
+total                                  37,466
+core at 53%                            70,691
+=====================================  ===========
+
+At 1.3:1 that core is 303.1 um wide and 233.2 um high. On the placement grid
+(0.054 um sites, 0.27 um rows) it is 5,614 sites by 864 rows, 303.156 x
+233.28 um, which the scan netlist fills to 52.98%. Margins of 52 sites and 8
+rows give a die of 308.772 x 237.6 um, also at 1.3:1. The cell count is 42%
+above the 49,700 of section 16, mainly in the two tag pipelines.
 
 12.2 Data flow
 --------------
@@ -1108,3 +1126,16 @@ That is before scan insertion, clock tree and repair, and already above the
 7,840 um2 estimated for the finished design. With the macros at their layout
 area and the taps, it fills the planned core of section 12.1 to 54.4%, so the
 outline fixed at RTL freeze will be larger than the planned one.
+
+The frozen RTL synthesises to 70,371 cells with 35,721 um2 of area, the
+macros counted at their Liberty area.
+
+----------------
+17. RTL freeze
+----------------
+
+The RTL is frozen at commit ``5af7020``, the last change to ``rtl/``. The
+outline of section 12.1 was derived from its synthesis and is fixed. Any
+later change to the RTL needs a reason from a timing or sign-off report, a
+review finding or a failing test, and is listed in this section with that
+reason. None has been made.
