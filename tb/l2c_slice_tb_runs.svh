@@ -556,6 +556,64 @@
   //  errors: injections, retirement, poison, tag entries, memory errors
   // --------------------------------------------------------------
 
+  // Every bit of the tag entry flipped once in each way of a fresh set, on installs in even
+  // rounds and on the dirty bit of a write hit in odd ones. The log keeps the first correction
+  // of a round and counts the other seven as lost, so one entry a round accounts for all eight.
+  task automatic tag_bit_sweep();
+    bit [6:0]   syndromes[$];
+    bit [31:0]  where;
+    bit [31:0]  info;
+    bit [127:0] value;
+    bit         error;
+    int         lost = 0;
+
+    // scrubber off and no retirement, so every correction comes from the lookups below
+    register_write(REG_CONTROL, 32'h0000_0000);
+    for (int index = 0; index < 32; index++) begin
+      int        set = 8 + index;
+      bit [35:0] entries[$];
+      bit [6:0]  syndrome;
+      for (int k = 0; k < 8; k++)
+        entries.push_back(at(24'h6a00 + 8 * index + k, set));
+      if (index % 2)
+        load(entries);
+      foreach (entries[k]) begin
+        arm_injection(entries[k], TARGET_TAG, 0, index, 0);
+        if (index % 2)
+          write(k % 2, entries[k] | 36'h10, random_data(), 16'hff00, error);
+        read((k + 1) % 2, entries[k] | 36'h10, value, error);
+        if (error !== 1'b0)
+          report($sformatf("tag bit %0d of %h: read got rsp_error", index, entries[k]));
+      end
+      if (fault_corrected !== 1'b1)
+        report($sformatf("tag bit %0d: fault_corrected not set", index));
+
+      register_read(REG_ERR_ADDR, where);
+      register_read(REG_ERR_INFO, info);
+      syndrome = info[9:3];
+      lost += 7;
+      if (!where[31] || where[7:1] != 7'(set))
+        report($sformatf("tag bit %0d: log address %h, expected set %0d", index, where, set));
+      if (info[13:11] != CAUSE_TAG_CORRECTED || info[10])
+        report($sformatf("tag bit %0d: logged info %h, expected cause %0d", index, info, CAUSE_TAG_CORRECTED));
+      if (info[23:16] != lost)
+        report($sformatf("tag bit %0d: overflow count %0d, expected %0d", index, info[23:16], lost));
+      if (index >= 25 && syndrome != 7'(1 << (index - 25)))
+        report($sformatf("tag check bit %0d: syndrome %h", index - 25, syndrome));
+      if (index < 25) begin
+        if ($countones(syndrome) != 3 || syndrome inside {syndromes})
+          report($sformatf("tag bit %0d: syndrome %h not a new column of weight 3", index, syndrome));
+        syndromes.push_back(syndrome);
+      end
+      register_write(REG_ERR_POP, 32'h1);
+    end
+
+    for (int way = 0; way < 8; way++)
+      expect_register(REG_CORR_COUNT + 8'(way), 32, 32'hff, $sformatf("tag corrections counted for way %0d", way));
+    expect_register(REG_STATUS, 32'h0004_0001, 32'h0007_ff01, "no retirement with the threshold at 0");
+    expect_register(REG_ERR_ADDR, 0, 32'h8000_0000, "log after the tag sweep");
+  endtask
+
   task automatic run_errors();
     bit [35:0]  lines[$];
     bit [35:0]  line;
@@ -937,6 +995,15 @@
       read_back(marked);
       empty_log();
     end
+    register_write(REG_CONTROL, CONTROL_RESET);
+    allow_corrected = 0;
+    clear_faults(3'b100);
+
+    // one-bit tag errors at every bit of the entry in every way
+    clk_reset();
+    allow_corrected = 1;
+    empty_log();
+    tag_bit_sweep();
     register_write(REG_CONTROL, CONTROL_RESET);
     allow_corrected = 0;
     clear_faults(3'b100);
