@@ -1181,6 +1181,68 @@
       read_back('{dirty, at(24'h7311, 8)});
     end
 
+    // one-bit errors left in rows of sets 1 to 3 are gone after the sweep
+    // The sweep keeps every way busy while the scrubber's reads of set 0 fall due, so set 0 waits
+    // a whole pass and sets 1 to 4 are read first. A row of set 4 marked after the sweep shows
+    // that the scrubber got that far.
+    begin
+      bit [35:0] marked[$];
+      bit [35:0] probe = at(24'h7520, 4);
+      bit [31:0] data;
+      int        total = 0;
+      int        way;
+      register_write(REG_CONTROL, 32'h0000_0800);
+      for (int set = 1; set < 4; set++)
+        for (int half = 0; half < 2; half++)
+          for (int copy = 0; copy < 2; copy++) begin
+            bit [35:0] line = at(24'h7500 + 4 * set + 2 * half + copy, set);
+            arm_injection(line | (36'(half) << 5), TARGET_DATA, 0, 37 * (4 * set + 2 * half + copy) % 256, 0);
+            expect_normal(copy, line | (36'(1 - half) << 5), "read beside a row holding a one-bit error");
+            expect_injected("one-bit error left in a row before a reset of clk");
+            marked.push_back(line);
+          end
+      register_write(REG_CONTROL, CONTROL_RESET);
+      clk_reset();
+      allow_corrected = 1;
+      arm_injection(probe | 36'h20, TARGET_DATA, 0, 200, 0);
+      expect_normal(0, probe, "read beside the row marked after the sweep");
+      expect_injected("one-bit error in a row marked after the sweep");
+      while (cycle < open_at + 1600)
+        @(posedge clk);
+      expect_log(probe | 36'h20, CAUSE_DATA_CORRECTED, 1, way, "scrubber over the rows swept after a reset");
+      for (int k = 0; k < 8; k++) begin
+        register_read(REG_CORR_COUNT + 8'(k), data);
+        total += data[7:0];
+      end
+      if (total != 1)
+        report($sformatf("scrubber made %0d corrections over the rows swept after a reset, expected 1", total));
+      clear_faults(3'b100);
+      allow_corrected = 0;
+      read_back(marked);
+    end
+
+    // an injection armed before a reset of clk, or during it, is made after the sweep
+    allow_corrected = 1;
+    for (int round = 0; round < 3; round++) begin
+      bit [35:0] line = at(24'h7600 + round, 24 + round);
+      int        way;
+      if (round < 2) begin
+        arm_injection(line, TARGET_DATA, 0, 9 + round, 0);
+        clk_reset(40);
+      end else begin
+        assert_clk_reset();
+        arm_injection(line, TARGET_DATA, 0, 11, 0);
+        release_clk_reset();
+        wait_open();
+      end
+      expect_register(REG_INJECT, 32'h1, 32'h1, "injection still armed after a reset of clk");
+      read_expecting_fault(round % 2, line, 2, 0, "injection armed across a reset of clk");
+      expect_injected("injection armed across a reset of clk");
+      settle(20);
+      expect_log(line, CAUSE_DATA_CORRECTED, 1, way, "injection armed across a reset of clk");
+      clear_faults(3'b100);
+    end
+
     // ring_rst_n alone while the cache runs
     allow_corrected = 1;
     line = at(24'h7400, 9);
