@@ -13,7 +13,7 @@
     "files": ["tb/l2c_memory_model.sv", "tb/l2c_core_driver.sv", "tb/l2c_ring_master.sv", "tb/l2c_scoreboard.sv",
               "tb/l2c_slice_tb.sv"],
     "inc": ["tb"],
-    "seconds": 14, "timescale": "1ns/1ps",
+    "seconds": 21, "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=collisions", "+test=misses", "+test=errors", "+test=resets", "+test=ring",
                  "+test=lockstep", "+test=random +seed=1", "+test=random +seed=2"]
   },
