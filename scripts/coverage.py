@@ -155,12 +155,16 @@ def run_one(work, plusargs, period_ns):
     return name, None, seconds
 
 
-def run_all(design, work, jobs, only):
+def chosen_runs(design, only):
     runs = design["bench"]["plusargs"]
     if only:
         runs = [plusargs for plusargs in runs if run_name(plusargs) in only]
         if len(runs) != len(set(only)):
             fail(f"unknown run in {sorted(only)}")
+    return runs
+
+
+def run_all(design, work, jobs, runs):
     shutil.rmtree(work / "runs", ignore_errors=True)
     (work / "runs").mkdir(parents=True)
     period_ns = design["clocks"][0]["period_ns"]
@@ -360,9 +364,10 @@ def main():
             merged, info = Path(arguments.data), None
         else:
             design = json.loads((ROOT / "design.json").read_text())
+            runs = chosen_runs(design, arguments.only)
             build(design, work, arguments.jobs)
             print(f"COVERAGE build done ({time.monotonic() - start:.0f} s)")
-            merged = merge(work, run_all(design, work, arguments.jobs, arguments.only))
+            merged = merge(work, run_all(design, work, arguments.jobs, runs))
             info = work / "merged.info"
         points, extent = read_points(merged)
         passed = report(points, extent, work, info)
