@@ -9,7 +9,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test ci model pytest bench coverage mutants early floorplan-check signoff views clean
+.PHONY: all test ci model pytest bench mutants early floorplan-check signoff views clean
 
 all: test
 
@@ -17,7 +17,7 @@ all: test
 #  Tests run on every landing
 # --------------------------------------------------------------
 
-test: pytest bench coverage ci-place early floorplan-check
+test: pytest bench ci-place early floorplan-check
 
 ci: test
 
@@ -26,9 +26,6 @@ pytest:
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
-coverage:
-	$(PYTHON) scripts/coverage.py --work build/coverage --jobs 4
 
 early: ci-place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/ci-early
