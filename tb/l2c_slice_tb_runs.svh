@@ -1182,9 +1182,9 @@
     end
 
     // one-bit errors left in rows of sets 1 to 3 are gone after the sweep
-    // The sweep keeps every way busy while the scrubber's reads of set 0 fall due, so set 0 waits
-    // a whole pass and sets 1 to 4 are read first. A row of set 4 marked after the sweep shows
-    // that the scrubber got that far.
+    // The sweep keeps every way busy while the scrubber's first reads fall due, so most rows of
+    // set 0 wait a whole pass and are not marked. A row of set 4 marked after the sweep shows that
+    // the scrubber got past the marked rows.
     begin
       bit [35:0] marked[$];
       bit [35:0] probe = at(24'h7520, 4);
