@@ -22,6 +22,7 @@ P3     stages T and D apart        detailed place  -16.8    -0.21        \-     
 T1     before P3, trial tree       clock tree      \-       \-           \-        \-        \-     \-              `t1_clock_tree_trial.rst`_
 C1     P3 with two fixes           function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
 C2     C1 and a word-3 scrub test  function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
+C3     C2 and three mutant tests   function only   \-       \-           \-        \-        \-     \-              `c3_mutant_tests.rst`_
 F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9     \-        \-     \-              `f1_first_full_pass.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
@@ -34,5 +35,6 @@ design.
 .. _p2_macro_input_flops.rst: p2_macro_input_flops.rst
 .. _p3_stages_apart.rst: p3_stages_apart.rst
 .. _c1_function_groups.rst: c1_function_groups.rst
+.. _c3_mutant_tests.rst: c3_mutant_tests.rst
 .. _t1_clock_tree_trial.rst: t1_clock_tree_trial.rst
 .. _f1_first_full_pass.rst: f1_first_full_pass.rst
