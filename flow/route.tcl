@@ -11,3 +11,10 @@
 # doubles width and spacing. Leaf clock nets route with the signals.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  M6-$::env(MAX_ROUTING_LAYER)
+
+# Over the macros only M5 to M7 are free, so the nets that run east and
+# west between the east bank and the east tag macros all share M6. The
+# platform's reserve of 25% on every layer left that corridor overflowed
+# after 20 rip-up rounds. M6 keeps 5% and M4 15%.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.05
