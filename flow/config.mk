@@ -130,8 +130,6 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
-# Timing is repaired once, after the tree, at both corners
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # --------------------------------------------------------------
 #  Finishing
