@@ -967,30 +967,37 @@ stay near the clock tap (section 13).
 
 The ``clk`` pin sits at the south-west corner, so the clock enters far from
 nearly every load. A trunk runs from the pin east under the west bank and
-north through the spine, to a tap at the middle of the spine's north end. It
-is routed on M6 and M7 with double width and spacing and driven by large LVT
-or SLVT buffers at no more than 0.40 ps/um. A balanced tree drives the north
-strip, the spine and the bank channels from the tap. The budget at the slow
-corner is derived below.
+north through the spine, to a tap on the spine's centre line at the mean
+height of the clk registers, 123 um above the core's south edge in the fixed
+outline. It is routed on M6 and M7 with double width and spacing and driven
+by large LVT or SLVT buffers at no more than 0.40 ps/um. A balanced tree
+drives the north strip, the spine and the bank channels from the tap. The
+budget at the slow corner is derived below.
 
 =========================================  =========  ==========
 Part                                       Length     Budget
 =========================================  =========  ==========
-trunk, 146.2 um east and 176 um north      322 um     129 ps
+trunk, 146 um east and 121 um north        267 um     107 ps
 tree from the tap to the farthest flop                180 ps
-margin                                                41 ps
+margin                                                63 ps
 insertion limit                                       350 ps
 =========================================  =========  ==========
 
-The farthest flip-flops from the tap are those of the checker region at the
-south end of the spine, 176 um south and up to 35 um west of it, about
-211 um. The core-port registers are at most 102 um west or east and 49 um
-north of the tap, about 151 um, because the core-port pins keep off the
-corners of the north edge. At 0.40 ps/um, 211 um of tree wire take 84 ps of
-the 180 ps tree budget, which leaves 96 ps for buffers and branches. Without
-the trunk's low delay per um, the north-east corner, about 517 um of wire
-from the pin, would exceed the limit. Skew across flip-flops is held to
-80 ps.
+The farthest flip-flops from the tap are the core-port registers near the
+corners of the north strip, about 110 um north and 100 um east or west of
+it, and the checker region's at the south end of the spine, about 121 um
+south and 35 um west. At 0.40 ps/um, 210 um of tree wire take 84 ps of the
+180 ps tree budget, which leaves 96 ps for buffers and branches. Skew across
+flip-flops is held to 80 ps.
+
+The tap was first planned at the spine's north end, 176 um north of the
+core's south edge. A trial tree from there reached the checker region
+through nine to ten buffer levels, 509 ps at the slow corner (run T1), so
+the tap was moved to the registers' mean height. The insertion delay
+measured on the routed design is given in the README's table of targets;
+it exceeds the budget above, because the tree from the tap needs about
+eight levels of ``BUFx12`` at 26 to 32 ps each, where the budget assumed
+fewer and faster levels.
 
 13.2 Macro clocks
 -----------------

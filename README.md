@@ -9,8 +9,9 @@ and a checker copy of the tag pipeline runs two cycles behind the main copy in
 its own placement region. The block is implemented flat as `l2c_slice` in
 ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
-**The design is not signed off.** The latest layout is a placed design (run
-P3). No clock tree, routing, GDS or full sign-off run belongs to it yet.
+**The design is not signed off.** The RTL is frozen (commit `5af7020`, see
+`doc/plan.rst`, section 17) and the outline is fixed from its synthesis.
+The latest layout is run F3, described in `runs/runs.rst`.
 
 ![Placed l2c_slice, run P3](runs/images/p3_placed.png)
 
@@ -52,26 +53,42 @@ Closed:
   every nonzero row and way difference is uncorrectable in every beat.
 - The protocol models (`make model`): two Murphi models, five checks, each
   under five minutes, with five broken variants that they reject.
-- The full RTL, and the self-checking testbench with nine runs.
+- The full RTL, frozen at `5af7020`, and the self-checking testbench with
+  nine runs. The sign-off command's mutants group catches 28 of 30 mutants
+  (93.3%, control 19 of 20) and its coverage group measures 99.7% of lines
+  and 98.2% of branches (run C3). Both run in CI.
 - Constraints of both modes, and the flow through detailed placement on the
   designed floorplan, within the 5% bound at the slow corner (P3).
+- Full scan in eight chains (7 x 2,016 flip-flops in `clk`, 191 in
+  `ring_clk`), swapped and stitched by the flow's own scripts, and the outline
+  fixed from the frozen RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
 
-Open (also in `signoff/pending`):
-- Mutants: 25 of 30 caught (83.3%) against the bar of 85% (C2). The five
-  survivors need directed tests. A test aimed at one of them (C2) did not
-  catch it. Coverage is not yet measured.
-- Clock trees, routing, GDS, the hand-off views and a full sign-off run. The
-  scan, clock-tree, routing and view scripts are in `flow/` (`flow/backend.mk`
-  holds their stages), but they are not yet hooked into `flow/config.mk` or
-  the Makefile, and no committed run has used them.
-- The synthesised size is 41% above the planned 50,000 cells, mostly in the
+Open (also in `signoff/pending` once a full sign-off run has given figures):
+- No full sign-off run has judged a routed design yet. The clock tree,
+  routing and finishing stages are wired into the flow (`make final`) and
+  the latest run is F3.
+- The clock insertion delay exceeds the plan's 350 ps, at 504 to 530 ps at
+  the slow corner in runs F1 and F3 (estimates on placement parasitics),
+  because the tree under the tap has about eight levels of `BUFx12`.
+- The synthesised size is 42% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
-- The bank channels hold few cells in P3, so more nets cross the inner data
-  columns than the plan allows for. A trial global route of P3 left 608
-  overflowed edges and -104.1 ps of setup slack.
+- The bank channels hold few cells, so more nets cross the inner data
+  columns than the plan allows for. The sweep's encoder was placed in the
+  east bank channel in F3 and drives both banks over nets of about 100 um.
+- A retirement on the correction threshold asks for a tag check of the
+  correction's set in one cycle only, and the maintenance queue drops that
+  request when another push wins the cycle. The scrubber's next pass then
+  clears the set. This was found by a probe of the coverage holes and is not
+  fixed in the frozen RTL.
+- Two mutants survive (C3). Both change nothing that a port shows, by
+  reading of the RTL, not by proof: a scrubber decode constant that only
+  alters a nonzero syndrome, and a tag bit of queued maintenance requests
+  that no consumer reads.
 - The scrubber passes over a row whose way stays busy for a whole interval
   and reads it on the next pass. A read in every 256 cycles holds, but under a
-  permanent stream to one way some rows of that way are not read.
+  permanent stream to one way some rows of that way are not read. After a
+  reset of `clk` the rows that the sweep covers are passed over until the
+  next pass.
 - The pipeline model still writes one edge earlier than the RTL, which now
   drives macro write data from flip-flops, so the new write edges are covered
   by the testbench only.
@@ -101,7 +118,11 @@ The project needs these installed tools.
 | `make test` | the test command: Python tests, the function groups of the sign-off command with mutants, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make model` | both Murphi models with rumur |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
+| `make cts`, `make global-route`, `make route`, `make final` | the clock tree, routing, fill, GDS and the final database |
 | `make place-report` | slow-corner paths, failing endpoints and a trial global route of the placed design |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off command and then the project's own checks |
+| `make own-checks` | the own checks on the routed design: scan shift, four-state reset, clocks, SLVT share, floorplan, hit latency |
+| `make views` | the hand-off views: GDS, netlist, SDC, LEF abstract and a timing model for each corner |
 
 Results land in `build/`, which is never committed.
 
