@@ -136,3 +136,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 # --------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# The stock metrics reports take minutes a stage at this size and change
+# no database. Timing is read from the sign-off run instead.
+export SKIP_REPORT_METRICS = 1
