@@ -25,6 +25,7 @@ set database [file normalize $::env(CLOCK_REPORT_DB)]
 # slow and fast views.
 if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
   set verdict PASS
+  set misses {}
   foreach corner {slow fast} {
     set ::env(CLOCK_REPORT_CORNER) $corner
     set log $work/$corner.log
@@ -36,6 +37,7 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
     if {![regexp -line {^CLOCK RESULT (\S+) (\S+) (\S+) (\S+) (\S+)$} $text -> found insertion skew hold sink]} {
       puts "CLOCK FAIL: the $corner session gave no result, see $log"
       set verdict FAIL
+      lappend misses "no result at $corner"
       continue
     }
     foreach line [split $text \n] {
@@ -45,11 +47,19 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
     }
     puts [format "%-5s  insertion %6.1f ps (limit %d, at %s)  skew %5.1f ps (limit %d)  hold buffers %4.1f%% (limit %g%%)" \
       $corner $insertion $insertion_limit_ps $sink $skew $skew_limit_ps $hold $hold_limit_pct]
-    if {$insertion > $insertion_limit_ps || $skew > $skew_limit_ps || $hold > $hold_limit_pct} {
-      set verdict FAIL
+    foreach {name value limit} [list insertion $insertion $insertion_limit_ps skew $skew $skew_limit_ps \
+                                  "hold-buffer share" $hold $hold_limit_pct] {
+      if {$value > $limit} {
+        set verdict FAIL
+        lappend misses "$name over the limit at $corner"
+      }
     }
   }
-  puts "CLOCK $verdict: insertion, skew and hold-buffer share at both corners"
+  if {$verdict eq "PASS"} {
+    puts "CLOCK PASS: insertion, skew and hold-buffer share within their limits at both corners"
+  } else {
+    puts "CLOCK FAIL: [join $misses {, }]"
+  }
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
