@@ -24,11 +24,17 @@ C1     P3 with two fixes           function only   \-       \-           \-     
 C2     C1 and a word-3 scrub test  function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
 C3     C2 and three mutant tests   function only   \-       \-           \-        \-        \-     \-              `c3_mutant_tests.rst`_
 F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9     \-        \-     \-              `f1_first_full_pass.rst`_
+F3     F1 on the fixed outline     detailed place  -64.9    -1.37        \-        \-        \-     37,776          `f3_fixed_outline.rst`_
+F3b    F3, M6 reserve 5%           global route    -357.3   -419.3       \-        0         \-     \-              `f3_fixed_outline.rst`_
+F3c    F3b with GR repair          global route    -104.6   -61.2        -9.8      0         \-     \-              `f3_fixed_outline.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
-Areas include the 26,598 um2 of the 20 macros. Overflow counts the edges left
-overflowed by a trial global route of five rip-up rounds on the placed
-design.
+Areas include the 26,598 um2 of the 20 macros. For P1 and P3, overflow
+counts the edges left overflowed by a trial global route of five rip-up
+rounds on the placed design, and for F3b and F3c the cells left overflowed
+by the flow's global route. F1 is given after the tree on placement
+parasitics, and F3b and F3c on global-route parasitics. Their hold column is
+the repair's last figure against its margin of 10 ps.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
@@ -38,3 +44,4 @@ design.
 .. _c3_mutant_tests.rst: c3_mutant_tests.rst
 .. _t1_clock_tree_trial.rst: t1_clock_tree_trial.rst
 .. _f1_first_full_pass.rst: f1_first_full_pass.rst
+.. _f3_fixed_outline.rst: f3_fixed_outline.rst
