@@ -23,6 +23,7 @@ T1     before P3, trial tree       clock tree      \-       \-           \-     
 C1     P3 with two fixes           function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
 C2     C1 and a word-3 scrub test  function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
 C3     C2 and three mutant tests   function only   \-       \-           \-        \-        \-     \-              `c3_mutant_tests.rst`_
+C4     C3, coverage in CI          function only   \-       \-           \-        \-        \-     \-              `c4_coverage.rst`_
 F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9     \-        \-     \-              `f1_first_full_pass.rst`_
 F3     F1 on the fixed outline     detailed place  -64.9    -1.37        \-        \-        \-     37,776          `f3_fixed_outline.rst`_
 F3b    F3, M6 reserve 5%           global route    -357.3   -419.3       \-        0         \-     \-              `f3_fixed_outline.rst`_
@@ -44,4 +45,5 @@ the repair's last figure against its margin of 10 ps.
 .. _c3_mutant_tests.rst: c3_mutant_tests.rst
 .. _t1_clock_tree_trial.rst: t1_clock_tree_trial.rst
 .. _f1_first_full_pass.rst: f1_first_full_pass.rst
+.. _c4_coverage.rst: c4_coverage.rst
 .. _f3_fixed_outline.rst: f3_fixed_outline.rst

@@ -27,21 +27,23 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | C2, workload |
-| Hit latency, request to first data | at most 7 cycles | 6 | C2, workload |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -16.8 ps after placement, ideal clocks | P3 |
-| Placed timing on the way to the tree | within 5% of the period (-62 ps) | -16.8 ps | P3 |
-| Hold at FF, 10 ps uncertainty | slack not negative | not measured (no clock tree) | none |
-| Insertion delay from the corner pin | at most 350 ps | 509 ps at SS, 366 ps at FF (estimate, trial tree) | T1 |
-| Skew across flip-flops | at most 80 ps | 82.5 ps at SS, 71.4 ps at FF (estimate, trial tree) | T1 |
-| Hold buffers | under 10% of standard-cell area | 1.0% (trial tree, before routing) | T1 |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | C3, workload |
+| Hit latency, request to first data | at most 7 cycles | 6 | C3, workload |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) | C3 |
+| Line and branch coverage | at least 90% each | 99.7% of lines, 98.2% of branches | C4 (coverage group) |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -104.6 ps after global routing and its repair (global-route parasitics) | F3c |
+| Placed timing on the way to the tree | within 5% of the period (-62 ps) | -16.8 ps on the trial outline, -64.9 ps on the fixed outline | P3, F3 |
+| Hold at FF, 10 ps uncertainty | slack not negative | -9.8 ps against a 10 ps repair margin after global routing | F3c |
+| Insertion delay from the corner pin | at most 350 ps | 526 ps at SS, 370 ps at FF (estimate, after the tree) | F3 |
+| Skew across flip-flops | at most 80 ps | 113 ps at SS, 87 ps at FF (estimate, after the tree) | F3 |
+| Hold buffers | under 10% of standard-cell area | 5.0% after the tree | F3 |
 | Static IR drop per rail | at most 2% | not measured | none |
-| SLVT cells | at most 25% | 12.5% after placement | P1 (`scripts/slvt_share.py`) |
-| Starting utilisation | 53% | 55% after placement | P3 |
-| Outline | 1.3:1 | 1.3:1 | P1 to P3 (`flow/config.mk`) |
-| Planned size | about 50,000 cells | 70,582 synthesised cells | P3 |
-| Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C2, lockstep |
-| Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C2, errors |
+| SLVT cells | at most 25% | 12.7% after the tree | F1 (`scripts/slvt_share.py`) |
+| Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
+| Outline | 1.3:1 | 1.2995:1 (core 303.156 x 233.28 um) | F3 (`flow/config.mk`) |
+| Planned size | about 50,000 cells | 70,371 synthesised cells | F3 |
+| Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C3, lockstep |
+| Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C3, errors |
 | Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | early run of CI on the placed design |
 
 ## Status
