@@ -87,3 +87,12 @@ the 10 ps margin on one scan input::
     final |       0 |     190 |            0 |    +0.4% |  -9.792 | -24.755 | u_bank_east.g_way[4].booked_row[2]$_DFFE_PP_/SI
 
 The global route with its repair took 59 minutes.
+
+The database after global routing and its repair is drawn below by
+``flow/layout_image.py``: data macros in blue, check macros in green, tag
+macros in violet, the main tag region in red and the checker region in
+orange. The bank channels stay nearly empty below the top of the check
+macros, and the upper part of the east bank channel holds the memory-port
+and refill logic and the sweep's encoder.
+
+.. image:: images/f3c_global_route.png
