@@ -92,7 +92,8 @@ The database after global routing and its repair is drawn below by
 ``flow/layout_image.py``: data macros in blue, check macros in green, tag
 macros in violet, the main tag region in red and the checker region in
 orange. The bank channels stay nearly empty below the top of the check
-macros, and the upper part of the east bank channel holds the memory-port
-and refill logic and the sweep's encoder.
+macros. The upper part of the east bank channel holds most named cells of
+the write-back buffer and the memory port, part of the refill unit and of
+the data path, and the sweep's encoder.
 
 .. image:: images/f3c_global_route.png
