@@ -27,6 +27,6 @@ foreach corner $::env(CORNERS) {
 
 foreach corner $::env(CORNERS) {
   report_clock_latency -clocks {clk ring_clk} -scenes $corner -digits 1
-  report_clock_skew -setup -clocks {clk ring_clk} -scenes $corner -digits 1
-  report_clock_skew -hold -clocks {clk ring_clk} -scenes $corner -digits 1
+  report_clock_skew -setup -clock {clk ring_clk} -scenes $corner -digits 1
+  report_clock_skew -hold -clock {clk ring_clk} -scenes $corner -digits 1
 }
