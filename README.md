@@ -13,11 +13,12 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 `doc/plan.rst`, section 17) and the outline is fixed from its synthesis.
 The latest layout is run F3, described in `runs/runs.rst`.
 
-![Placed l2c_slice, run P3](runs/images/p3_placed.png)
+![Routed l2c_slice, run F3c](runs/images/f3_final.png)
 
-The picture shows run P3 after detailed placement: data macros in blue, check
+The picture shows the final database of run F3c: data macros in blue, check
 macros in green, tag macros in violet, the main tag region in red and the
-checker region in orange. It was drawn by `flow/layout_image.py`.
+checker region in orange, with standard cells and pins. It was drawn by
+`flow/layout_image.py`.
 
 ## Targets and results
 
