@@ -28,6 +28,7 @@ F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9  
 F3     F1 on the fixed outline     detailed place  -64.9    -1.37        \-        \-        \-     37,776          `f3_fixed_outline.rst`_
 F3b    F3, M6 reserve 5%           global route    -357.3   -419.3       \-        0         \-     \-              `f3_fixed_outline.rst`_
 F3c    F3b with GR repair          global route    -104.6   -61.2        -9.8      0         \-     \-              `f3_fixed_outline.rst`_
+F3s    F3c routed, sign-off        GDS, sign-off   -316.8   -234.6       -15.0     0         2      38,764          `f3c_signoff.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1 and P3, overflow
@@ -35,7 +36,9 @@ counts the edges left overflowed by a trial global route of five rip-up
 rounds on the placed design, and for F3b and F3c the cells left overflowed
 by the flow's global route. F1 is given after the tree on placement
 parasitics, and F3b and F3c on global-route parasitics. Their hold column is
-the repair's last figure against its margin of 10 ps.
+the repair's last figure against its margin of 10 ps. F3s is the sign-off of
+the routed F3c, on extracted parasitics, with hold at the fast corner and DRC
+counting the router's remaining violations.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
@@ -47,3 +50,4 @@ the repair's last figure against its margin of 10 ps.
 .. _f1_first_full_pass.rst: f1_first_full_pass.rst
 .. _c4_coverage.rst: c4_coverage.rst
 .. _f3_fixed_outline.rst: f3_fixed_outline.rst
+.. _f3c_signoff.rst: f3c_signoff.rst

@@ -32,14 +32,14 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Hit latency, request to first data | at most 7 cycles | 6 | C3, workload |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) | C3 |
 | Line and branch coverage | at least 90% each | 99.7% of lines, 98.2% of branches | C4 (coverage group) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -104.6 ps after global routing and its repair (global-route parasitics) | F3c |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -316.8 ps over 2,952 endpoints (sign-off, extracted); -3.9 ps at TT | F3c |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -16.8 ps on the trial outline, -64.9 ps on the fixed outline | P3, F3 |
-| Hold at FF, 10 ps uncertainty | slack not negative | -9.8 ps against a 10 ps repair margin after global routing | F3c |
-| Insertion delay from the corner pin | at most 350 ps | 526 ps at SS, 370 ps at FF (estimate, after the tree) | F3 |
-| Skew across flip-flops | at most 80 ps | 113 ps at SS, 87 ps at FF (estimate, after the tree) | F3 |
-| Hold buffers | under 10% of standard-cell area | 5.0% after the tree | F3 |
-| Static IR drop per rail | at most 2% | not measured | none |
-| SLVT cells | at most 25% | 12.7% after the tree | F1 (`scripts/slvt_share.py`) |
+| Hold at FF, 10 ps uncertainty | slack not negative | -15.0 ps over 71 scan inputs (sign-off) | F3c |
+| Insertion delay from the corner pin | at most 350 ps | 524.7 ps at SS, 371.4 ps at FF (final SPEF) | F3c (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 145.4 ps at SS, 117.4 ps at FF (final SPEF) | F3c (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 6.1% | F3c (`scripts/clock_report.tcl`) |
+| Static IR drop per rail | at most 2% | 20.5% on VDD, 23.9% on VSS, at the west-bank data macros (estimate: macro power from the typical-only views and the stated macro power) | F3c (sign-off) |
+| SLVT cells | at most 25% | 13.1% of 84,979 cells | F3c (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
 | Outline | 1.3:1 | 1.2995:1 (core 303.156 x 233.28 um) | F3 (`flow/config.mk`) |
 | Planned size | about 50,000 cells | 70,371 synthesised cells | F3 |
