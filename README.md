@@ -11,7 +11,8 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
 **The design is not signed off.** The RTL is frozen (commit `5af7020`, see
 `doc/plan.rst`, section 17) and the outline is fixed from its synthesis.
-The latest layout is run F3, described in `runs/runs.rst`.
+The latest layout is run F3c, routed to GDS and judged by a full sign-off
+run that fails on timing, drop and gate-level checks (`runs/f3c_signoff.rst`).
 
 ![Routed l2c_slice, run F3c](runs/images/f3_final.png)
 
@@ -59,20 +60,39 @@ Closed:
 - The full RTL, frozen at `5af7020`, and the self-checking testbench with
   nine runs. The sign-off command's mutants group catches 28 of 30 mutants
   (93.3%, control 19 of 20) and its coverage group measures 99.7% of lines
-  and 98.2% of branches (run C3). Both run in CI.
+  and 98.2% of branches (runs C3 and C4). Both run in CI.
 - Constraints of both modes, and the flow through detailed placement on the
   designed floorplan, within the 5% bound at the slow corner (P3).
 - Full scan in eight chains (7 x 2,016 flip-flops in `clk`, 191 in
   `ring_clk`), swapped and stitched by the flow's own scripts, and the outline
   fixed from the frozen RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
+- Routing to GDS (run F3c). The sign-off command's groups lock, design,
+  size, structure, crossings, placement, macros, grid, power, corners,
+  parasitics, sdc, constrained, exceptions, equiv and lvs pass on it
+  (`runs/f3c_signoff.rst`), as do the scan shift simulation, the four-state
+  check, the SLVT share and the hit-latency bound.
 
-Open (also in `signoff/pending` once a full sign-off run has given figures):
-- No full sign-off run has judged a routed design yet. The clock tree,
-  routing and finishing stages are wired into the flow (`make final`) and
-  the latest run is F3.
-- The clock insertion delay exceeds the plan's 350 ps, at 504 to 530 ps at
-  the slow corner in runs F1 and F3 (estimates on placement parasitics),
-  because the tree under the tap has about eight levels of `BUFx12`.
+Open (also in `signoff/pending`, with figures):
+- Setup at SS misses by 316.8 ps over 2,952 endpoints (by 3.9 ps at TT),
+  mostly on paths from the sweep's encoder, placed in the east bank
+  channel, to the west bank. Hold misses by up to 15.0 ps at FF on 71 scan
+  inputs and by 5 ps on three memory read-data inputs. 516 pins exceed the
+  slew limit at SS, and `scan_in[5]` has no port buffer.
+- Static drop is 20.5% on VDD and 23.9% on VSS at the west-bank data macros,
+  against 2% (an estimate, as the macro power is).
+- Gate-level runs fail from all-ones and random starts, and the rtl group
+  finds outputs and registers that differ from the RTL: some memory-port or
+  write-back state is not cleared by the power-up reset. Not yet diagnosed.
+- Two M4 spacing violations remain where the stacked tag macros meet, and
+  three clock pins exceed the clock slew limit at TT.
+- The clock insertion delay exceeds the plan's 350 ps, at 524.7 ps at SS and
+  371.4 ps at FF, and the skew across flip-flops is 145.4 ps at SS (final
+  SPEF, run F3c), because the tree under the tap has about eight levels of
+  `BUFx12`.
+- The placed slack on the fixed outline is -64.9 ps (F3), 2.9 ps beyond the
+  5% bound that P3 met on the trial outline.
+- After the tree the region groups are kept apart from their regions, so
+  the floorplan check on the final database finds them empty.
 - The synthesised size is 42% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - The bank channels hold few cells, so more nets cross the inner data
