@@ -109,8 +109,8 @@ This was not analysed further.
 The final netlist is proved equal to the synthesised one, but both differ
 from the RTL when started from other states than zeros. Gate-level runs
 fail from all-ones starts on the synthesised netlist and from random and
-all-ones starts on the final netlist, within the first cycles after the
-power-up reset::
+all-ones starts on the final netlist, at the first memory requests after
+the power-up reset and sweep::
 
     ERROR 1875 memory: request id 7 has epoch 1, expected 0
     ERROR 1875 memory: write-back with id 4
