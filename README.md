@@ -93,6 +93,10 @@ Open (also in `signoff/pending`, with figures):
   5% bound that P3 met on the trial outline.
 - After the tree the region groups are kept apart from their regions, so
   the floorplan check on the final database finds them empty.
+- `make views` has not yet run to its end, so no hand-off views have been
+  built from a routed design. The synthesis stamp covers the whole of
+  `design.json`, bench entry included, so a change to the bench alone
+  starts the flow again from synthesis.
 - The synthesised size is 42% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - The bank channels hold few cells, so more nets cross the inner data
