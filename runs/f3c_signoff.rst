@@ -56,7 +56,7 @@ equiv           PASS     6 of 6, final netlist proved equal to the synthesised o
 rtl             FAIL     10 of 466 outputs, 2,332 of 14,317 registers differ
 gatesim         FAIL     0 of 18, every run from all-ones or random starts
 lvs             PASS     7 of 7
-drc             \-       not finished when this record was written, see section 6
+drc             FAIL     91,017 items in 76 of 149 windows, see section 6
 goals           ERROR    the part without the bench has no bench figures
 ==============  =======  ==================================================================
 
@@ -146,4 +146,19 @@ Every miss stands in ``signoff/pending`` with its figure. The figures that
 6. DRC
 ----------------
 
-The drc group was still running when this record was written.
+The drc group splits the GDS into 149 windows. When this record was
+written, 76 of them had finished with 91,017 reported items, by rule::
+
+    24086 V5.M6.AUX.2
+    10988 M8.W.2
+    10717 V7.M8.AUX.2
+    10654 V2.M3.AUX.2
+     5540 M8.S.1
+     5442 LIG.S.4-5
+     5432 M8.S.6
+     3894 M4.S.5
+     2642 V8.S.1-2
+
+The M8 and V7/V8 rules point at the power mesh and its via arrays, and the
+V2 and V5 rules at routed vias. None has been analysed yet, and the drc
+group counts as failed.
