@@ -56,7 +56,7 @@ equiv           PASS     6 of 6, final netlist proved equal to the synthesised o
 rtl             FAIL     10 of 466 outputs, 2,332 of 14,317 registers differ
 gatesim         FAIL     0 of 18, every run from all-ones or random starts
 lvs             PASS     7 of 7
-drc             FAIL     91,017 items in 76 of 149 windows, see section 6
+drc             FAIL     3 rules: M8.S.1, V8.S.1-2 (mesh vias), M6.W.3 (trunk)
 goals           ERROR    the part without the bench has no bench figures
 ==============  =======  ==================================================================
 
@@ -146,19 +146,15 @@ Every miss stands in ``signoff/pending`` with its figure. The figures that
 6. DRC
 ----------------
 
-The drc group splits the GDS into 149 windows. When this record was
-written, 76 of them had finished with 91,017 reported items, by rule::
+The drc group ran the deck on 149 of the die's 744 windows in 51 minutes.
+It judged three rules::
 
-    24086 V5.M6.AUX.2
-    10988 M8.W.2
-    10717 V7.M8.AUX.2
-    10654 V2.M3.AUX.2
-     5540 M8.S.1
-     5442 LIG.S.4-5
-     5432 M8.S.6
-     3894 M4.S.5
-     2642 V8.S.1-2
+    fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (151.66, 123.09) in l2c_slice, (151.86, 123.09) in l2c_slice, (154.40, 123.15) in l2c_slice and 1 more; stock blocks have none
+    fail rule/M8.S.1: 6686 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (211.79, 178.22) in l2c_slice, (218.27, 178.22) in l2c_slice, (211.79, 178.25) in l2c_slice and 6683 more; stock blocks have none
+    fail rule/V8.S.1-2: 3306 of 'Min. spacing between V8 : 57.nm' at (218.10, 181.49) in l2c_slice, (211.62, 181.49) in l2c_slice, (211.96, 180.41) in l2c_slice and 3303 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    note: 108238 markers lie in 21 rules that stock blocks break too, and are not judged
 
-The M8 and V7/V8 rules point at the power mesh and its via arrays, and the
-V2 and V5 rules at routed vias. None has been analysed yet, and the drc
-group counts as failed.
+The M8 and V8 markers lie in the via arrays between the M8 and M9 straps,
+which need a wider cut pitch in ``flow/pdn.tcl``. The M6 markers lie where
+the clk trunk's double-width rule reaches the tap, whose width is an even
+multiple of the minimum. Neither has been fixed yet.
