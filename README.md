@@ -84,7 +84,9 @@ Open (also in `signoff/pending`, with figures):
   finds outputs and registers that differ from the RTL: some memory-port or
   write-back state is not cleared by the power-up reset. Not yet diagnosed.
 - Two M4 spacing violations remain where the stacked tag macros meet, and
-  three clock pins exceed the clock slew limit at TT.
+  three clock pins exceed the clock slew limit at TT. The DRC deck finds
+  M8 and V8 spacing errors in the via arrays between the M8 and M9 straps
+  and four M6 width errors where the trunk's double width meets the tap.
 - The clock insertion delay exceeds the plan's 350 ps, at 524.7 ps at SS and
   371.4 ps at FF, and the skew across flip-flops is 145.4 ps at SS (final
   SPEF, run F3c), because the tree under the tap has about eight levels of
