@@ -38,6 +38,27 @@ foreach {region_name variable} {tag_main MAIN_REGION_INSTANCES tag_checker CHECK
 # nearest point inside; others are moved just past the nearest edge of the
 # region that faces free core.
 set core [$block getCoreArea]
+
+# Repair places an input port's buffer beside its pin, outside the core. It is
+# moved just inside first, so that one in front of a region is moved out of it
+# below (two on the north edge, above tag_main, stopped the legaliser).
+set clamped 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [$inst isFixed]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set x [$cell xMin]
+  set y [$cell yMin]
+  set new_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$cell getDX])}]
+  set new_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$cell getDY])}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr clamped
+  }
+}
+utl::info FLW 23 "$clamped cells outside the core moved inside."
+
 foreach region [$block getRegions] {
   if {[$region getRegionType] ne "EXCLUSIVE"} {
     continue
