@@ -118,36 +118,26 @@ VDD = [
     ["M9", 20.628, 160.800], ["M9", 20.628, 164.800], ["M9", 20.628, 168.800], ["M9", 20.628, 172.800], ["M9", 20.628, 176.800],
     ["M9", 14.148, 210.800], ["M9", 14.148, 214.800], ["M9", 14.148, 218.800], ["M9", 14.148, 222.800], ["M9", 14.148, 226.800],
     ["M9", 20.628, 210.800], ["M9", 20.628, 214.800], ["M9", 20.628, 218.800], ["M9", 20.628, 222.800], ["M9", 20.628, 226.800],
-    ["M9", 59.508, 10.800], ["M9", 59.508, 14.800], ["M9", 59.508, 18.800], ["M9", 59.508, 22.800], ["M9", 59.508, 26.800],
     ["M9", 65.988, 10.800], ["M9", 65.988, 14.800], ["M9", 65.988, 18.800], ["M9", 65.988, 22.800], ["M9", 65.988, 26.800],
     ["M9", 72.468, 10.800], ["M9", 72.468, 14.800], ["M9", 72.468, 18.800], ["M9", 72.468, 22.800], ["M9", 72.468, 26.800],
-    ["M9", 59.508, 60.800], ["M9", 59.508, 64.800], ["M9", 59.508, 68.800], ["M9", 59.508, 72.800], ["M9", 59.508, 76.800],
     ["M9", 65.988, 60.800], ["M9", 65.988, 64.800], ["M9", 65.988, 68.800], ["M9", 65.988, 72.800], ["M9", 65.988, 76.800],
     ["M9", 72.468, 60.800], ["M9", 72.468, 64.800], ["M9", 72.468, 68.800], ["M9", 72.468, 72.800], ["M9", 72.468, 76.800],
-    ["M9", 59.508, 110.800], ["M9", 59.508, 114.800], ["M9", 59.508, 118.800], ["M9", 59.508, 122.800], ["M9", 59.508, 126.800],
     ["M9", 65.988, 110.800], ["M9", 65.988, 114.800], ["M9", 65.988, 118.800], ["M9", 65.988, 122.800], ["M9", 65.988, 126.800],
     ["M9", 72.468, 110.800], ["M9", 72.468, 114.800], ["M9", 72.468, 118.800], ["M9", 72.468, 122.800], ["M9", 72.468, 126.800],
-    ["M9", 59.508, 160.800], ["M9", 59.508, 164.800], ["M9", 59.508, 168.800], ["M9", 59.508, 172.800], ["M9", 59.508, 176.800],
     ["M9", 65.988, 160.800], ["M9", 65.988, 164.800], ["M9", 65.988, 168.800], ["M9", 65.988, 172.800], ["M9", 65.988, 176.800],
     ["M9", 72.468, 160.800], ["M9", 72.468, 164.800], ["M9", 72.468, 168.800], ["M9", 72.468, 172.800], ["M9", 72.468, 176.800],
-    ["M9", 59.508, 210.800], ["M9", 59.508, 214.800], ["M9", 59.508, 218.800], ["M9", 59.508, 222.800], ["M9", 59.508, 226.800],
     ["M9", 65.988, 210.800], ["M9", 65.988, 214.800], ["M9", 65.988, 218.800], ["M9", 65.988, 222.800], ["M9", 65.988, 226.800],
     ["M9", 72.468, 210.800], ["M9", 72.468, 214.800], ["M9", 72.468, 218.800], ["M9", 72.468, 222.800], ["M9", 72.468, 226.800],
     ["M9", 111.348, 10.800], ["M9", 111.348, 14.800], ["M9", 111.348, 18.800], ["M9", 111.348, 22.800], ["M9", 111.348, 26.800],
     ["M9", 117.828, 10.800], ["M9", 117.828, 14.800], ["M9", 117.828, 18.800], ["M9", 117.828, 22.800], ["M9", 117.828, 26.800],
-    ["M9", 124.308, 10.800], ["M9", 124.308, 14.800], ["M9", 124.308, 18.800], ["M9", 124.308, 22.800], ["M9", 124.308, 26.800],
     ["M9", 111.348, 60.800], ["M9", 111.348, 64.800], ["M9", 111.348, 68.800], ["M9", 111.348, 72.800], ["M9", 111.348, 76.800],
     ["M9", 117.828, 60.800], ["M9", 117.828, 64.800], ["M9", 117.828, 68.800], ["M9", 117.828, 72.800], ["M9", 117.828, 76.800],
-    ["M9", 124.308, 60.800], ["M9", 124.308, 64.800], ["M9", 124.308, 68.800], ["M9", 124.308, 72.800], ["M9", 124.308, 76.800],
     ["M9", 111.348, 110.800], ["M9", 111.348, 114.800], ["M9", 111.348, 118.800], ["M9", 111.348, 122.800], ["M9", 111.348, 126.800],
     ["M9", 117.828, 110.800], ["M9", 117.828, 114.800], ["M9", 117.828, 118.800], ["M9", 117.828, 122.800], ["M9", 117.828, 126.800],
-    ["M9", 124.308, 110.800], ["M9", 124.308, 114.800], ["M9", 124.308, 118.800], ["M9", 124.308, 122.800], ["M9", 124.308, 126.800],
     ["M9", 111.348, 160.800], ["M9", 111.348, 164.800], ["M9", 111.348, 168.800], ["M9", 111.348, 172.800], ["M9", 111.348, 176.800],
     ["M9", 117.828, 160.800], ["M9", 117.828, 164.800], ["M9", 117.828, 168.800], ["M9", 117.828, 172.800], ["M9", 117.828, 176.800],
-    ["M9", 124.308, 160.800], ["M9", 124.308, 164.800], ["M9", 124.308, 168.800], ["M9", 124.308, 172.800], ["M9", 124.308, 176.800],
     ["M9", 111.348, 210.800], ["M9", 111.348, 214.800], ["M9", 111.348, 218.800], ["M9", 111.348, 222.800], ["M9", 111.348, 226.800],
     ["M9", 117.828, 210.800], ["M9", 117.828, 214.800], ["M9", 117.828, 218.800], ["M9", 117.828, 222.800], ["M9", 117.828, 226.800],
-    ["M9", 124.308, 210.800], ["M9", 124.308, 214.800], ["M9", 124.308, 218.800], ["M9", 124.308, 222.800], ["M9", 124.308, 226.800],
     ["M9", 163.188, 10.800], ["M9", 163.188, 14.800], ["M9", 163.188, 18.800], ["M9", 163.188, 22.800], ["M9", 163.188, 26.800],
     ["M9", 169.668, 10.800], ["M9", 169.668, 14.800], ["M9", 169.668, 18.800], ["M9", 169.668, 22.800], ["M9", 169.668, 26.800],
     ["M9", 163.188, 60.800], ["M9", 163.188, 64.800], ["M9", 163.188, 68.800], ["M9", 163.188, 72.800], ["M9", 163.188, 76.800],
