@@ -333,7 +333,12 @@ for name, kind, key, where in planned_regions:
         ok = box[1] >= core_y0 + bank_height - 0.01 and abs(box[3] - core_y1) < 0.01 and box[0] < middle < box[2]
     report(ok, f"region {name} place", f"({box[0]:.1f}, {box[1]:.1f}) - ({box[2]:.1f}, {box[3]:.1f}) in {where}")
     prefixes = setting(key).split()
-    members = {inst.getName() for group in region.getGroups() for inst in group.getInsts()}
+    # After the tree the flow keeps each group apart from its region, so the
+    # group of the region's name gives the members then.
+    groups = list(region.getGroups())
+    if not groups and block.findGroup(name) is not None:
+        groups = [block.findGroup(name)]
+    members = {inst.getName() for group in groups for inst in group.getInsts()}
     expected = {inst.getName() for inst in cells
                 if any(re.match(re.escape(prefix) + r"[./]", inst.getName()) for prefix in prefixes)}
     report(expected and expected <= members, f"region {name} cells",
