@@ -18,19 +18,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 0.48 um M9 straps, but the routed F3c layout read 143 mV on VDD, all of it
 # at the data macros midway between two bump columns. A static solve of the
 # placed F6 design with only the grid changed (macros at their 6 and 1.5 mW,
-# the rest spread by cell area) put most of that drop in M9:
+# the rest spread by cell area; run I1) put most of that drop in M9:
 #
-#   grid                                     VDD      VSS
-#   M9 0.48 um, M8 every second rail gap    110 mV   120 mV
-#   M9 2.0 um, M8 every gap, 0.16 um M8     44 mV    29 mV
-#     over the macros
-#   same, M9 taken as lossless              5 mV
+#   M9 straps             M8 straps                 VDD      VSS
+#   0.48 um every 6.48    every second rail gap    110 mV   120 mV
+#   2.0 um every 6.48     every gap, 0.16 over     44 mV    29 mV
+#                         the macros
+#   same, M9 lossless                              5 mV
+#   1.6 um every 5.4      as above                 43 mV    23 mV
 #
-# So M9 is as wide as the wide-metal spacing allows at this pitch (2.0 um,
-# 1.24 um apart, against 1.0 um for widths from 1.0 um), and M8 fills every
-# gap between rails. The drop still exceeds the budget: feeding the straps
-# beside the pads only, the mesh on M8 and M9 cannot carry a data macro's
-# 8.6 mA over the 25 um to the nearest pad within 14 mV.
+# So M8 fills every gap between rails, and M9 is as wide as the bank
+# channels allow: every row segment between two macro halos (7.5 um) must be
+# crossed by a whole strap of each rail, so pitch and width add up to less
+# than 7.5 um (pdngen stopped on the channels with 2.0 um every 6.48, PDN-0179),
+# and straps of 1.0 um and more must stand 1.0 um apart. The drop still
+# exceeds the budget: fed only at the straps under the pads, the mesh cannot
+# carry a data macro's 8.6 mA over the 25 um to the nearest pad within 14 mV.
 
 # --------------------------------------------------------------
 #  Core grid
@@ -50,12 +53,12 @@ add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.19 -pitch 0.54 -offse
 # The M9 straps run out to the die edge. Ending at the core edge, where the
 # outer rails lie half outside, wide straps lost every stack on those rails
 # (PDN-0195), and the outer rows of VSS were left unconnected.
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.62 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.62 -extend_to_boundary
 
 # The stacked cuts stand 0.34 um apart along the rails, for the V6 spacing,
 # and 0.114 um across, for V8. Two columns of cuts keep a stack as narrow as
-# under the former 0.48 um straps, so it blocks no more vertical tracks on
-# M3, M5 and M7.
+# under the former 0.48 um straps, so that the stacks block few vertical
+# tracks on M3, M5 and M7 (14% at this pitch, against 12% before).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
