@@ -85,3 +85,28 @@ ci-place: global-place
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 	openroad -python -exit $(FLOW_ROOT)/flow/layout_image.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place.png
+
+# --------------------------------------------------------------
+#  Grid estimate
+# --------------------------------------------------------------
+
+# A static drop estimate of the grid in GRID_TCL, built afresh on a placed
+# database, with the planned macro power and the rest of GRID_TOTAL_MW (the
+# F3c sign-off's power) spread over the cells. Outside CI.
+GRID_ODB      ?= $(FLOW_RESULTS)/3_place.odb
+GRID_TCL      ?= $(FLOW_ROOT)/flow/pdn.tcl
+GRID_TOTAL_MW ?= 136
+GRID_OUT      ?= $(FLOW_WORK)/grid
+
+.PHONY: grid-solve
+
+grid-solve:
+	@mkdir -p $(GRID_OUT)
+	python3 $(FLOW_ROOT)/scripts/bump_sources.py --pdn $(GRID_TCL) --tcl $(GRID_OUT)/sources.tcl > /dev/null
+	env GRID_ODB=$(GRID_ODB) GRID_TCL=$(GRID_TCL) GRID_SOURCES=$(GRID_OUT)/sources.tcl \
+	    GRID_MACRO_MW="$$(python3 -c 'import sys, tomllib; \
+	        print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
+	        $(FLOW_ROOT)/signoff/l2c_slice.limits.toml)" \
+	    GRID_TOTAL_MW=$(GRID_TOTAL_MW) GRID_VOLTS=0.7 GRID_POINT_UM=0.48 GRID_OUT=$(GRID_OUT) \
+	    openroad -exit -no_init $(FLOW_ROOT)/flow/grid_solve.tcl > $(GRID_OUT)/grid_solve.log 2>&1
+	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(GRID_OUT)/grid_solve.log

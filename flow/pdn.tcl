@@ -16,16 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at one bump per rail in 50 x 50 um along the M9 straps under its 16 um pad.
 # The sheet estimate (mesh of M8 and M9 around a point feed) gave 8 mV with
 # 0.48 um M9 straps, but the routed F3c layout read 143 mV on VDD, all of it
-# at the data macros midway between two bump columns. A static solve of the
-# placed F6 design with only the grid changed (macros at their 6 and 1.5 mW,
-# the rest spread by cell area; run I1) put most of that drop in M9:
+# at the data macros midway between two bump columns. The estimate of
+# flow/grid_solve.tcl (make grid-solve) on the placed F6 design, with only the
+# grid changed, puts most of the drop in M9 (run I1):
 #
-#   M9 straps             M8 straps                 VDD      VSS
-#   0.48 um every 6.48    every second rail gap    110 mV   120 mV
-#   2.0 um every 6.48     every gap, 0.16 over     44 mV    29 mV
-#                         the macros
-#   same, M9 lossless                              5 mV
-#   1.6 um every 5.4      as above                 43 mV    23 mV
+#   M9 straps             M8 straps                           VDD      VSS
+#   0.48 um every 6.48    every second rail gap              101 mV   109 mV
+#   1.6 um every 5.4      every gap, 0.16 um over macros      39 mV    21 mV
 #
 # So M8 fills every gap between rails, and M9 is as wide as the bank
 # channels allow: every row segment between two macro halos (7.5 um) must be

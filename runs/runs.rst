@@ -36,6 +36,7 @@ F5b    F5, GR repair setup only    detailed route  -44.3    -2.4         \-     
 E1     F3c, ECO with setup pass    ECO, routed     -540.0   \-           4.3       \-        2      \-              `e1_eco_trials.rst`_
 E2     F3c, ECO without it         ECO, routed     -437.4   \-           6.9       \-        2      \-              `e1_eco_trials.rst`_
 F6     F5, registers kept          clock tree      \-       \-           -43.5     \-        \-     35,777 (synth)  `f6_register_names.rst`_
+I1     F6 placed, grid estimate    grid estimate   \-       \-           \-        \-        \-     \-              `i1_grid_estimate.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1 and P3, overflow
@@ -70,3 +71,4 @@ hold repair, and its area is the synthesised one.
 .. _e1_eco_trials.rst: e1_eco_trials.rst
 .. _f5_datapath_and_tree.rst: f5_datapath_and_tree.rst
 .. _f6_register_names.rst: f6_register_names.rst
+.. _i1_grid_estimate.rst: i1_grid_estimate.rst

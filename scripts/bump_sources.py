@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
     parser.add_argument("--pdn", default=str(ROOT / "flow/pdn.tcl"))
     parser.add_argument("--update", metavar="TOML", help="replace the block at the end of this configuration")
+    parser.add_argument("--tcl", metavar="FILE", help="also write the points as Tcl lists, for flow/grid_solve.tcl")
     arguments = parser.parse_args()
 
     settings = make_settings(Path(arguments.config))
@@ -131,6 +132,12 @@ def main():
 
     summary = ", ".join(f"{len(bumps[net])} {net} bumps with {sum(len(row) for _, _, row in points[net])} points"
                         for net in ("VDD", "VSS"))
+    if arguments.tcl:
+        with open(arguments.tcl, "w") as tcl:
+            for net in ("VDD", "VSS"):
+                flat = " ".join(f"{{{px:.3f} {py:.3f}}}" for _, _, row in points[net] for px, py in row)
+                tcl.write(f"set grid_sources({net}) {{{flat}}}\n")
+        print(f"BUMPS {arguments.tcl}: {summary}")
     if arguments.update:
         target = Path(arguments.update)
         text = target.read_text()
