@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run I1: Grid Estimate on a Placed Design
-=====================================
+========================================
 
 The F3c sign-off read a static drop of 20.5% on VDD and 23.9% on VSS
 against the limit of 2%. The solver's own report put the worst node at the
