@@ -234,9 +234,12 @@ proc scan_units {insts} {
 
 # A chain runs north and south through columns of equal width, starting at
 # the south edge, where the scan pins are. Empty columns are skipped.
-proc scan_serpentine {units width_um} {
+proc scan_serpentine {units width_um {pitch_um ""}} {
   global scan_column_pitch scan_dbu
-  set columns [expr {max(2, 2 * int(round($width_um / (2.0 * $scan_column_pitch))))}]
+  if {$pitch_um eq ""} {
+    set pitch_um $scan_column_pitch
+  }
+  set columns [expr {max(2, 2 * int(round($width_um / (2.0 * $pitch_um))))}]
   set x0 [tcl::mathfunc::min {*}[lmap unit $units {lindex $unit 0}]]
   set step [expr {max(1.0, $width_um * $scan_dbu / $columns)}]
   for {set column 0} {$column < $columns} {incr column} {
@@ -285,9 +288,53 @@ proc scan_width {units} {
   return [expr {([lindex $xs end] - [lindex $xs 0]) / double($scan_dbu)}]
 }
 
-# Strips of equal flip-flop count from west to east. A pair that would
+# Flip-flops behind one clock gate form one unit, ordered inside by their own
+# serpentine and placed at their centre. After the tree a gated branch can be
+# clocked up to 100 ps apart from the free one, and each change of branch
+# along a chain is a shift path that needs hold buffers: stitched by location
+# alone, the chains of F7 changed clock net 6,736 times in 14,210 flip-flops.
+proc scan_clock_net {unit} {
+  set pin [scan_clock_pin [lindex $unit 3 0]]
+  return [[$pin getNet] getName]
+}
+
+proc scan_gate_units {units root} {
+  global scan_column_pitch scan_dbu
+  set free {}
+  set gated [dict create]
+  foreach unit $units {
+    set net [scan_clock_net $unit]
+    if {$net eq $root} {
+      lappend free $unit
+    } else {
+      dict lappend gated $net $unit
+    }
+  }
+  foreach net [lsort [dict keys $gated]] {
+    set group [dict get $gated $net]
+
+    # Columns about as far apart as the flip-flops along them, so that a
+    # group spread over a bank is not crossed every 2 um
+    set width  [scan_width $group]
+    set ys     [lsort -integer [lmap unit $group {lindex $unit 1}]]
+    set height [expr {max(1.0, ([lindex $ys end] - [lindex $ys 0]) / double($scan_dbu))}]
+    set pitch  [expr {max($scan_column_pitch, $width / max(1.0, sqrt([llength $group] * $width / $height)))}]
+    set order  [scan_serpentine $group $width $pitch]
+    set members {}
+    foreach unit $order {
+      lappend members {*}[lindex $unit 3]
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap unit $group {lindex $unit 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap unit $group {lindex $unit 1}]] / double([llength $group]))}]
+    lappend free [list $x $y 0 $members]
+  }
+  utl::info FLW 722 "scan_stitch: [dict size $gated] gated clock nets kept together in their chains"
+  return $free
+}
+
+# Strips of equal flip-flop count from west to east. A unit that would
 # overfill a strip waits for the next one.
-set core_units [lsort -integer -index 0 [scan_units $core_flops]]
+set core_units [lsort -integer -index 0 [scan_gate_units [scan_units $core_flops] clk]]
 set total [llength $core_flops]
 set strips {}
 set waiting {}
