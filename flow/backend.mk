@@ -39,7 +39,7 @@ global-route: cts
 	$(call backend_stage,global-route,cts,$(FLOW_ROOT)/flow/route.tcl,Routing,5_1_grt.odb,do-5_1_grt)
 
 route: global-route
-	$(call backend_stage,route,global-route,$(FLOW_ROOT)/flow/route.tcl,Routing,5_route.odb,\
+	$(call backend_stage,route,global-route,$(addprefix $(FLOW_ROOT)/flow/,route.tcl detail_route.tcl),Routing,5_route.odb,\
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
