@@ -37,6 +37,8 @@ E1     F3c, ECO with setup pass    ECO, routed     -540.0   \-           4.3    
 E2     F3c, ECO without it         ECO, routed     -437.4   \-           6.9       \-        2      \-              `e1_eco_trials.rst`_
 F6     F5, registers kept          clock tree      \-       \-           -43.5     \-        \-     35,777 (synth)  `f6_register_names.rst`_
 I1     F6 placed, grid estimate    grid estimate   \-       \-           \-        \-        \-     \-              `i1_grid_estimate.rst`_
+F7     F6, port buffers            detailed route  0.6      0.0          -20.9     0         13     \-              `f7_f8_grid_and_chains.rst`_
+F8     F7, grid, grouped chains    global route    -85.3    -1.29        8.7       0         \-     \-              `f7_f8_grid_and_chains.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1 and P3, overflow
@@ -52,9 +54,10 @@ after the setup repair that follows global routing (its hold figure is the
 one the hold pass stood at when it was stopped). F5b's timing is that of
 its global route, and its DRC count the router's when it was stopped. E1 and E2
 are given on the ECO stage's own extraction, with hold at the fast corner.
-F6
-stopped in the tree's
-hold repair, and its area is the synthesised one.
+F6 stopped in the tree's hold repair, and its area is the synthesised one.
+F7 and F8 are given after the setup repair that follows global routing, with
+the tree's last hold figure; F7's DRC count is the router's when it was
+stopped.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
@@ -72,3 +75,4 @@ hold repair, and its area is the synthesised one.
 .. _f5_datapath_and_tree.rst: f5_datapath_and_tree.rst
 .. _f6_register_names.rst: f6_register_names.rst
 .. _i1_grid_estimate.rst: i1_grid_estimate.rst
+.. _f7_f8_grid_and_chains.rst: f7_f8_grid_and_chains.rst

@@ -13,9 +13,10 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 and the outline is fixed from its synthesis. One change has been made since,
 for timing, with its reason (`doc/plan.rst`, section 17). The latest layout
 judged by a full sign-off run is F3c (`runs/f3c_signoff.rst`), which fails
-on timing, drop, DRC and the RTL comparison. The layout fixes, the datapath
-change and the gated-branch buffers that followed from it are in run F5
-(`runs/f5_datapath_and_tree.rst`).
+on timing, drop, DRC and the RTL comparison. The fixes that followed reached
+detailed routing in run F7, and the new power grid and scan chains grouped
+by clock gate reached global routing in run F8
+(`runs/f7_f8_grid_and_chains.rst`); neither has been signed off yet.
 
 ![Routed l2c_slice, run F3c](runs/images/f3_final.png)
 
@@ -37,13 +38,13 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) | C3 |
 | Line and branch coverage | at least 90% each | 99.7% of lines, 98.2% of branches | C4 (coverage group) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -316.8 ps over 2,952 endpoints (sign-off, extracted); -3.9 ps at TT | F3c |
-| `clk` setup at SS after the datapath change | slack not negative | -44.3 ps over 176 endpoints on global-route parasitics (flow's estimate, not sign-off) | F5b |
+| `clk` setup at SS after the datapath change | slack not negative | +0.6 ps on global-route parasitics (flow's estimate, not sign-off); -85.3 ps over 96 endpoints with the new grid and chains | F7, F8 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -16.8 ps on the trial outline, -64.9 ps on the fixed outline | P3, F3 |
 | Hold at FF, 10 ps uncertainty | slack not negative | -15.0 ps over 71 scan inputs (sign-off) | F3c |
 | Insertion delay from the corner pin | at most 350 ps | 524.7 ps at SS, 371.4 ps at FF (final SPEF) | F3c (`scripts/clock_report.tcl`) |
 | Skew across flip-flops | at most 80 ps | 145.4 ps at SS, 117.4 ps at FF (final SPEF) | F3c (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 6.1% | F3c (`scripts/clock_report.tcl`) |
-| Static IR drop per rail | at most 2% | 20.5% on VDD, 23.9% on VSS, at the west-bank data macros (estimate: macro power from the typical-only views and the stated macro power) | F3c (sign-off) |
+| Hold buffers | under 10% of standard-cell area | 6.1%; the tree's repair inserted 11,173 buffers in F7 and 3,240 in F8, whose chains keep each clock gate's flip-flops together | F3c (`scripts/clock_report.tcl`), F7, F8 |
+| Static IR drop per rail | at most 2% | 20.5% on VDD, 23.9% on VSS, at the west-bank data macros (estimate: macro power from the typical-only views and the stated macro power); the new grid is estimated at 5.5% and 3.0% on a placed design | F3c (sign-off), I1 (`make grid-solve`) |
 | SLVT cells | at most 25% | 13.1% of 84,979 cells | F3c (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
 | Outline | 1.3:1 | 1.2995:1 (core 303.156 x 233.28 um) | F3 (`flow/config.mk`) |
@@ -81,11 +82,12 @@ Closed:
 
 Open (also in `signoff/pending`, with figures):
 - The layout fixes below are in the flow but no layout with them has been
-  through sign-off. Run F5b was stopped in detailed routing at 22
-  violations, because the remaining iterations and the sign-off run would
-  not have fitted in the working session (`runs/f5_datapath_and_tree.rst`),
-  and run F6, the first with
-  the present synthesis hook, hold margin and grid, was stopped at the tree.
+  through sign-off. Run F7 met setup at global routing (+0.6 ps) and was
+  stopped in its 53rd round of detailed routing, whose stubborn-tile rounds
+  took up to 14 minutes each; the router now stops after 30 rounds. Run F8,
+  with the new grid and chains, reads -85.3 ps over 96 endpoints at global
+  routing, and which of its two changes costs that setup is not yet known
+  (`runs/f7_f8_grid_and_chains.rst`).
 - Setup at SS misses by 316.8 ps over 2,952 endpoints in F3c (by 3.9 ps at
   TT), nearly all from the execute stage's set field through the data
   decoders. The RTL change of `doc/plan.rst`, section 17 takes the set out
@@ -94,16 +96,19 @@ Open (also in `signoff/pending`, with figures):
   on three memory read-data inputs in F3c. 516 pins exceed the slew limit at
   SS; the repair now keeps a 20% slew margin. `scan_in[5]` had no port
   buffer; every scan input now has one (`flow/scan_stitch.tcl`).
-- The hold repair cannot mend scan inputs whose chain neighbour is clocked
-  up to 90 ps earlier, where a leaf of the ungated tree drives its
-  registers through 72 ps of wire (F5). At a margin of 25 ps it inserted
-  16,073 buffers. The margin is back at 10 ps, and the repair after global
-  routing mends setup only.
-- Static drop is 20.5% on VDD and 23.9% on VSS at the west-bank data macros,
-  against 2% (an estimate, as the macro power is). Vertical straps over the
-  macros were tried on M7, which breaks the rule of power on M8 and M9 only,
-  and on M9, where pdngen then cut the core's straps over the halos and left
-  channel cells without supply; neither is in the flow.
+- Stitched by location alone, the chains changed clock net at 6,736 of
+  their shift paths, each with up to 100 ps of skew between gated and free
+  branches, and the tree's hold repair inserted 11,173 buffers (F7). The
+  chains now keep each clock gate's flip-flops together (51 changes), and
+  F8's repair inserted 3,240 and left no miss at its margin, for 53 mm of
+  chain wire instead of 21 mm.
+- Static drop is 20.5% on VDD and 23.9% on VSS at the west-bank data macros
+  in F3c, against 2% (an estimate, as the macro power is). The drop lies in
+  the thin M9 straps between bump columns, not in the macro stacks (run
+  I1, `runs/i1_grid_estimate.rst`). The grid now has 1.6 um M9 straps every
+  5.4 um and M8 in every rail gap, which `make grid-solve` estimates at
+  5.5% and 3.0% on a placed design, still over 2%; no routed layout with it
+  has been judged.
 - The rtl group of F3c fails on registers that synthesis renamed or merged
   (`runs/f6_register_names.rst`); none is a functional difference. The
   synthesis hook now keeps every register bit, and the group passes on the
@@ -121,8 +126,10 @@ Open (also in `signoff/pending`, with figures):
   `BUFx12`.
 - The placed slack on the fixed outline is -64.9 ps (F3), 2.9 ps beyond the
   5% bound that P3 met on the trial outline.
-- After the tree the region groups are kept apart from their regions, so
-  the floorplan check on the final database finds them empty.
+- After the tree the region groups are kept apart from their regions. The
+  floorplan check now takes the members from the groups and, on F3c's
+  final database, finds 3 and 7 members outside the two regions and 341 and
+  545 other cells, clock leaf and repair buffers, inside them.
 - `make views` has not yet run to its end in the flow, so no hand-off views
   have been built from a routed design by it. Its script wrote the fast
   timing model and the abstract of F3c when run by hand.
@@ -185,6 +192,7 @@ The project needs these installed tools.
 | `make own-checks` | the own checks on the routed design: scan shift, four-state reset, clocks, SLVT share, floorplan, hit latency |
 | `make views` | the hand-off views: GDS, netlist, SDC, LEF abstract and a timing model for each corner |
 | `make eco` | repairs slew and hold on the finished layout with its extraction, routes the changes and writes `7_eco.*` beside the final results |
+| `make grid-solve` | a static drop estimate of the grid in `flow/pdn.tcl`, built afresh on the placed design (not a sign-off figure) |
 
 Results land in `build/`, which is never committed.
 
