@@ -1058,35 +1058,43 @@ over a bank then draws about 4.3 mW, 6.1 mA at 0.7 V. To hold 14 mV, the
 grid's resistance from a bump's source points to the farthest load of its
 cell must stay below about 2.3 ohm.
 
-The mesh that meets this budget is listed below. Each rail has its own
-straps, so the pitch is that of one rail.
+The mesh is listed below. Each rail has its own straps, so the pitch is
+that of one rail.
 
 =====  ==========  ======================  ===================================
 Layer  Width       Pitch                   Role
 =====  ==========  ======================  ===================================
-M9     0.48 um     6.48 um                 vertical straps fed at the bumps
-M8     0.08 um     1.08 um over cells,     horizontal straps between the rails
-                   0.768 um over macros
+M9     1.6 um      5.4 um, to the die      vertical straps fed at the bumps
+                   edge
+M8     0.08 um     0.54 um over cells      horizontal straps, one in every
+                                           gap between two rails
+M8     0.16 um     0.768 um over macros    horizontal straps between the
+                                           macros' M4 supply strips
 M1/M2  0.018 um    0.54 um                 standard-cell rails
 =====  ==========  ======================  ===================================
 
-The M8 straps over cells stand midway between two rails, so that their cuts
-and those of the rail stacks keep the M8 and V8 spacing. Run F5 also had
-vertical straps over the macros, on M7, to join every M4 supply strip to the
-mesh within 1.6 um. That puts power below M8 against the layer plan, and the
-same straps on M9 made pdngen cut the core's M9 straps over the macro halos,
-which left 1,001 cells of the bank channels without supply, so the macro
-grid is back to its M8 straps and stacks.
+The first grid of this plan (M9 0.48 um every 6.48 um, M8 in every second
+rail gap) was sized by a first-order sheet estimate at 8.2 mV, but the
+routed F3c layout read 20.5% on VDD and 23.9% on VSS. The drop lies in the
+M9 straps between bump columns: a data macro midway between two columns of
+its rail sends 8.6 mA along 25 um of strap to the nearest pads (run I1).
+``make grid-solve`` (``flow/grid_solve.tcl``) estimates a grid on a placed
+design, with the macros at the powers above and the rest of the total spread
+over the cells by area. It reads 101 and 109 mV for the first grid and 39
+and 21 mV (5.5% and 3.0%) for the one above, which therefore still misses
+the limit.
 
-A first-order estimate of this mesh, with the sheet resistances that the
-power-grid script assumes, gives 7.6 mV across a bump cell over standard
-cells and 8.2 mV at the worst place, a check macro in a bank. That leaves
-5.8 mV for the cuts between M8 and M9 and for the bumps. Every row segment
-between two macro halos is crossed by straps of both rails, because the M9
-pitch plus one strap (6.96 um) is below the narrowest segment, the 7.56 um
-beside the check macros. The static drop analysis of the routed design at the workload's
-power will measure the drop. The standard-cell power comes from the workload
-run on the final netlist, which has not been made yet.
+The M9 width is bounded by the bank channels. Every row segment between two
+macro halos, 7.5 um at the narrowest, must be crossed by a whole strap of
+each rail, so pitch plus width must stay below 7.5 um, and straps of 1.0 um
+and more must stand 1.0 um apart. The stacks from the rails to M9 keep two
+columns of cuts, as under the first grid, and take 14% of the vertical
+tracks on M3, M5 and M7 against 12% before. The M8 straps over cells stand
+midway between two rails, so that their cuts and those of the rail stacks
+keep the M8 and V8 spacing, and the M8 straps over the macros stand midway
+between two supply strips, 92 nm from the stacks on either side. Power stays
+on M8 and M9 only: vertical straps over the macros on M7 break the layer
+plan, and on M9 they made pdngen cut the core's straps over the macro halos.
 
 --------
 15. Test
