@@ -1109,6 +1109,13 @@ chain holds about 1,510, and one load takes about 15 us at the 100 MHz shift
 clock. No chain ends on a synchroniser's first stage. During shift both reset
 inputs are held at 1.
 
+Within a chain, the flip-flops behind one clock gate are stitched as one
+group, in a serpentine of their own, and the group takes its place in the
+chain at its centre. A gated branch of the tree can be clocked up to 100 ps
+apart from the free one, so every change of branch along a chain is a shift
+path that needs hold buffers. Stitched by location alone, the chains changed
+branch at 6,736 shift paths, grouped at 51 (runs F7 and F8).
+
 Synthesis uses LVT for flip-flops and clock buffers, RVT where there is
 slack, and SLVT only where repair needs it, with SLVT at most 25% of the
 cells. Hold buffers must stay under 10% of the standard-cell area.
