@@ -43,7 +43,7 @@ route: global-route
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
-	$(call backend_stage,final,route,$(FLOW_ROOT)/flow/final.tcl,Finishing,6_final.gds,\
+	$(call backend_stage,final,route,$(addprefix $(FLOW_ROOT)/flow/,final_names.tcl final.tcl),Finishing,6_final.gds,\
 	    do-finish do-gds)
 
 # --------------------------------------------------------------

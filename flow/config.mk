@@ -145,6 +145,7 @@ export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route.tcl
 #  Finishing
 # --------------------------------------------------------------
 
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_names.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 # The stock metrics reports take minutes a stage at this size and change
