@@ -218,9 +218,12 @@ for {set round 0} {$round < 5} {incr round} {
     lassign $entry gate sinks
     if {$target - [mean_arrival $sinks] > 20.0} {
       lassign [$gate getLocation] x y
+
+      # The buffer and its net take different stems, since insert_buffer
+      # numbers each on its own (F8 held a buffer and a net of one name)
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins [$gate getName]/CLK] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_gate_delay -net_name clock_gate_delay
+        -buffer_name clock_gate_delay_buf -net_name clock_gate_delay
       incr added
     }
   }
