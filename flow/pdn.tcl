@@ -73,5 +73,8 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 
 add_pdn_stripe -grid macros -layer M8 -width 0.16 -spacing 0.224 -pitch 0.768 -offset 0.24
 
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.34 0.114}
+# Two columns of cuts here too: across a whole 1.6 um strap the stacks' M7
+# pads broke the deck's 640 nm limit on the horizontal width of M7 (M7.W.2,
+# run F8).
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

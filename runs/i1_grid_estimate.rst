@@ -71,6 +71,12 @@ commit c2cc6fb (F3c's grid)       101         109
 commit 8dccd8e                    39          21
 ================================  ==========  ==========
 
+F8's sign-off then read 8.30% on VDD and 8.14% on VSS with this grid, and
+its DRC deck found the macro stacks' M7 pads, which span the whole 1.6 um
+strap, wider than the 640 nm that M7.W.2 allows. With those stacks kept to
+two columns of cuts, as the core's are, the estimate reads 40 mV on VDD and
+32 mV on VSS (5.7% and 4.5%), so the narrower stacks cost VSS about 10 mV.
+
 -----------
 3. Open
 -----------

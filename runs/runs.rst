@@ -39,6 +39,7 @@ F6     F5, registers kept          clock tree      \-       \-           -43.5  
 I1     F6 placed, grid estimate    grid estimate   \-       \-           \-        \-        \-     \-              `i1_grid_estimate.rst`_
 F7     F6, port buffers            detailed route  0.6      0.0          -20.9     0         13     \-              `f7_f8_grid_and_chains.rst`_
 F8     F7, grid, grouped chains    global route    -85.3    -1.29        8.7       0         \-     \-              `f7_f8_grid_and_chains.rst`_
+F8s    F8 routed, sign-off         GDS, sign-off   -299.4   -146.4       -26.5     0         2      38,379          `f7_f8_grid_and_chains.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1 and P3, overflow
@@ -57,7 +58,7 @@ are given on the ECO stage's own extraction, with hold at the fast corner.
 F6 stopped in the tree's hold repair, and its area is the synthesised one.
 F7 and F8 are given after the setup repair that follows global routing, with
 the tree's last hold figure; F7's DRC count is the router's when it was
-stopped.
+stopped. F8s is the sign-off of the routed F8, given as F3s is.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst

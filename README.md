@@ -12,15 +12,14 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
 and the outline is fixed from its synthesis. One change has been made since,
 for timing, with its reason (`doc/plan.rst`, section 17). The latest layout
-judged by a full sign-off run is F3c (`runs/f3c_signoff.rst`), which fails
-on timing, drop, DRC and the RTL comparison. The fixes that followed reached
-detailed routing in run F7, and the new power grid and scan chains grouped
-by clock gate reached global routing in run F8
-(`runs/f7_f8_grid_and_chains.rst`); neither has been signed off yet.
+judged by a full sign-off run is F8 (`runs/f7_f8_grid_and_chains.rst`),
+with the new power grid and scan chains grouped by clock gate. It fails on
+setup at SS, hold at the memory read-data inputs, static drop, clock and
+signal slew, one DRC rule, two router markers and the record of figures.
 
-![Routed l2c_slice, run F3c](runs/images/f3_final.png)
+![Routed l2c_slice, run F8](runs/images/f8_final.png)
 
-The picture shows the final database of run F3c: data macros in blue, check
+The picture shows the final database of run F8: data macros in blue, check
 macros in green, tag macros in violet, the main tag region in red and the
 checker region in orange, with standard cells and pins. It was drawn by
 `flow/layout_image.py`.
@@ -37,15 +36,15 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Hit latency, request to first data | at most 7 cycles | 6 | C3, workload |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 95% (19 of 20) | C3 |
 | Line and branch coverage | at least 90% each | 99.7% of lines, 98.2% of branches | C4 (coverage group) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -316.8 ps over 2,952 endpoints (sign-off, extracted); -3.9 ps at TT | F3c |
-| `clk` setup at SS after the datapath change | slack not negative | +0.6 ps on global-route parasitics (flow's estimate, not sign-off); -85.3 ps over 96 endpoints with the new grid and chains | F7, F8 |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -299.4 ps over 2,010 endpoints (sign-off, extracted); -6.7 ps at TT | F8s |
+| `clk` setup at SS on global-route parasitics | slack not negative | +0.6 ps (F7), -85.3 ps over 96 endpoints with the new grid and chains (F8); the flow's estimate, not sign-off | F7, F8 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -16.8 ps on the trial outline, -64.9 ps on the fixed outline | P3, F3 |
-| Hold at FF, 10 ps uncertainty | slack not negative | -15.0 ps over 71 scan inputs (sign-off) | F3c |
-| Insertion delay from the corner pin | at most 350 ps | 524.7 ps at SS, 371.4 ps at FF (final SPEF) | F3c (`scripts/clock_report.tcl`) |
-| Skew across flip-flops | at most 80 ps | 145.4 ps at SS, 117.4 ps at FF (final SPEF) | F3c (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 6.1%; the tree's repair inserted 11,173 buffers in F7 and 3,240 in F8, whose chains keep each clock gate's flip-flops together | F3c (`scripts/clock_report.tcl`), F7, F8 |
-| Static IR drop per rail | at most 2% | 20.5% on VDD, 23.9% on VSS, at the west-bank data macros (estimate: macro power from the typical-only views and the stated macro power); the new grid is estimated at 5.5% and 3.0% on a placed design | F3c (sign-off), I1 (`make grid-solve`) |
-| SLVT cells | at most 25% | 13.1% of 84,979 cells | F3c (`scripts/slvt_share.py`) |
+| Hold at FF, 10 ps uncertainty | slack not negative | -26.5 ps over 519 memory read-data inputs (sign-off); no scan input misses | F8s |
+| Insertion delay from the corner pin | at most 350 ps | 556.7 ps at SS, 406.0 ps at FF (final SPEF) | F8s (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 136.0 ps at SS, 126.8 ps at FF (final SPEF) | F8s (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 2.0% (6.1% in F3c); the tree's repair inserted 11,173 buffers in F7 and 3,240 in F8, whose chains keep each clock gate's flip-flops together | F8s (`scripts/clock_report.tcl`), F7, F8 |
+| Static IR drop per rail | at most 2% | 20.5% on VDD, 23.9% on VSS, at the west-bank data macros (estimate: macro power from the typical-only views and the stated macro power); 8.30% on VDD and 8.14% on VSS with the new grid (estimate) | F3c, F8s (sign-off) |
+| SLVT cells | at most 25% | 13.0% of 77,506 cells | F8s (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
 | Outline | 1.3:1 | 1.2995:1 (core 303.156 x 233.28 um) | F3 (`flow/config.mk`) |
 | Planned size | about 50,000 cells | 70,371 synthesised cells | F3 |
@@ -71,65 +70,63 @@ Closed:
 - Full scan in eight chains (7 x 2,016 flip-flops in `clk`, 191 in
   `ring_clk`), swapped and stitched by the flow's own scripts, and the outline
   fixed from the frozen RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
-- Routing to GDS (run F3c). The sign-off command's groups lock, design,
-  size, structure, crossings, placement, macros, grid, power, corners,
-  parasitics, sdc, constrained, exceptions, equiv and lvs pass on it
-  (`runs/f3c_signoff.rst`), as do the scan shift simulation, the four-state
-  check, the SLVT share and the hit-latency bound.
+- Routing to GDS (runs F3c and F8). On F8 the sign-off command's groups
+  lock, size, placement, structure, design, grid, crossings, bench, equiv,
+  coverage, lvs, parasitics, corners, power, gatesim, macros, mutants,
+  exceptions, constrained, sdc and goals pass, and the rtl group passes
+  apart from its stale pending row, now removed. The scan shift
+  simulation, the four-state check, the SLVT share and the hit-latency bound
+  pass on F8 as they did on F3c; the clock report and the floorplan check
+  fail (below).
 - Gate-level runs from all-ones and random starts pass on the F3c netlists
-  once the memory model judges nothing before the power-up reset (run G1).
-  The design was never at fault there.
+  once the memory model judges nothing before the power-up reset (run G1),
+  and the gatesim group passes on F8's. The design was never at fault there.
 
 Open (also in `signoff/pending`, with figures):
-- The layout fixes below are in the flow but no layout with them has been
-  through sign-off. Run F7 met setup at global routing (+0.6 ps) and was
-  stopped in its 53rd round of detailed routing, whose stubborn-tile rounds
-  took up to 14 minutes each; the router now stops after 30 rounds. Run F8,
-  with the new grid and chains, reads -85.3 ps over 96 endpoints at global
-  routing, and which of its two changes costs that setup is not yet known
-  (`runs/f7_f8_grid_and_chains.rst`).
-- Setup at SS misses by 316.8 ps over 2,952 endpoints in F3c (by 3.9 ps at
-  TT), nearly all from the execute stage's set field through the data
-  decoders. The RTL change of `doc/plan.rst`, section 17 takes the set out
-  of those trees, and F5b reads -44.3 ps over 176 endpoints at global
-  routing. Hold misses by up to 15.0 ps at FF on 71 scan inputs and by 5 ps
-  on three memory read-data inputs in F3c. 516 pins exceed the slew limit at
-  SS; the repair now keeps a 20% slew margin. `scan_in[5]` had no port
-  buffer; every scan input now has one (`flow/scan_stitch.tcl`).
+- Setup at SS misses by 299.4 ps over 2,010 endpoints in F8 (by 6.7 ps at
+  TT), worst from `u_datapath.read_check_q` through the correction logic
+  across to the west bank's check bits. The flow read -85.3 ps there at
+  global routing, and F7, without the new grid and chains, +0.6 ps; which
+  change costs it is not known. Hold misses by 26.5 ps at FF on 519 memory
+  read-data inputs into the refill buffer. 184 pins exceed the slew limit
+  at SS (516 in F3c). F7 was stopped in detailed routing, whose
+  stubborn-tile rounds took up to 14 minutes each, and the router now stops
+  after 30 rounds (`runs/f7_f8_grid_and_chains.rst`).
 - Stitched by location alone, the chains changed clock net at 6,736 of
   their shift paths, each with up to 100 ps of skew between gated and free
   branches, and the tree's hold repair inserted 11,173 buffers (F7). The
   chains now keep each clock gate's flip-flops together (51 changes), and
   F8's repair inserted 3,240 and left no miss at its margin, for 53 mm of
-  chain wire instead of 21 mm.
+  chain wire instead of 21 mm. F8's sign-off finds no hold miss on a scan
+  input.
 - Static drop is 20.5% on VDD and 23.9% on VSS at the west-bank data macros
   in F3c, against 2% (an estimate, as the macro power is). The drop lies in
   the thin M9 straps between bump columns, not in the macro stacks (run
   I1, `runs/i1_grid_estimate.rst`). The grid now has 1.6 um M9 straps every
-  5.4 um and M8 in every rail gap, which `make grid-solve` estimates at
-  5.5% and 3.0% on a placed design, still over 2%; no routed layout with it
-  has been judged.
-- The rtl group of F3c fails on registers that synthesis renamed or merged
-  (`runs/f6_register_names.rst`); none is a functional difference. The
-  synthesis hook now keeps every register bit, and the group passes on the
-  synthesised netlist, but no layout with the hook has been judged yet.
-- In F3c two M4 spacing violations remain where the stacked tag macros
-  meet, and three clock pins exceed the clock slew limit at TT. The DRC deck
-  finds M8 and V8 spacing errors in the via arrays between the M8 and M9
-  straps and four M6 width errors where the trunk's double width meets the
-  tap. The tag macros now stand two halos apart, the M8 straps midway
-  between the rails, and the trunk is 0.16 um wide (`doc/plan.rst`,
-  sections 12 to 14); none of this has yet been judged.
-- The clock insertion delay exceeds the plan's 350 ps, at 524.7 ps at SS and
-  371.4 ps at FF, and the skew across flip-flops is 145.4 ps at SS (final
-  SPEF, run F3c), because the tree under the tap has about eight levels of
+  5.4 um and M8 in every rail gap, which `make grid-solve` estimated at
+  5.5% and 3.0% on a placed design, and F8's sign-off reads 8.30% and 8.14%,
+  at check macros. No grid on M8 and M9 alone that keeps a whole strap of
+  each rail in the 7.5 um bank channels has been found within 2%.
+- The DRC errors of F3c (M8 and V8 spacing in the mesh's via arrays, M6
+  width at the trunk's tap) and its two M4 router markers at the tag macros
+  are gone in F8. The deck now finds 1,084 M7.W.2 errors (M7 wider than 640
+  nm) in the sampled windows, at the macro grid's stacks under the 1.6 um
+  straps; those stacks are kept to two cut columns since, not yet judged.
+  The router left 2 M3 spacing markers. 685 clock pins exceed the clock
+  slew limit at TT (3 in F3c), worst behind a port's entry clock gate, not
+  yet analysed.
+- `runs/signoff.csv` holds F3c's figures, so the record group fails; F8's
+  figures were not written with `--record`.
+- The clock insertion delay exceeds the plan's 350 ps, at 556.7 ps at SS and
+  406.0 ps at FF, and the skew across flip-flops is 136.0 ps at SS (final
+  SPEF, run F8), because the tree under the tap has about eight levels of
   `BUFx12`.
 - The placed slack on the fixed outline is -64.9 ps (F3), 2.9 ps beyond the
   5% bound that P3 met on the trial outline.
 - After the tree the region groups are kept apart from their regions. The
-  floorplan check now takes the members from the groups and, on F3c's
-  final database, finds 3 and 7 members outside the two regions and 341 and
-  545 other cells, clock leaf and repair buffers, inside them.
+  floorplan check now takes the members from the groups and, on F8's
+  final database, finds 3 and 8 members outside the two regions and 524 and
+  554 other cells, clock leaf and repair buffers, inside them.
 - `make views` has not yet run to its end in the flow, so no hand-off views
   have been built from a routed design by it. Its script wrote the fast
   timing model and the abstract of F3c when run by hand.
