@@ -153,8 +153,8 @@ The M8 and V8 spacing errors and the trunk's M6 width errors of F3c are
 gone. The new M7.W.2 errors come from the macro grid's stacks, whose cut
 arrays now span a 1.6 um strap; they are kept to two columns from this
 record's commit on, not yet judged. The drop fell to about a third and
-still misses 2%. The record group fails because ``runs/signoff.csv`` still
-holds F3c's figures.
+still misses 2%. The record group failed because ``runs/signoff.csv`` still
+held F3c's figures.
 
 The layout picture of F8's final database:
 
@@ -164,7 +164,9 @@ The layout picture of F8's final database:
 6. Not checked
 -----------------------
 
-F7's final database, GDS and sign-off do not exist. F8's figures were not
-written to ``runs/signoff.csv`` with ``--record``. The own checks of ``make
+F7's final database, GDS and sign-off do not exist. After the sign-off,
+``signoff run signoff/l2c_slice.toml --only bench,size,routing --record``
+wrote F8's bench figures, synthesised cells and wire length to
+``runs/signoff.csv``; its cell area there is still F3c's. The own checks of ``make
 signoff`` on F8 are listed in ``signoff/pending`` as far as they ran in the
 session; ``make views`` was not run on F8.

@@ -115,8 +115,8 @@ Open (also in `signoff/pending`, with figures):
   The router left 2 M3 spacing markers. 685 clock pins exceed the clock
   slew limit at TT (3 in F3c), worst behind a port's entry clock gate, not
   yet analysed.
-- `runs/signoff.csv` holds F3c's figures, so the record group fails; F8's
-  figures were not written with `--record`.
+- `runs/signoff.csv` holds F8's bench figures, synthesised cells and wire
+  length, but still F3c's cell area, so the record group would fail on it.
 - The clock insertion delay exceeds the plan's 350 ps, at 556.7 ps at SS and
   406.0 ps at FF, and the skew across flip-flops is 136.0 ps at SS (final
   SPEF, run F8), because the tree under the tap has about eight levels of
