@@ -172,8 +172,18 @@ set regions_tcl [file join [file dirname [file normalize [info script]]] regions
 source $regions_tcl
 estimate_parasitics -placement
 
+# The refill buffer's registers hang on upper tree nets of the east bank,
+# which the router takes round the crowded M6 corridor over the inner data
+# macros. Routed, they were clocked 40 ps later at FF than estimated here
+# (run F9, clk_upper_28 with 197 um of wire for a 95 um span), and the
+# memory read-data inputs missed hold by 38.6 ps. Their clock pins carry
+# 60 ps more hold uncertainty during this repair only.
+set refill_clock_pins [get_pins u_refill.buffer_q*/CLK]
+set_clock_uncertainty -hold 70 $refill_clock_pins
+
 # Setup and hold at the slow and the fast corner together
 repair_timing_helper
+unset_clock_uncertainty -hold $refill_clock_pins
 source $regions_tcl
 estimate_parasitics -placement
 
