@@ -87,6 +87,31 @@ place-report: place
 	openroad -python -exit $(FLOW_ROOT)/flow/layout_image.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/place.png
 
 # --------------------------------------------------------------
+#  Pictures of a routed run
+# --------------------------------------------------------------
+
+# The clock tree of the final database and the drop map of the sign-off's
+# drop analysis, written to runs/images under the run's name, as in
+# make images IMAGE_RUN=f9. The drop map needs a full sign-off run first.
+# Outside CI.
+IMAGE_RUN     ?=
+IMAGE_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+IMAGE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full
+IMAGE_DIR     ?= $(FLOW_ROOT)/runs/images
+
+.PHONY: images
+
+images:
+	@test -n "$(IMAGE_RUN)" || { echo "images: IMAGE_RUN is not set (make images IMAGE_RUN=f9)"; exit 1; }
+	@mkdir -p $(IMAGE_DIR)
+	python3 $(FLOW_ROOT)/scripts/clock_tree_image.py $(IMAGE_ODB) $(IMAGE_DIR)/$(IMAGE_RUN)_clock_tree.png \
+	    --run $(IMAGE_RUN)
+	python3 $(FLOW_ROOT)/scripts/drop_map_image.py $(IMAGE_SIGNOFF)/ir/VDD.voltage.csv $(IMAGE_SIGNOFF)/ir/VSS.voltage.csv \
+	    $(IMAGE_DIR)/$(IMAGE_RUN)_drop_map.png --database $(IMAGE_ODB) \
+	    --limits $(FLOW_ROOT)/signoff/l2c_slice.limits.toml --run $(IMAGE_RUN) \
+	    --note "Estimate based on the macro power of the typical-only views"
+
+# --------------------------------------------------------------
 #  Grid estimate
 # --------------------------------------------------------------
 

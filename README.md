@@ -30,6 +30,20 @@ macros in green, tag macros in violet, the main tag region in red and the
 checker region in orange, with standard cells and pins. It was drawn by
 `flow/layout_image.py`.
 
+The clock tree and the static drop of the same run lie beside it in
+`runs/images` (`f9_clock_tree.png`, `f9_drop_map.png`), drawn by `make images`
+from F9's final database and its sign-off folder.
+`scripts/clock_tree_image.py` draws each level of the `clk` tree in its own
+colour along its routed wires, from the trunk to the leaf buffers and
+clock-gate copies, with the registers they clock. `scripts/drop_map_image.py`
+draws the worst node of each 2 um bin of both supply nets from the sign-off's
+node voltages, in % of 0.7 V, and marks the worst node of each net. In F9 that
+node is the supply node of a check macro on both nets
+(`u_bank_west.g_way[0].u_check` on VDD, `u_bank_east.g_way[4].u_check` on
+VSS), and the worst standard-cell node reads 3.20% on VDD, at the north-east
+corner. These figures rest on the macro power of the typical-only views, so
+they are estimates.
+
 ## Targets and results
 
 The targets of the specification are compared below with the measured
@@ -182,6 +196,7 @@ The project needs these installed tools.
 | Python 3 with pytest | code proofs, reference model and checks |
 | rumur (Debian package) | protocol models, outside CI |
 | numpy, scipy and matplotlib (pip) | `scripts/grid_layers.py`, a diagnostic that splits a grid's drop by layer, outside CI |
+| matplotlib (pip) | the pictures of `make images` and a test of the drop map |
 
 ## Commands
 
@@ -197,6 +212,7 @@ The project needs these installed tools.
 | `make views` | the hand-off views: GDS, netlist, SPEF, SDC, LEF abstract and a late and an early timing model for each mode and corner |
 | `make views-check` | the views against the final database: LEF, GDS, and port timing of the models and of the netlist with its SPEF |
 | `make eco` | repairs slew and hold on the finished layout with its extraction, routes the changes and writes `7_eco.*` beside the final results |
+| `make images IMAGE_RUN=f9` | pictures of the clock tree of the final database and of the sign-off's static drop, written to `runs/images` under the run's name |
 | `make grid-solve` | a static drop estimate of the grid in `flow/pdn.tcl`, built afresh on the placed design (not a sign-off figure) |
 
 Results land in `build/`, which is never committed.
