@@ -66,6 +66,61 @@ The congestion report places the overflowed edges between the east bank's
 inner column and the tag macros (x 201 to 209 um, y 107 to 218 um), on the
 east bank's read and write data, the datapath's payload and repair nets.
 F9, without the datapath region and on the old grid, routed there with no
-overflow after 21 rounds. Not checked yet: which of the region (more
-east-west traffic leaving the spine at its full width), the grid of run I3
-or the fitted RC that the repair read caused it.
+overflow after 21 rounds.
+
+------------------------------
+3. Global routing trials
+------------------------------
+
+The loads of the east bank's data macros show why the corridor is full.
+Over the macros only M5 (vertical), M6 (horizontal) and M7 (vertical) are
+free, so every net that crosses the inner column runs on M6. In F10's
+placement every read-data bit of ways 5, 6 and 7 has its two loads (the
+lookup and the scrubber selects) in the spine, at x 160 to 200 um, and the
+256 write registers of the east bank all stand in the datapath region
+(F9 had 106 of them in the channel). Each of those nets crosses the inner
+column once.
+
+The global route was then run again on F10's tree database, in clones of
+commit e4e5482 with one setting changed each (``make do-5_1_grt`` of the
+flow, eight threads):
+
+=====  ====================================================  ==================================
+Trial  Layer reserves and clock layers                       Result
+=====  ====================================================  ==================================
+F10    M4 15%, M6 5%, others 25%; tree nets on M6 and M7     70 edges overflowed after 30 rounds
+A      as F10, M7 5%                                         still overflowed at round 18, stopped
+B      M4 15%, M5 15%, M6 0%, M7 5%                          no overflow after 6 rounds, 13 min
+C      as A, tree nets on M4 to M7                           still overflowed at round 12, stopped
+=====  ====================================================  ==================================
+
+Trial B routed with M6 at 25.2% and M7 at 6.6% of their capacity, and its
+repair left 197 slew misses to mend and setup at +0.4 ps on the repair's
+own count. The flow's worst path after the regions pass (-46.9 ps) is a
+scan-enable path into ``u_tag_main``, whose buffers the pass moved out of
+the exclusive region. A second setup repair and regions pass after it
+(trial B2) ended at -71.2 ps on the same kind of path, so it was dropped.
+The sign-off's function mode holds the scan enable by case analysis, and
+its shift mode times it against the shift clock, so these paths are not
+the sign-off's.
+
+B's settings are in ``flow/route.tcl`` since commit 162e859. A reserve of
+0% on M6 leaves the detailed router no spare track in the corridor, which
+run F11 shows.
+
+The routed F9 tree shows the same corridor in its clock nets. The three
+upper nets that feed the east bank from the spine's east edge
+(``clk_upper_11``, ``clk_upper_14`` and ``clk_upper_28``, drivers at
+x 193 to 196 um) were routed 2.1 to 2.7 times their half-perimeter, with
+118 to 141 um of M7 each, while the median upper net was routed at 1.1
+times. ``clk_upper_28`` (197.5 um of wire for 94.7 um) made the refill
+buffer's registers arrive 91.9 ps after ``clk_upper_28_buf`` at FF on the
+sign-off extraction, where the tree stage had estimated 52.9 ps, and that
+is the 38.6 ps hold miss at the memory read-data inputs. The same nets
+(``clk_upper_14`` into ``clk_middle_59``) clock the capture registers of
+the TT shift-path hold misses. The repair after the tree now gives the
+refill buffer's clock pins 60 ps more hold uncertainty (commit 37b2a7c).
+
+A trial that keeps the banks' hierarchy through synthesis and places each
+bank's way selects in a strip beside its inner column's pins (run H1) takes
+the crossings from one per way to one per selected bit.

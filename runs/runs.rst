@@ -54,6 +54,10 @@ P4     datapath region in spine    detailed place  -154.6   -11.35       \-     
 F9     F8, tree by script          detailed route  -22.2    \-           \-        0         3      \-              `f9_clock_tree.rst`_
 F9s    F9 routed, sign-off         GDS, sign-off   -97.6    -11.21       -38.6     0         2      38,688          `f9_clock_tree.rst`_
 F10    F9, datapath, grid, RTL     global route    1.1      \-           5.9       70        \-     \-              `f10_first_stages.rst`_
+F10a   F10 tree, M7 reserve 5%     global route    \-       \-           \-        stopped   \-     \-              `f10_first_stages.rst`_
+F10b   F10 tree, M6 0%, M5 15%     global route    -46.9    \-           \-        0         \-     \-              `f10_first_stages.rst`_
+F10c   F10a, tree on M4 to M7      global route    \-       \-           \-        stopped   \-     \-              `f10_first_stages.rst`_
+H1     banks kept, select strips   global route    -51.6    \-           4.9       0         \-     \-              `h1_bank_selects.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -105,3 +109,4 @@ and its overflow is the global route's when it stopped (GRT-0116).
 .. _f10_first_stages.rst: f10_first_stages.rst
 .. _f7_f8_grid_and_chains.rst: f7_f8_grid_and_chains.rst
 .. _p4_datapath_region.rst: p4_datapath_region.rst
+.. _h1_bank_selects.rst: h1_bank_selects.rst
