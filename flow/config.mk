@@ -43,7 +43,7 @@ export ADDER_MAP_FILE     =
 # regions can collect their cells by name; every other module is flattened.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 100000000
-export SYNTH_KEEP_INSTANCES    = u_tag_main u_tag_checker
+export SYNTH_KEEP_INSTANCES    = u_tag_main u_tag_checker u_bank_west u_bank_east
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_keep.tcl
 
 # --------------------------------------------------------------
@@ -88,7 +88,7 @@ export CHECKER_REGION_INSTANCES = u_tag_checker
 # datapath, so floorplan.tcl traces this cone in the netlist; with the
 # datapath kept as a module its logic came out slower (run P4).
 export DATAPATH_REGION_FROM = u_datapath.read_data_q* u_datapath.read_check_q* u_datapath.payload_q* u_datapath.strobe_q* u_datapath.address_check_q*
-export DATAPATH_REGION_TO   = u_bank_*.wdata_q* u_bank_*.g_way*.check_bits*
+export DATAPATH_REGION_TO   = u_bank_*[./]wdata_q* u_bank_*[./]g_way*.check_bits*
 
 # --------------------------------------------------------------
 #  Power

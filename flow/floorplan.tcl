@@ -297,6 +297,48 @@ set datapath_y0    [expr {$checker_y1 + floor(($gap_rows - $datapath_rows) / 2) 
 set datapath_y1    [expr {$datapath_y0 + $datapath_rows * $row_height}]
 make_region datapath $datapath_cells $checker_x0 $datapath_y0 $datapath_x1 $datapath_y1 INCLUSIVE
 
+# Way selects: each bank's AND-OR of its four ways, in a strip beside the
+# pins of the inner column. Placed in the spine, every way's read data
+# crossed the inner data macros on M6, the only free horizontal layer there,
+# and the crowded corridor sent the east bank's upper clock nets round it at
+# twice their length (run F9). In the strip only the selected data crosses.
+proc bank_select_cells {bank} {
+  set macros {}
+  global block
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [string match "u_bank_$bank*" [$inst getName]]} {
+      lappend macros $inst
+    }
+  }
+  set cells {}
+  set bank_cells [dict create]
+  foreach inst [group_cells [list u_bank_$bank]] {
+    dict set bank_cells $inst 1
+  }
+  dict for {inst flag} [trace_cone $macros forward] {
+    if {[dict exists $bank_cells $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set bank_top [expr {[[$macro(data,1) getBBox] yMax] / double($dbu)}]
+foreach bank {west east} inner {2 6} {
+  set cells [bank_select_cells $bank]
+  set width [expr {max(4.0, [cell_area $cells] / $density / ($bank_top - $core_y0))}]
+  set width [expr {ceil($width / $site_width) * $site_width}]
+  set box   [$macro(data,$inner) getBBox]
+  if {$bank eq "west"} {
+    set x1 [expr {$core_x0 + floor(([$box xMin] / double($dbu) - $halo - $core_x0) / $site_width) * $site_width}]
+    set x0 [expr {$x1 - $width}]
+  } else {
+    set x0 [expr {$core_x0 + ceil(([$box xMax] / double($dbu) + $halo - $core_x0) / $site_width) * $site_width}]
+    set x1 [expr {$x0 + $width}]
+  }
+  make_region select_$bank $cells $x0 $core_y0 $x1 $bank_top INCLUSIVE
+}
+
 # --------------------------------------------------------------
 #  Tag block
 # --------------------------------------------------------------
