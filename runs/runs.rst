@@ -58,6 +58,7 @@ F10a   F10 tree, M7 reserve 5%     global route    \-       \-           \-     
 F10b   F10 tree, M6 0%, M5 15%     global route    -46.9    \-           \-        0         \-     \-              `f10_first_stages.rst`_
 F10c   F10a, tree on M4 to M7      global route    \-       \-           \-        stopped   \-     \-              `f10_first_stages.rst`_
 H1     banks kept, select strips   global route    -51.6    \-           4.9       0         \-     \-              `h1_bank_selects.rst`_
+F11    F10, change 4, M6 0%        detailed route  -24.5    \-           9.7       0         368    \-              `f11_route_reserve.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -110,3 +111,4 @@ and its overflow is the global route's when it stopped (GRT-0116).
 .. _f7_f8_grid_and_chains.rst: f7_f8_grid_and_chains.rst
 .. _p4_datapath_region.rst: p4_datapath_region.rst
 .. _h1_bank_selects.rst: h1_bank_selects.rst
+.. _f11_route_reserve.rst: f11_route_reserve.rst
