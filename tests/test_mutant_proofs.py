@@ -6,10 +6,16 @@ import pathlib
 import re
 import shutil
 import subprocess
+from concurrent.futures import ThreadPoolExecutor
+
+import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RTL = ROOT / "rtl"
 SCRIPT = ROOT / "tests" / "proofs" / "scrubber_decode.ys"
+SLICE_SCRIPT = ROOT / "tests" / "proofs" / "maintenance_tag_bit.ys"
+OBSERVERS = ROOT / "tests" / "proofs" / "maintenance_tag_bit_observers.sv"
+EXECUTE_TAG_BIT = ROOT / "tests" / "cases" / "maintenance_execute_tag_bit.patch"
 
 # Signals of the mutated decoder of word 3 and the flags it drives; they differ by design
 BLACKLIST = ["g_decode[3].u_decode.low_decode", "g_decode[3].u_decode.check_match", "g_decode[3].u_decode.data_match",
@@ -67,3 +73,119 @@ def test_decode_constant_of_word_three_changes_no_output(tmp_path):
 def test_proof_fails_on_a_decode_that_flags_clean_rows(tmp_path):
     code, proven, unproven = prove(tmp_path, 1, 0)
     assert code != 0 and unproven > 0
+
+
+# --------------------------------------------------------------
+#  Queued tag bit of the maintenance queue (sign-off mutant 22)
+# --------------------------------------------------------------
+
+# Bit 29 of a lookup is tag bit 11. The raw bit of each register that may hold
+# it differs by design, as do the hit registers of a lookup that holds it; the
+# observers stand in for them.
+SLICE_BLACKLIST = ["u_maintenance.entry_q[29]", "u_maintenance.entry_q[76]", "u_maintenance.entry_q[123]",
+                   "u_maintenance.entry_q[170]", "u_maintenance.execute_lookup_q[29]", "u_maintenance.tag_lookup_q[29]",
+                   "u_arbiter.lookup[29]", "u_tag_checker.lookup_q[29]", "u_tag_checker.lookup_q[76]",
+                   "u_datapath.read_stage_q[69]", "u_datapath.execute_stage_q[69]",
+                   "u_error_log.data_log_address_q[19]", "u_error_log.tag_log_address_q[19]"]
+for pipe in ("u_tag_main", "u_tag_checker.u_tag_copy"):
+    SLICE_BLACKLIST += [f"{pipe}.result_lookup_q[29]", f"{pipe}.hit_onehot_q", f"{pipe}.hit_way_q", f"{pipe}.poison_hit_q"]
+
+# The kit's clock gate with its latch, which formalff -declockgate turns into an enable
+CLOCK_GATE_LATCH = """module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+  always @* if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
+
+QUEUE_SELECT = """    end else if (tag_push_q) begin
+      pushed = tag_lookup_q;
+    end else if (evict_push) begin
+      pushed = evict_lookup;
+    end else begin
+      pushed = scrub_lookup;
+    end
+"""
+
+# Output bit 29 of the select that follows 'pushed = tag_lookup_q;' stuck at 1
+QUEUE_SELECT_MUTANT = """    end else begin
+      if (tag_push_q) begin
+        pushed = tag_lookup_q;
+      end else if (evict_push) begin
+        pushed = evict_lookup;
+      end else begin
+        pushed = scrub_lookup;
+      end
+      pushed[29] = 1'b1;
+    end
+"""
+
+
+def mutant_22():
+    return replace_once((RTL / "l2c_maintenance.sv").read_text(), QUEUE_SELECT, QUEUE_SELECT_MUTANT)
+
+
+def patched_maintenance(patch, work):
+    copy = work / "patched"
+    (copy / "rtl").mkdir(parents=True)
+    shutil.copy(RTL / "l2c_maintenance.sv", copy / "rtl")
+    assert shutil.which("patch"), "patch not found"
+    result = subprocess.run(["patch", "-p1", "-d", str(copy), "-i", str(patch)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return (copy / "rtl" / "l2c_maintenance.sv").read_text()
+
+
+# The whole slice with the given maintenance queue in place of its own
+def mutant_slice(maintenance):
+    maintenance = replace_once(maintenance, "module l2c_maintenance", "module l2c_maintenance_mutant")
+    top = (RTL / "l2c_slice.sv").read_text()
+    top = replace_once(top, "module l2c_slice", "module l2c_slice_mutant")
+    top = replace_once(top, "  l2c_maintenance u_maintenance", "  l2c_maintenance_mutant u_maintenance")
+    return maintenance + top
+
+
+def prove_slice(work, maintenance):
+    assert shutil.which("yosys"), "yosys not found"
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "gate.sv").write_text(mutant_slice(maintenance))
+    (work / "blacklist.txt").write_text("\n".join(SLICE_BLACKLIST) + "\n")
+    (work / "clock_gate_latch.v").write_text(CLOCK_GATE_LATCH)
+    shutil.copy(OBSERVERS, work / "observers.sv")
+    script = SLICE_SCRIPT.read_text().replace("RTL/", f"{RTL}/").replace("MODELS/", f"{ROOT / 'tb' / 'models'}/")
+    (work / "proof.ys").write_text(script)
+    result = subprocess.run(["yosys", "-q", "-l", "proof.log", "proof.ys"], cwd=work, capture_output=True, text=True,
+                            timeout=1200)
+    log = (work / "proof.log").read_text()
+    base = "SAT proof finished - no model found: SUCCESS!" in log
+    counts = re.findall(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
+    unproven = re.findall(r"Unproven \$equiv \S+: (\S+)", log)
+    return result.returncode, base, counts, unproven, log
+
+
+# Both slice proofs run side by side; each takes a few minutes
+@pytest.fixture(scope="module")
+def slice_proofs(tmp_path_factory):
+    work = tmp_path_factory.mktemp("slice")
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        mutant = pool.submit(prove_slice, work / "mutant_22", mutant_22())
+        execute = pool.submit(prove_slice, work / "execute_tag_bit", patched_maintenance(EXECUTE_TAG_BIT, work))
+        return {"mutant_22": mutant.result(), "execute_tag_bit": execute.result()}
+
+
+# Sign-off mutant 22: tag bit 11 of every request that the queue takes from the tag pipeline,
+# the error log or the scrubber is set. Those are unreported tag checks and row checks, which
+# read their tags from the tag entries, so no port of the slice and no macro pin differs.
+def test_queued_tag_bit_changes_no_port(slice_proofs):
+    code, base, counts, unproven, log = slice_proofs["mutant_22"]
+    assert base, log[-3000:]
+    assert "Proof for induction step holds" in log and counts, log[-3000:]
+    proven, left = (int(count) for count in counts[-1])
+    assert code == 0 and proven > 10000 and left == 0 and not unproven, log[-3000:]
+
+
+# The same bit set on the line drops of stage E, whose tags are compared, must not be proved
+def test_proof_fails_on_the_tag_bit_of_line_drops(slice_proofs):
+    code, base, counts, unproven, log = slice_proofs["execute_tag_bit"]
+    assert base and counts, log[-3000:]
+    assert code != 0 and int(counts[-1][1]) > 0, log[-3000:]
+    assert any("entry_shown" in name for name in unproven), unproven

@@ -157,11 +157,13 @@ Open (also in `signoff/pending`, with figures):
   `runs/e1_eco_trials.rst`), so it is not a step of `make signoff`.
 - The synthesised size is 39% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
-- Two mutants survive. A Yosys proof (`tests/test_mutant_proofs.py`) shows
-  that the scrubber decode constant changes no output or register of the
-  scrubber. The tag bit of queued maintenance requests reaches only tag
-  checks and scrubber row checks, which do not read it, so it changes
-  nothing at a port by reading of the RTL, not by proof.
+- Two mutants survive the sign-off command's mutants group, whose own
+  proofs leave both undecided. Yosys proofs in `tests/test_mutant_proofs.py`
+  show that neither changes a port. The scrubber decode constant changes no
+  output or register of the scrubber. The tag bit of queued maintenance
+  requests changes no port of the slice, no macro pin and no input of a
+  `ring_clk` register in any cycle from a start of zeros, with the macro
+  read data and the `ring_clk` registers left free (run C8).
 - Weaknesses found by reading and written down in the run records, with no
   case that reaches them: a next check asked for by a scrubber check or a
   tag rewrite can still be dropped or replayed, and the scrubber clears the
