@@ -133,4 +133,18 @@ undecided. The bar allows for it, as before.
 The blacklist and the observers name registers and bit positions of
 ``lookup_t``. A change of that record or of those names should make the
 proof fail, because the raw tag bit would then be matched, but this was not
-tried. The scrubber's proof of mutant 13 was not changed.
+tried. Run C8 left the scrubber's proof of mutant 13 unchanged.
+
+5. Base case of the scrubber proof (run C8b)
+--------------------------------------------
+
+Run C8b adds a base case to the scrubber's proof of mutant 13
+(``tests/proofs/scrubber_decode.ys``), a SAT proof with 86 assertions that
+the two copies agree just after reset, with every register that the reset
+clears at zero and ``data_q`` and ``code_q`` free but alike in both copies.
+The clock gate of those two registers is now modelled by its latch as in the
+slice proof, and ``equiv_simple -seq 1`` and ``equiv_induct -seq 1`` prove
+all 1,611 matches in 2.5 s of Yosys time. The decode that flags clean rows
+still fails with the base case holding and 96 matches unproven, and
+``python3 -m pytest tests/test_mutant_proofs.py -q`` passed (``4 passed in
+176.65s``).

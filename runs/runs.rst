@@ -31,6 +31,7 @@ C6b    C6, change 3                function only   \-       \-           \-     
 C7     C6b, review cases           function only   \-       \-           \-        \-        \-     \-              `c7_busy_buffer_and_install.rst`_
 C7b    C7, change 4                function only   \-       \-           \-        \-        \-     \-              `c7_busy_buffer_and_install.rst`_
 C8     C7b, mutant 22 proved       function only   \-       \-           \-        \-        \-     \-              `c8_mutant_proof.rst`_
+C8b    C8, scrubber base case      function only   \-       \-           \-        \-        \-     \-              `c8_mutant_proof.rst`_
 F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9     \-        \-     \-              `f1_first_full_pass.rst`_
 F3     F1 on the fixed outline     detailed place  -64.9    -1.37        \-        \-        \-     37,776          `f3_fixed_outline.rst`_
 F3b    F3, M6 reserve 5%           global route    -357.3   -419.3       \-        0         \-     \-              `f3_fixed_outline.rst`_

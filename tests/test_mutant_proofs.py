@@ -21,9 +21,11 @@ EXECUTE_TAG_BIT = ROOT / "tests" / "cases" / "maintenance_execute_tag_bit.patch"
 BLACKLIST = ["g_decode[3].u_decode.low_decode", "g_decode[3].u_decode.check_match", "g_decode[3].u_decode.data_match",
              "g_decode[3].u_decode.corrected", "g_decode[3].u_decode.uncorrectable", "corrected", "broken"]
 
-# The kit's clock gate as a plain gated clock; both copies use it alike
-CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
-  assign GCLK = CLK & (ENA | SE);
+# The kit's clock gate with its latch, which formalff -declockgate turns into an enable
+CLOCK_GATE_LATCH = """module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latch;
+  always @* if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
 endmodule
 """
 
@@ -51,13 +53,14 @@ def prove(work, value, constant):
     assert shutil.which("yosys"), "yosys not found"
     (work / "gate.sv").write_text(gate_sources(value, constant))
     (work / "blacklist.txt").write_text("\n".join(BLACKLIST) + "\n")
-    (work / "clock_gate_model.v").write_text(CLOCK_GATE_MODEL)
+    (work / "clock_gate_latch.v").write_text(CLOCK_GATE_LATCH)
     (work / "proof.ys").write_text(SCRIPT.read_text().replace("RTL/", f"{RTL}/"))
     result = subprocess.run(["yosys", "-q", "-l", "proof.log", "proof.ys"], cwd=work, capture_output=True, text=True,
                             timeout=600)
     log = (work / "proof.log").read_text()
+    base = "SAT proof finished - no model found: SUCCESS!" in log
     counts = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
-    assert counts, log[-3000:]
+    assert base and counts, log[-3000:]
     return result.returncode, int(counts.group(1)), int(counts.group(2))
 
 
@@ -89,14 +92,6 @@ SLICE_BLACKLIST = ["u_maintenance.entry_q[29]", "u_maintenance.entry_q[76]", "u_
                    "u_error_log.data_log_address_q[19]", "u_error_log.tag_log_address_q[19]"]
 for pipe in ("u_tag_main", "u_tag_checker.u_tag_copy"):
     SLICE_BLACKLIST += [f"{pipe}.result_lookup_q[29]", f"{pipe}.hit_onehot_q", f"{pipe}.hit_way_q", f"{pipe}.poison_hit_q"]
-
-# The kit's clock gate with its latch, which formalff -declockgate turns into an enable
-CLOCK_GATE_LATCH = """module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
-  reg enable_latch;
-  always @* if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-"""
 
 QUEUE_SELECT = """    end else if (tag_push_q) begin
       pushed = tag_lookup_q;
