@@ -190,7 +190,9 @@ Clock         Corner  Mean, F8s (ps)   Port registers, F8s   Mean and spread, F9
 In F9 the insertion delay from the ``clk`` pin exceeds the specification's
 limit of 350 ps at SS (405.6 ps) and meets it at FF (307.1 ps), and the skew
 across flip-flops exceeds 80 ps at both corners (section 10). The chip must
-therefore balance against the measured figures, not against the limits. The
+therefore balance against the measured figures, not against the limits. In
+F12 the mean at SS is 300.4 ps, and 7 port registers lie up to 64.6 ps from
+it, the memory port's write-data registers (sign-off, clocks group). The
 mean moves by 78.5 ps from SS to FF in F9 (140.7 ps in F8),
 and a spine balanced at one corner must cover the difference at the other in
 its own skew budget. The lead of the macro clock pins over the flip-flops is internal
@@ -661,6 +663,14 @@ clock slew                      \-            196.0 ps            197.8 ps      
 190 ``ring_clk`` flip-flops     \-            206.0 to 215.7 ps   136.4 to 144.7 ps   203.1 to 209.9 ps         134.0 to 139.8 ps
 hold buffers                    10%           3,240, 2.01%        3,240, 2.01%        5,998, 3.62%              5,998, 3.62%
 ==============================  ============  ==================  ==================  ========================  ========================
+
+In F12 (commit 5b9283a, the same report on its sign-off extraction) the
+latest flip-flop is ``u_datapath.payload_q[183]`` at 404.4 ps at SS and
+311.7 ps at FF, the skew across flip-flops is 135.5 ps and 119.3 ps, the
+macro lead is 40.0 to 107.1 ps at SS and 9.3 to 67.2 ps at FF, least at
+the tag macro ``u_tag_ram2``, the largest clock slew is 65.3 ps and
+50.3 ps, and hold buffers take 4.9% of the standard-cell area. At TT the
+sign-off finds 35 clock pins over 60 ps, at most 89.2 ps.
 
 The limits are the specification's, and the lead's is that of section 13.2
 of the *Gizycko-L2C Slice Specification*. The sign-off limits the clock

@@ -68,3 +68,6 @@ sign-off, the scan chains and the equivalence of the kept-hierarchy
 netlist, and the flow's checks on names with the bank prefix
 (``u_bank_east/...``), which the datapath patterns now match as
 ``u_bank_*[./]wdata_q*``.
+
+H1's stages up to global routing became those of run F12, which routed
+them in detail and was signed off (``runs/f12_bank_selects.rst``).

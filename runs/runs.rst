@@ -61,6 +61,8 @@ F10b   F10 tree, M6 0%, M5 15%     global route    -46.9    \-           \-     
 F10c   F10a, tree on M4 to M7      global route    \-       \-           \-        stopped   \-     \-              `f10_first_stages.rst`_
 H1     banks kept, select strips   global route    -51.6    \-           4.9       0         \-     \-              `h1_bank_selects.rst`_
 F11    F10, change 4, M6 0%        detailed route  -24.5    \-           9.7       0         368    \-              `f11_route_reserve.rst`_
+F12    H1 routed, 5% reserves      detailed route  -64.9    \-           -50.6     0         0      \-              `f12_bank_selects.rst`_
+F12s   F12 routed, sign-off        GDS, sign-off   -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -84,7 +86,12 @@ F8's final database in the flow's own timer with the sign-off's extraction,
 which gives the sign-off's worst setup again. F9 is given after the setup
 repair that follows global routing, with the router's remaining violations,
 and F9s as F3s is. F10 is given after the tree's repair, at its margins,
-and its overflow is the global route's when it stopped (GRT-0116).
+and its overflow is the global route's when it stopped (GRT-0116). F10a to
+F10c are global-route trials on F10's tree, and F10b's slack is the flow's
+after its regions pass. H1 is given after global routing, with the hold
+figure of its tree's repair. F11 is given after global routing, with its
+DRC count the router's when it was stopped. F12 is given by the flow's
+final report on its own extraction, and F12s as F3s is.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
@@ -115,3 +122,4 @@ and its overflow is the global route's when it stopped (GRT-0116).
 .. _p4_datapath_region.rst: p4_datapath_region.rst
 .. _h1_bank_selects.rst: h1_bank_selects.rst
 .. _f11_route_reserve.rst: f11_route_reserve.rst
+.. _f12_bank_selects.rst: f12_bank_selects.rst

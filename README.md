@@ -12,35 +12,35 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
 and the outline is fixed from its synthesis. Four changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The latest layout
-judged by a full sign-off run is F9 (`runs/f9_clock_tree.rst`), `make
-signoff` of commit `08280c6`, whose clock tree is built by the flow's own
-script and whose tag regions hold their cells. Its sign-off command reads
-SIGNOFF OPEN: every miss stands in `signoff/pending`. It misses on setup at
-SS (-97.6 ps), hold at FF at the memory read-data inputs, static drop, clock
-insertion at SS, skew, clock slew and port skew, signal slew, two DRC
-markers, three router markers and the record of figures. Since F9 the flow
-has gained a placement region for the datapath's execute stage, the grid of
-run I3, the layer RC of run R1 and RTL changes 2 to 4; run F10 took them to
-global routing, which stopped with congestion (`runs/f10_first_stages.rst`).
+judged by a full sign-off run is F12 (`runs/f12_bank_selects.rst`), `make
+signoff` of commit `5b9283a`, judged again as run F12b at commit `43fcbd9`
+with the same flow inputs and the pending list brought up to date. Its
+sign-off command misses on setup at SS (-64.9 ps), hold at FF at the
+memory port's write-data registers, static drop (4.71%), clock slew and port
+skew, signal slew and one DRC marker, and the project's clock report misses
+on insertion at SS and on skew. Every miss stands in `signoff/pending`.
 
-![Routed l2c_slice, run F9](runs/images/f9_final.png)
+![Routed l2c_slice, run F12](runs/images/f12_final.png)
 
-The picture shows the final database of run F9: data macros in blue, check
-macros in green, tag macros in violet, the main tag region in red and the
-checker region in orange, with standard cells and pins. It was drawn by
+The picture shows the final database of run F12: data macros in blue, check
+macros in green, tag macros in violet, and the placement regions (the main
+tag pipeline at the north edge, the checker copy at the south end of the
+spine, the datapath's execute stage between them, and each bank's way
+selects in a strip beside its inner column) framed in red and orange in
+turn, with their members in the frame's colour. It was drawn by
 `flow/layout_image.py`.
 
 The clock tree and the static drop of the same run lie beside it in
-`runs/images` (`f9_clock_tree.png`, `f9_drop_map.png`), drawn by `make images`
-from F9's final database and its sign-off folder.
+`runs/images` (`f12_clock_tree.png`, `f12_drop_map.png`), drawn by `make
+images` from F12's final database and its sign-off folder.
 `scripts/clock_tree_image.py` draws each level of the `clk` tree in its own
 colour along its routed wires, from the trunk to the leaf buffers and
 clock-gate copies, with the registers they clock. `scripts/drop_map_image.py`
 draws the worst node of each 2 um bin of both supply nets from the sign-off's
-node voltages, in % of 0.7 V, and marks the worst node of each net. In F9 that
-node is the supply node of a check macro on both nets
-(`u_bank_west.g_way[0].u_check` on VDD, `u_bank_east.g_way[4].u_check` on
-VSS), and the worst standard-cell node reads 3.20% on VDD, at the north-east
+node voltages, in % of 0.7 V, and marks the worst node of each net. In F12
+that node is the supply node of an outer data macro on both nets
+(`u_bank_east/g_way[4].u_data` on VDD, `u_bank_west/g_way[0].u_data` on
+VSS), and the worst standard-cell node reads 2.15% on VDD, at the north-east
 corner. These figures rest on the macro power of the typical-only views, so
 they are estimates.
 
@@ -52,25 +52,24 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F9s (bench group), workload |
-| Hit latency, request to first data | at most 7 cycles | 6 | F9s (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20) | C7b |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -97.6 ps over 415 endpoints (sign-off, extracted); +77.0 ps at TT | F9s |
-| `clk` setup after the tree | slack not negative | +1.1 ps with the datapath region (the flow's estimate at its margin, not sign-off) | F10 |
-| Placed timing on the way to the tree | within 5% of the period (-62 ps) | -65.8 ps (F9), -54.5 ps with the datapath region (F10), on the platform's RC | F9, F10 |
-| Hold at FF, 10 ps uncertainty | slack not negative | -38.6 ps over 396 memory read-data inputs (sign-off); -22.5 ps at TT on 112 shift paths | F9s |
-| Insertion delay from the corner pin | at most 350 ps | 405.6 ps at SS, 307.1 ps at FF (sign-off extraction) | F9s (`scripts/clock_report.tcl`) |
-| Skew across flip-flops | at most 80 ps | 120.9 ps at SS, 102.3 ps at FF (sign-off extraction) | F9s (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 3.6% (5,998 buffers) | F9s (`scripts/clock_report.tcl`) |
-| Static IR drop per rail | at most 2% | 12.09% on VDD, 11.82% on VSS (sign-off, estimate: macro power from the typical-only views); 0.89% and 1.26% for the grid of run I3 on the calibrated estimate, not yet routed | F9s, I3 |
-| SLVT cells | at most 25% | 10.5% of 79,585 cells | F9s (`scripts/slvt_share.py`) |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F12 (bench group), workload |
+| Hit latency, request to first data | at most 7 cycles | 6 | F12 (`scripts/hit_latency.py`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20); both survivors proved to change no port | F12, C8, C8b |
+| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b, F12 (coverage group) |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -64.9 ps over 675 endpoints (sign-off, extracted); +156.0 ps at TT, +229.6 ps at FF | F12 |
+| Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
+| Hold at FF, 10 ps uncertainty | slack not negative | -50.6 ps over 284 memory write-data registers (sign-off); -32.0 ps at TT on 36 | F12 |
+| Insertion delay from the corner pin | at most 350 ps | 404.4 ps at SS, 311.7 ps at FF (sign-off extraction) | F12 (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 135.5 ps at SS, 119.3 ps at FF (sign-off extraction) | F12 (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 4.9% | F12 (`scripts/clock_report.tcl`) |
+| Static IR drop per rail | at most 2% | 4.71% on VDD, 4.46% on VSS (sign-off, estimate: macro power from the typical-only views) | F12 |
+| SLVT cells | at most 25% | 11.9% of 84,308 cells | F12 (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
-| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F9s (goals group) |
-| Planned size | about 50,000 cells | 69,503 synthesised cells | F9s (size group) |
+| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F12 (goals group) |
+| Planned size | about 50,000 cells | 70,496 synthesised cells | F12 (size group) |
 | Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C3, lockstep |
 | Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C3, errors |
-| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F9s |
+| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F12 |
 
 ## Status
 
@@ -88,74 +87,72 @@ Closed:
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
   sign-off command's mutants group catches 28 of 30 mutants and its coverage
-  group measures 99.8% of lines and 98.4% of branches (run C7b).
-- Constraints of both modes, full scan in eight chains (7 x 2,030 flip-flops
-  in `clk`, 188 in `ring_clk`, F8 and F9), swapped and stitched by the flow's
-  own scripts, and the outline fixed from the frozen RTL's synthesis at 53%
-  (`doc/plan.rst`, section 12.1).
-- Routing to GDS (runs F3c, F8 and F9). On F9 the sign-off command's groups
-  lock, size, structure, placement, grid, crossings, design, equiv, bench,
-  parasitics, corners, coverage, lvs, macros, power, gatesim, exceptions,
-  constrained, sdc, rtl, mutants and goals pass. The scan shift
-  simulation, the four-state check, the SLVT share, the hit-latency bound
-  and the floorplan check pass on F9's final database; the clock report
-  fails (below).
+  group measures 99.8% of lines and 98.4% of branches (run C7b). Yosys
+  proofs show that neither survivor changes a port (runs C8 and C8b).
+- Constraints of both modes, full scan in eight chains, swapped and
+  stitched by the flow's own scripts, and the outline fixed from the frozen
+  RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
+- Routing to GDS (runs F3c, F8, F9 and F12). On F12 the sign-off command's
+  groups lock, size, structure, placement, grid, crossings, design, equiv,
+  bench, parasitics, corners, coverage, lvs, macros, power, gatesim,
+  exceptions, constrained, sdc, rtl, mutants, goals, routing and record
+  pass. The router left no marker, and `runs/signoff.csv` holds F12's
+  figures. The scan shift simulation, the four-state check, the SLVT
+  share, the hit-latency bound and the floorplan check pass on F12's final
+  database; the clock report fails (below).
 - The clock tree is built by `flow/cts.tcl` in four levels under the tap,
   with each clock gate copied to its register clusters, and the macros on
   taps of their own. Against F8, insertion at SS fell from 556.7 ps to
-  405.6 ps, insertion at FF (307.1 ps) is within the limit, and the clock
-  slew misses fell from 685 pins to 9 (run F9).
+  404.4 ps, and insertion at FF (311.7 ps) is within the limit (F12).
+- The banks keep their hierarchy through synthesis, and each bank's way
+  selects stand in a strip beside its inner column, so that only the
+  selected data crosses the inner data macros on M6. The corridor over the
+  east bank, which had overflowed at global routing (F10) and sent the east
+  bank's upper clock nets round at up to 2.7 times their length (F9), now
+  routes on the reserves of 5% (runs H1 and F12).
+- The memory read-data inputs into the refill buffer, which missed hold by
+  38.6 ps in F9, meet it in F12 with 60 ps of extra hold uncertainty on the
+  refill buffer's clock pins in the repair after the tree.
 - The tag regions keep their members and no other cell through the flow
-  (`flow/regions.tcl`), and `scripts/check_floorplan.py` passes on F9's
+  (`flow/regions.tcl`), and `scripts/check_floorplan.py` passes on F12's
   final database.
-- The DRC deck's M7.W.2 errors of F8 are gone with the two-column macro
-  stacks.
 - The hand-off views (`make views`): GDS, LEF abstract with the M8 and M9
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
   an early timing model for each mode and corner. `make views-check`
   compares them with the final database and passes on F8's, with the
   models within 0.24 ps of the block at every sampled port (integration
-  notes, section 7). They have not yet been built from F9 or in a flow run
-  of their own.
+  notes, section 7).
 
 Open (also in `signoff/pending`, with figures):
-- Setup at SS misses by 97.6 ps over 415 endpoints in F9 (F8: 299.4 ps over
-  2,010), on the execute stage's paths to the bank input registers. The
-  correlation study of run R1 found their correction logic placed in the
-  east bank channel, and the placement region of run P4 keeps the cone in
-  the spine: on a trial global route the bank input registers go from 621
-  failing (-251.9 ps) to none. F10 carries it, and its tree stage read
-  +1.1 ps, but its global route stopped with 70 overflowed edges between
-  the east bank and the tag macros, not yet analysed.
-- Hold misses by 38.6 ps at FF on 396 memory read-data inputs into the
-  refill buffer, whose registers are clocked up to 68 ps after the mean
-  arrival that the input budget counts from (port skew, 182 port
-  registers), and by 22.5 ps at TT on shift paths inside the datapath,
-  which the region pass after the tree's repair left (F9). The pass now
-  also runs ahead of the repair.
-- Insertion at SS is 405.6 ps against 350 ps and skew 120.9 ps at SS and
-  102.3 ps at FF against 80 ps (F9). The tree stage had estimated 391.3 ps
-  and 75.5 ps; the east bank's middle net of the latest flip-flop took
-  101 ps on the extraction. The east bank's and the tag macros' clocks
-  lead the registers by less than the 45 ps that the fast corner needs,
-  and the repair mends those macro inputs with hold buffers.
-- Static drop is 12.09% on VDD and 11.82% on VSS in F9 against 2%, with the
-  macro stacks kept to two cut columns (F8: 8.30% and 8.14%). The grid of
-  run I3 carries the macros' M8 straps across their halos to the fed M9
-  straps, and the calibrated estimate, which reproduces F8's sign-off drop,
-  reads 0.89% and 1.26% for it. F10 carries it; it has not been routed.
-- 197 pins exceed the slew limit at SS (F9), left by the repair after
-  global routing. The DRC deck finds 2 V1.S.2 markers and the router left 3
-  M6 spacing markers beside VSS at x 199.3 um (F9).
-- `runs/signoff.csv` still holds earlier figures. `make signoff` now writes
-  it (`--record`), so the record group can pass from the run after next.
-- The placed slack of F9 is -65.8 ps, 3.8 ps beyond the 5% bound; F10's
-  placement reads -54.5 ps on the same RC.
+- Setup at SS misses by 64.9 ps over 675 endpoints in F12 (F9: 97.6 ps over
+  415), from the execute stage's registers to a core port's response
+  registers and the bank input registers.
+- Hold at FF misses by 50.6 ps over 284 endpoints, the write-back buffer's
+  paths into the memory port's write-data registers, which are clocked
+  late through a middle net of the east channel that was routed at twice
+  its length (`clk_middle_80`); 36 endpoints miss at TT and 4 at SS. The
+  same registers set the port skew (64.6 ps against 62.5 ps on 7 port
+  registers).
+- Insertion at SS is 404.4 ps against 350 ps, and skew 135.5 ps at SS and
+  119.3 ps at FF against 80 ps (F12; F9: 405.6, 120.9 and 102.3 ps). The
+  trunk and the tap take about 150 ps of the insertion from the corner pin.
+  The tree built by script (F9), the trials recorded with it, and the
+  relieved corridor (F12) have all missed both targets. 35 clock pins
+  exceed the 60 ps clock slew at TT, the worst (89.2 ps) at a ring
+  register.
+- Static drop is 4.71% on VDD and 4.46% on VSS in F12 against 2%, at the
+  supply nodes of the outer data macros at the core's east and west edges
+  (F9: 12.09% and 11.82%). The grid of run I3 estimated 0.89% and 1.26%.
+- 49 pins exceed the slew limit at SS (F9: 197), left by the repair after
+  global routing. The DRC deck finds one V1.S.2 marker.
 - The ECO stage (`make eco`, `flow/eco.tcl`) closes hold and cuts the slew
   misses by a third on a copy of F3c, but it makes SS setup worse, from
   -316.8 to -437.4 ps even without a setup pass (runs E1 and E2,
   `runs/e1_eco_trials.rst`), so it is not a step of `make signoff`.
-- The synthesised size is 39% above the planned 50,000 cells, mostly in the
+- The hand-off views have not yet been checked on F12 (`make views-check`),
+  and the timing-model sessions find the macro clock nets, whose names hold
+  the kept bank's `/`, missing from the sign-off's SPEF.
+- The synthesised size is 41% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - Two mutants survive the sign-off command's mutants group, whose own
   proofs leave both undecided. Yosys proofs in `tests/test_mutant_proofs.py`
