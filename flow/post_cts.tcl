@@ -103,7 +103,9 @@ foreach group {bank_west bank_east tag} {
                    [expr {$group_x / double($dbu)}] [expr {$group_y / double($dbu)}]]
   foreach pin $members($group) x $pin_x y $pin_y {
     set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
-    set name clk_macro_[string map {. _ \\ "" [ "" ] ""} [lindex $pin 0]]
+    # A kept module's "/" is left out of the name, since the timing-model
+    # sessions read it as a hierarchy divider in the SPEF (run F12)
+    set name clk_macro_[string map {. _ / _ \\ "" [ "" ] ""} [lindex $pin 0]]
     $iterm connect [clock_buffer BUFx12_ASAP7_75t_SL $name $group_net \
                       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }

@@ -153,6 +153,19 @@ The ECO stage was not run. The hand-off views were built from F12 in the
 same clone (``make views``), and the timing-model sessions warned that the
 macro clock nets, whose names hold a ``/`` of the kept bank module
 (``clk_macro_u_bank_west/g_way3_u_data_u_macro``), are not found in the
-sign-off's SPEF, so those nets are timed there without parasitics. Why the
+sign-off's SPEF, so those nets are timed there without parasitics.
+``make views-check`` then failed::
+
+    LEF PASS: 1018 pins, outline and obstructions as in the layout
+    timing: 97 ports sampled, model within 10 ps, database within 0.01 ps of the netlist view
+    model    func   SS          184       10             0.38  mem_req_id[0] setup
+    miss: func SS: unannotated drivers (11, 0) from the netlist view, (27, 2) from the database
+    miss: shift SS: unannotated drivers (11, 0) from the netlist view, (27, 2) from the database
+    VIEWS FAIL: 2 misses in files,gds,lef,timing
+
+The models agree with the block within 0.38 ps at every sampled port of
+every mode and corner, so the miss is the annotation of those nets, not
+the models' arcs. Naming the macro clock nets without the module's ``/``
+in ``flow/post_cts.tcl`` is the fix, for the next run. Why the
 grid of run I3 reads four times its calibrated estimate at the outer data
 macros has not been traced.

@@ -121,7 +121,7 @@ Closed:
   an early timing model for each mode and corner. `make views-check`
   compares them with the final database and passes on F8's, with the
   models within 0.24 ps of the block at every sampled port (integration
-  notes, section 7).
+  notes, section 7); on F12's it fails (below).
 
 Open (also in `signoff/pending`, with figures):
 - Setup at SS misses by 64.9 ps over 675 endpoints in F12 (F9: 97.6 ps over
@@ -149,9 +149,13 @@ Open (also in `signoff/pending`, with figures):
   misses by a third on a copy of F3c, but it makes SS setup worse, from
   -316.8 to -437.4 ps even without a setup pass (runs E1 and E2,
   `runs/e1_eco_trials.rst`), so it is not a step of `make signoff`.
-- The hand-off views have not yet been checked on F12 (`make views-check`),
-  and the timing-model sessions find the macro clock nets, whose names hold
-  the kept bank's `/`, missing from the sign-off's SPEF.
+- `make views` built every view from F12, and `make views-check` fails on
+  it: the LEF matches the layout and every timing model is within 0.38 ps
+  of the block at the 97 sampled ports, but at SS the database's session
+  leaves 27 drivers unannotated (2 partly) against the netlist view's 11.
+  The extra ones are the macro clock nets, whose names hold the kept
+  bank's `/` (`clk_macro_u_bank_west/g_way2_u_data_u_macro`) and are not
+  found in the sign-off's SPEF by that session.
 - The synthesised size is 41% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - Two mutants survive the sign-off command's mutants group, whose own
