@@ -45,9 +45,16 @@ worst middle net   1.67                     1.94 (``clk_middle_80``, east channe
 The sign-off command of F12 read SIGNOFF FAIL only because two rows of
 ``signoff/pending`` no longer had a failing item under them (routing and
 record: "nothing fails under the pending row"). Those rows were taken out
-and the command was run again on the same database as run F12b, at commit
-43fcbd9, whose flow inputs are those of 5b9283a; its verdict is given in
-section 5. The figures are compared below with F9's.
+and ``make signoff`` was run again as run F12b, in a clean clone of commit
+43fcbd9, whose flow inputs are those of 5b9283a, so that every stage was
+kept by its stamp and the sign-off command judged the same database. F12b
+read::
+
+    SIGNOFF OPEN l2c_slice (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every figure as F12's. Its record group wrote the figures to
+``runs/signoff.csv`` and compared none. The figures are compared below with
+F9's.
 
 ==============================  ===============================  ===============================
 Figure                          F9s (08280c6)                    F12 (5b9283a)

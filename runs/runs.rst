@@ -63,6 +63,7 @@ H1     banks kept, select strips   global route    -51.6    \-           4.9    
 F11    F10, change 4, M6 0%        detailed route  -24.5    \-           9.7       0         368    \-              `f11_route_reserve.rst`_
 F12    H1 routed, 5% reserves      detailed route  -64.9    \-           -50.6     0         0      \-              `f12_bank_selects.rst`_
 F12s   F12 routed, sign-off        GDS, sign-off   -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
+F12b   F12s, pending brought up    sign-off        -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -91,7 +92,8 @@ F10c are global-route trials on F10's tree, and F10b's slack is the flow's
 after its regions pass. H1 is given after global routing, with the hold
 figure of its tree's repair. F11 is given after global routing, with its
 DRC count the router's when it was stopped. F12 is given by the flow's
-final report on its own extraction, and F12s as F3s is.
+final report on its own extraction, and F12s as F3s is. F12b is the sign-off
+of F12's database again, at a later commit with the same flow inputs.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst

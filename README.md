@@ -14,8 +14,9 @@ and the outline is fixed from its synthesis. Four changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The latest layout
 judged by a full sign-off run is F12 (`runs/f12_bank_selects.rst`), `make
 signoff` of commit `5b9283a`, judged again as run F12b at commit `43fcbd9`
-with the same flow inputs and the pending list brought up to date. Its
-sign-off command misses on setup at SS (-64.9 ps), hold at FF at the
+with the same flow inputs and the pending list brought up to date, where
+the sign-off command reads SIGNOFF OPEN with 23 groups passing. It misses
+on setup at SS (-64.9 ps), hold at FF at the
 memory port's write-data registers, static drop (4.71%), clock slew and port
 skew, signal slew and one DRC marker, and the project's clock report misses
 on insertion at SS and on skew. Every miss stands in `signoff/pending`.
