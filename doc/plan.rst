@@ -1035,6 +1035,14 @@ scrubber bits, 288 write-data bits and the row, enable and select lines,
 about 900 nets. They cross on M6 above the macros, which offer 168 / 0.064 =
 2,625 tracks, so they take about 34% of them.
 
+Synthesis keeps each bank as a module, so that its select stays whole, and
+the floorplan holds the select cells in an inclusive strip 4 um wide beside
+the inner column's pins. With the banks flattened, the selects of both banks
+were merged into one AND-OR per bit in the spine, every way's read data
+crossed the inner column, and the corridor over the east bank overflowed at
+global routing (run F10). With the strips it routed on reserves of 5%
+(runs H1 and F12).
+
 The four tag macros stand in two columns of two at the north edge, 47.5 um
 high with a gap of two halos (4.32 um) between the two macros of a column, on
 either side of the main tag region. Stacked edge to edge, the wire to the
