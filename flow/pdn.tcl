@@ -30,7 +30,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # than 7.5 um (pdngen stopped on the channels with 2.0 um every 6.48, PDN-0179),
 # and straps of 1.0 um and more must stand 1.0 um apart. With the straps
 # over every macro tied laterally to a strap under a pad (macro grids below)
-# the estimate reads 0.9% and 1.3% (run I3).
+# the estimate reads 0.9% and 1.3% (run I3), and 1.04% and 1.27% on F12's
+# final database with F12's instance power (run I4).
 
 # --------------------------------------------------------------
 #  Core grid
@@ -81,14 +82,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps of each rail. The tag macros' 3.45 um reaches 1.3 um into the rows,
 # whose rails then lose their stacks to that one strap.
 #
-# Halos in um, left, bottom, right and top in the die's axes
+# Halos in um, left, bottom, right and top in the die's axes. The bank and
+# the way are joined by "." in a flat netlist and by "/" where synthesis
+# keeps the bank module (run F12), so the patterns take either. A macro that
+# no pattern matches stops the script, since the default halo of 0.1 um
+# would silently leave its straps unfed (run I4).
 set macro_halos {
-  {*east.g_way*4*.u_data*  *east.g_way*5*.u_data*}   {2.0  0.1  0.1  0.1}
-  {*west.g_way*0*.u_data*  *west.g_way*1*.u_data*}   {0.1  0.1  2.0  0.1}
-  {*east.g_way*6*.u_data*  *east.g_way*7*.u_data*}   {1.2  0.1  0.1  0.1}
-  {*west.g_way*2*.u_data*  *west.g_way*3*.u_data*}   {0.1  0.1  1.2  0.1}
-  {*west.g_way*0*.u_check* *west.g_way*1*.u_check*}  {1.4  0.1  0.1  0.1}
-  {*east.g_way*4*.u_check* *east.g_way*5*.u_check*}  {0.1  0.1  1.4  0.1}
+  {*east?g_way*4*.u_data*  *east?g_way*5*.u_data*}   {2.0  0.1  0.1  0.1}
+  {*west?g_way*0*.u_data*  *west?g_way*1*.u_data*}   {0.1  0.1  2.0  0.1}
+  {*east?g_way*6*.u_data*  *east?g_way*7*.u_data*}   {1.2  0.1  0.1  0.1}
+  {*west?g_way*2*.u_data*  *west?g_way*3*.u_data*}   {0.1  0.1  1.2  0.1}
+  {*west?g_way*0*.u_check* *west?g_way*1*.u_check*}  {1.4  0.1  0.1  0.1}
+  {*east?g_way*4*.u_check* *east?g_way*5*.u_check*}  {0.1  0.1  1.4  0.1}
+  {*west?g_way*2*.u_check* *west?g_way*3*.u_check*}  {0.1  0.1  0.1  0.1}
+  {*east?g_way*6*.u_check* *east?g_way*7*.u_check*}  {0.1  0.1  0.1  0.1}
   {*u_tag_ram0* *u_tag_ram1*}                        {3.45 0.1  0.1  0.1}
   {*u_tag_ram2* *u_tag_ram3*}                        {0.1  0.1  3.45 0.1}
 }
@@ -99,13 +106,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set name [$inst getName]
-  set halo {0.1 0.1 0.1 0.1}
+  set halo ""
   foreach {patterns sides} $macro_halos {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set halo $sides
       }
     }
+  }
+  if {$halo eq ""} {
+    utl::error FLW 73 "pdn: macro $name matches no halo pattern"
   }
   set ::pdn_macro_halo($name) $halo
 
