@@ -120,7 +120,8 @@ images:
 # and the rest of GRID_TOTAL_MW spread over the cells. Both figures are the
 # F8 sign-off's power run (every macro drew 2.28 to 2.57 mW by its Liberty
 # view, 2.15 of it internal). GRID_POWER, an instances.tsv of a sign-off
-# power run, sets each instance's power instead. Outside CI.
+# power run, sets each instance's power instead, and an empty GRID_TCL keeps
+# the grid already in the database. Outside CI.
 GRID_ODB      ?= $(FLOW_RESULTS)/3_place.odb
 GRID_TCL      ?= $(FLOW_ROOT)/flow/pdn.tcl
 GRID_POST_TCL ?= $(FLOW_ROOT)/flow/pdn_extend.tcl
@@ -129,16 +130,17 @@ GRID_OUT      ?= $(FLOW_WORK)/grid
 GRID_POWER    ?=
 GRID_SPICE    ?= 0
 GRID_MACRO_LIBERTY_MW ?= 2.29
+GRID_THREADS  ?= 4
 
 .PHONY: grid-solve
 
 grid-solve:
 	@mkdir -p $(GRID_OUT)
-	python3 $(FLOW_ROOT)/scripts/bump_sources.py --pdn $(GRID_TCL) --tcl $(GRID_OUT)/sources.tcl > /dev/null
+	python3 $(FLOW_ROOT)/scripts/bump_sources.py --pdn $(or $(GRID_TCL),$(FLOW_ROOT)/flow/pdn.tcl) --tcl $(GRID_OUT)/sources.tcl > /dev/null
 	env GRID_ODB=$(GRID_ODB) GRID_TCL=$(GRID_TCL) GRID_POST_TCL=$(GRID_POST_TCL) GRID_SOURCES=$(GRID_OUT)/sources.tcl GRID_POWER=$(GRID_POWER) \
 	    GRID_MACRO_MW="$$(python3 -c 'import sys, tomllib; \
 	        print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
 	        $(FLOW_ROOT)/signoff/l2c_slice.limits.toml)" \
 	    GRID_TOTAL_MW=$(GRID_TOTAL_MW) GRID_MACRO_LIBERTY_MW=$(GRID_MACRO_LIBERTY_MW) GRID_VOLTS=0.7 GRID_OUT=$(GRID_OUT) GRID_SPICE=$(GRID_SPICE) \
-	    openroad -exit -no_init $(FLOW_ROOT)/flow/grid_solve.tcl > $(GRID_OUT)/grid_solve.log 2>&1
+	    openroad -exit -no_init -threads $(GRID_THREADS) $(FLOW_ROOT)/flow/grid_solve.tcl > $(GRID_OUT)/grid_solve.log 2>&1
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(GRID_OUT)/grid_solve.log
