@@ -43,10 +43,12 @@ foreach region [$block getRegions] {
 #  Repair after global routing
 # --------------------------------------------------------------
 
-# Hold is mended here too, on the global routes, at a margin of 5 ps. The
-# tree's repair works on placement estimates, which cannot see a tree net
-# that the router takes round a crowded layer. Each of the 264 registers
-# that missed hold at FF in run F12 was clocked 5 to 60 ps later there than
-# the tree's estimate, taken against the median register (113 registers
-# under clk_middle_80, routed 170 um for an 88 um span, 46 ps on average).
-set ::env(HOLD_SLACK_MARGIN) 5
+# The repair after global routing mends setup only. Its hold pass worked
+# one endpoint at a time on global-route parasitics, about 40 a minute, and
+# in run F5 it had 6,994 to do, most of them scan inputs that it could not
+# mend. Hold is left to the repair after the tree and to the ECO stage on
+# the extracted layout, which took the last misses of F3c in a minute.
+# Run F13 tried it again at a margin of 5 ps. The pass found 622 endpoints,
+# took 17 minutes, left the memory write data 37.8 ps short, and setup after
+# global routing fell from -51.6 ps (F12) to -573.4 ps.
+set ::env(HOLD_SLACK_MARGIN) -1000
