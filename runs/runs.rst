@@ -65,6 +65,7 @@ F12    H1 routed, 5% reserves      detailed route  -64.9    \-           -50.6  
 F12s   F12 routed, sign-off        GDS, sign-off   -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
 F12b   F12s, pending brought up    sign-off        -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
 I4     F12 grid traced, halos      grid estimate   \-       \-           \-        \-        \-     \-              `i4_drop_trace.rst`_
+F13    F12 tree, hold at GR        global route    -573.4   \-           -37.8     0         \-     \-              `f13_hold_at_global_route.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -126,4 +127,5 @@ of F12's database again, at a later commit with the same flow inputs.
 .. _h1_bank_selects.rst: h1_bank_selects.rst
 .. _f11_route_reserve.rst: f11_route_reserve.rst
 .. _f12_bank_selects.rst: f12_bank_selects.rst
+.. _f13_hold_at_global_route.rst: f13_hold_at_global_route.rst
 .. _i4_drop_trace.rst: i4_drop_trace.rst
