@@ -166,25 +166,30 @@ utl::info FLW 30 "[llength $::macro_clock_pins] macro clock pins taken off $clk_
 # every cluster of at most 32 registers within 40 um, and each copy drives
 # its cluster without buffers. A cluster does not mix registers of a
 # placement region with others. ICGx8DC drives 35 fF with a slew of 35 ps at
-# the typical corner. The copies share the enable and test enable.
-set gate_cell ICGx8DC_ASAP7_75t_L
+# the typical corner (LVT). The copies share the enable and test enable, and
+# are SLVT, as the clock buffers are: at the tree stage of run T2 the LVT
+# copy took 33.2 ps from clock to gated clock at SS (median), the buffers
+# 24.1 ps.
+set gate_cell ICGx8DC_ASAP7_75t_SL
 set leaf_sinks 32
 set leaf_span  40.0
 
 # Clusters of pins by halving along the longer side until each holds at
 # most a number of pins within a span (um)
 proc split_sinks {sinks most span} {
-  global dbu
+  global dbu sink_weight
   set xs {}
   set ys {}
+  set load 0.0
   foreach sink $sinks {
     lassign [[$sink getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
+    set load [expr {$load + ([info exists sink_weight($sink)] ? $sink_weight($sink) : 1.0)}]
   }
   set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {[llength $sinks] <= $most && max($width, $height) <= $span} {
+  if {($load <= $most || [llength $sinks] == 1) && max($width, $height) <= $span} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -335,6 +340,11 @@ foreach name $::gate_copies {
   $iterm disconnect
   $iterm connect $tap_net
   lappend leaf_drivers $iterm
+}
+# A gate copy's clock pin loads a middle net 2.5 times as much as a leaf
+# buffer's input (5.9 fF against 2.3 fF), and the middle level counts it so.
+foreach name $::gate_copies {
+  set ::sink_weight([[$block findInst $name] findITerm CLK]) 2.5
 }
 set middle_drivers [tree_level $leaf_drivers BUFx24_ASAP7_75t_SL clk_middle 10 70.0 $tap_net]
 set upper_drivers  [tree_level $middle_drivers BUFx24_ASAP7_75t_SL clk_upper 6 110.0 $tap_net 0.4]
