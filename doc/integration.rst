@@ -575,14 +575,19 @@ limit                                           2% (14 mV)                2% (14
 sign-off, F8's grid                             8.30% (58.1 mV)           8.14% (57.0 mV)           F8s
 sign-off, two-column stacks on F9's layout      12.09% (84.6 mV)          11.82% (82.7 mV)          F9s
 estimate, current grid on F8's placed design    0.89% (6.2 mV)            1.26% (8.8 mV)            I3
+sign-off, F12 (halo patterns matched no bank)   4.71% (33.0 mV)           4.46% (31.2 mV)           F12
+sign-off, current grid on F15's layout          1.05% (7.36 mV)           1.27% (8.92 mV)           F15
 ==============================================  ========================  ========================  =========
 
 F8's worst nodes lie at the check macros of ways 1 (VDD) and 5 (VSS). The
 estimate of the current grid uses the kit's sheet resistances and the macro
 power of the typical-only SRAM views, and on F8's final database the same
 estimate gave the sign-off's own figures (run I2). Its worst nodes are the
-west check pair for VDD and tag macro ``u_tag_ram1`` for VSS. No routed
-layout has the current grid yet.
+west check pair for VDD and tag macro ``u_tag_ram1`` for VSS. F12 was
+meant to carry this grid, but its halo patterns matched none of the kept
+banks' macros (run I4). F15 (commit 3c67cad) carries it: its sign-off
+reads 1.05% on VDD at ``clk_macro_tag_tap_buf`` and 1.27% on VSS at
+``u_tag_ram1.u_macro``, estimates on the typical-only macro views.
 
 In the sign-off's power analysis of F8 at the workload the block drew 135.9
 mW, 112.2 mW of it in the macros, whose power is an estimate. At 0.7 V that
@@ -671,6 +676,16 @@ macro lead is 40.0 to 107.1 ps at SS and 9.3 to 67.2 ps at FF, least at
 the tag macro ``u_tag_ram2``, the largest clock slew is 65.3 ps and
 50.3 ps, and hold buffers take 4.9% of the standard-cell area. At TT the
 sign-off finds 35 clock pins over 60 ps, at most 89.2 ps.
+
+In F15 (commit 3c67cad, the same report on its sign-off extraction) the
+latest flip-flop is ``u_port1.g_request[0].wdata[37]`` at 376.0 ps at SS
+and ``u_port1.g_request[2].wdata[36]`` at 288.6 ps at FF, the skew across
+flip-flops is 107.2 ps and 96.0 ps, the macro lead is 46.6 to 93.9 ps at
+SS and 14.1 to 55.6 ps at FF, least at ``u_tag_ram2``, the largest clock
+slew of ``clk`` is 82.1 ps and 70.1 ps, and hold buffers take 5.0% of the
+standard-cell area. At TT the sign-off finds 40 clock pins over 60 ps, at
+most 237.5 ps at a ``ring_clk`` register. The mean ``clk`` arrival at SS
+is 295.3 ps, and no port register lies more than 51.2 ps from it.
 
 The limits are the specification's, and the lead's is that of section 13.2
 of the *Gizycko-L2C Slice Specification*. The sign-off limits the clock

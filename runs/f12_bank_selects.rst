@@ -7,8 +7,10 @@ under /var/cache and eight threads. Its synthesis, floorplan, placement,
 tree and global route were the stages of trial H1, kept by their stamps
 since their inputs are the same content (``runs/h1_bank_selects.rst``);
 detailed routing, finishing, the sign-off command and the own checks ran in
-F12. Against F9 it carries RTL freeze changes 2 to 4, the grid of run I3,
-the datapath region of run P4, the layer RC of run R1, the regions bound
+F12. Against F9 it carries RTL freeze changes 2 to 4, the grid script of
+run I3 (whose halo patterns, as run I4 found, matched none of the kept
+banks' macros, so the bank macros' M8 did not reach a fed strap), the
+datapath region of run P4, the layer RC of run R1, the regions bound
 after the tree, the refill buffer's extra hold uncertainty in the tree's
 repair, and the banks' way selects in strips beside their inner columns,
 with 5% of M6 and M7 kept at global routing.
@@ -174,5 +176,7 @@ The models agree with the block within 0.38 ps at every sampled port of
 every mode and corner, so the miss is the annotation of those nets, not
 the models' arcs. Naming the macro clock nets without the module's ``/``
 in ``flow/post_cts.tcl`` is the fix, for the next run. Why the
-grid of run I3 reads four times its calibrated estimate at the outer data
-macros has not been traced.
+grid reads four times its calibrated estimate at the outer data macros
+was traced afterwards in run I4 (``runs/i4_drop_trace.rst``): the halo
+patterns matched no kept bank macro, and F15 with the patterns fixed reads
+1.05% and 1.27%.

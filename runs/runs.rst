@@ -66,6 +66,9 @@ F12s   F12 routed, sign-off        GDS, sign-off   -64.9    -15.14       -50.6  
 F12b   F12s, pending brought up    sign-off        -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
 I4     F12 grid traced, halos      grid estimate   \-       \-           \-        \-        \-     \-              `i4_drop_trace.rst`_
 F13    F12 tree, hold at GR        global route    -573.4   \-           -37.8     0         \-     \-              `f13_hold_at_global_route.rst`_
+F14    halos matched, clean clone  detailed route  -24.2    \-           \-        0         \-     \-              `f14_grid_halos.rst`_
+F15    F14 again, new machine      GDS, sign-off   -62.1    -0.28        -31.0     0         0      39,133          `f14_grid_halos.rst`_
+T2     F15 placement, gate load    clock tree      -2.8     \-           7.2       \-        \-     \-              `t2_gate_copy_load.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -129,3 +132,5 @@ of F12's database again, at a later commit with the same flow inputs.
 .. _f12_bank_selects.rst: f12_bank_selects.rst
 .. _f13_hold_at_global_route.rst: f13_hold_at_global_route.rst
 .. _i4_drop_trace.rst: i4_drop_trace.rst
+.. _f14_grid_halos.rst: f14_grid_halos.rst
+.. _t2_gate_copy_load.rst: t2_gate_copy_load.rst

@@ -12,18 +12,24 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
 and the outline is fixed from its synthesis. Four changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The latest layout
-judged by a full sign-off run is F12 (`runs/f12_bank_selects.rst`), `make
-signoff` of commit `5b9283a`, judged again as run F12b at commit `43fcbd9`
-with the same flow inputs and the pending list brought up to date, where
-the sign-off command reads SIGNOFF OPEN with 23 groups passing. It misses
-on setup at SS (-64.9 ps), hold at FF at the
-memory port's write-data registers, static drop (4.71%), clock slew and port
-skew, signal slew and one DRC marker, and the project's clock report misses
-on insertion at SS and on skew. Every miss stands in `signoff/pending`.
+judged by a full sign-off run is F15 (`runs/f14_grid_halos.rst`), `make
+signoff` of commit `3c67cad` from an empty build folder, where the sign-off
+command reads SIGNOFF FAIL with 21 groups passing. It misses on setup at SS
+(-62.1 ps over 21 endpoints), hold at FF at the memory port's write-data
+registers (-31.0 ps), clock slew on the `ring_clk` tree, signal slew, and
+one M3 short between VDD and a signal net that the router left (routing and
+LVS groups); the drop and DRC groups fail only because their pending rows
+match nothing any more (drop 1.05% and 1.27%, no DRC marker), and those
+rows are removed. The project's clock report misses on insertion at SS
+(376.0 ps) and on skew (107.2 and 96.0 ps). Every miss stands in
+`signoff/pending`. The tree script at the head of `main` carries the change
+of run T2 (`runs/t2_gate_copy_load.rst`), which has been judged at the tree
+stage only, so the head's flow inputs differ from F15's in
+`flow/cts.tcl`.
 
-![Routed l2c_slice, run F12](runs/images/f12_final.png)
+![Routed l2c_slice, run F15](runs/images/f15_final.png)
 
-The picture shows the final database of run F12: data macros in blue, check
+The picture shows the final database of run F15: data macros in blue, check
 macros in green, tag macros in violet, and the placement regions (the main
 tag pipeline at the north edge, the checker copy at the south end of the
 spine, the datapath's execute stage between them, and each bank's way
@@ -32,18 +38,16 @@ turn, with their members in the frame's colour. It was drawn by
 `flow/layout_image.py`.
 
 The clock tree and the static drop of the same run lie beside it in
-`runs/images` (`f12_clock_tree.png`, `f12_drop_map.png`), drawn by `make
-images` from F12's final database and its sign-off folder.
+`runs/images` (`f15_clock_tree.png`, `f15_drop_map.png`), drawn by `make
+images` from F15's final database and its sign-off folder.
 `scripts/clock_tree_image.py` draws each level of the `clk` tree in its own
 colour along its routed wires, from the trunk to the leaf buffers and
 clock-gate copies, with the registers they clock. `scripts/drop_map_image.py`
 draws the worst node of each 2 um bin of both supply nets from the sign-off's
-node voltages, in % of 0.7 V, and marks the worst node of each net. In F12
-that node is the supply node of an outer data macro on both nets
-(`u_bank_east/g_way[4].u_data` on VDD, `u_bank_west/g_way[0].u_data` on
-VSS), and the worst standard-cell node reads 2.15% on VDD, at the north-east
-corner. These figures rest on the macro power of the typical-only views, so
-they are estimates.
+node voltages, in % of 0.7 V, and marks the worst node of each net. In F15
+the worst node is the clock buffer `clk_macro_tag_tap_buf` on VDD (1.05%)
+and the tag macro `u_tag_ram1` on VSS (1.27%). These figures rest on the
+macro power of the typical-only views, so they are estimates.
 
 ## Targets and results
 
@@ -53,24 +57,24 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F12 (bench group), workload |
-| Hit latency, request to first data | at most 7 cycles | 6 | F12 (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20); both survivors proved to change no port | F12, C8, C8b |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b, F12 (coverage group) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -64.9 ps over 675 endpoints (sign-off, extracted); +156.0 ps at TT, +229.6 ps at FF | F12 |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F15 (bench group), workload |
+| Hit latency, request to first data | at most 7 cycles | 6 | F15 (`scripts/hit_latency.py`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20); both survivors proved to change no port | F15, C8, C8b |
+| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b, F15 (coverage group) |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -62.1 ps over 21 endpoints (sign-off, extracted); +156.1 ps at TT, +224.1 ps at FF | F15 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
-| Hold at FF, 10 ps uncertainty | slack not negative | -50.6 ps over 284 memory write-data registers (sign-off); -32.0 ps at TT on 36 | F12 |
-| Insertion delay from the corner pin | at most 350 ps | 404.4 ps at SS, 311.7 ps at FF (sign-off extraction) | F12 (`scripts/clock_report.tcl`) |
-| Skew across flip-flops | at most 80 ps | 135.5 ps at SS, 119.3 ps at FF (sign-off extraction) | F12 (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 4.9% | F12 (`scripts/clock_report.tcl`) |
-| Static IR drop per rail | at most 2% | 4.71% on VDD, 4.46% on VSS (sign-off, estimate: macro power from the typical-only views) | F12 |
-| SLVT cells | at most 25% | 11.9% of 84,308 cells | F12 (`scripts/slvt_share.py`) |
+| Hold at FF, 10 ps uncertainty | slack not negative | -31.0 ps over 185 endpoints at the memory write-data registers (sign-off); -18.0 ps at TT on 9 | F15 |
+| Insertion delay from the corner pin | at most 350 ps | 376.0 ps at SS, 288.6 ps at FF (sign-off extraction) | F15 (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 107.2 ps at SS, 96.0 ps at FF (sign-off extraction) | F15 (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 5.0% | F15 (`scripts/clock_report.tcl`) |
+| Static IR drop per rail | at most 2% | 1.05% on VDD, 1.27% on VSS (sign-off, estimate: macro power from the typical-only views) | F15 |
+| SLVT cells | at most 25% | 11.9% of 84,364 cells | F15 (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
-| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F12 (goals group) |
-| Planned size | about 50,000 cells | 70,496 synthesised cells | F12 (size group) |
+| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F15 (goals group) |
+| Planned size | about 50,000 cells | 70,496 synthesised cells | F15 (size group) |
 | Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C3, lockstep |
 | Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C3, errors |
-| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F12 |
+| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F15 |
 
 ## Status
 
@@ -93,14 +97,14 @@ Closed:
 - Constraints of both modes, full scan in eight chains, swapped and
   stitched by the flow's own scripts, and the outline fixed from the frozen
   RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
-- Routing to GDS (runs F3c, F8, F9 and F12). On F12 the sign-off command's
-  groups lock, size, structure, placement, grid, crossings, design, equiv,
-  bench, parasitics, corners, coverage, lvs, macros, power, gatesim,
-  exceptions, constrained, sdc, rtl, mutants, goals, routing and record
-  pass. The router left no marker, and `runs/signoff.csv` holds F12's
-  figures. The scan shift simulation, the four-state check, the SLVT
-  share, the hit-latency bound and the floorplan check pass on F12's final
-  database; the clock report fails (below).
+- Routing to GDS (runs F3c, F8, F9, F12 and F15). On F15 the sign-off
+  command's groups lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, power,
+  parasitics, corners, sdc, constrained, exceptions and goals pass, and
+  `runs/signoff.csv` holds F15's figures. The scan shift simulation, the
+  four-state check, the SLVT share (11.9%), the hit-latency bound and the
+  floorplan check pass on F15's final database; the clock report fails
+  (below).
 - The clock tree is built by `flow/cts.tcl` in four levels under the tap,
   with each clock gate copied to its register clusters, and the macros on
   taps of their own. Against F8, insertion at SS fell from 556.7 ps to
@@ -119,33 +123,37 @@ Closed:
   final database.
 - The hand-off views (`make views`): GDS, LEF abstract with the M8 and M9
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
-  an early timing model for each mode and corner. `make views-check`
-  compares them with the final database and passes on F8's, with the
-  models within 0.24 ps of the block at every sampled port (integration
-  notes, section 7); on F12's it fails (below).
+  an early timing model for each mode and corner, in `build/views/`. `make
+  views-check` compares them with the final database and passes on F15's,
+  with the models within 0.39 ps of the block at the 97 sampled ports
+  (integration notes, section 7; `runs/f14_grid_halos.rst`).
+- Static drop within 2% per rail: 1.05% on VDD and 1.27% on VSS in F15
+  (estimate on the typical-only macro views), with the grid's halo patterns
+  matching the kept banks (run I4); the DRC deck finds no marker on F15.
 
 Open (also in `signoff/pending`, with figures):
-- Setup at SS misses by 64.9 ps over 675 endpoints in F12 (F9: 97.6 ps over
-  415), from the execute stage's registers to a core port's response
-  registers and the bank input registers.
-- Hold at FF misses by 50.6 ps over 284 endpoints, the write-back buffer's
-  paths into the memory port's write-data registers, which are clocked
-  late through a middle net of the east channel that was routed at twice
-  its length (`clk_middle_80`); 36 endpoints miss at TT and 4 at SS. The
-  same registers set the port skew (64.6 ps against 62.5 ps on 7 port
-  registers).
-- Insertion at SS is 404.4 ps against 350 ps, and skew 135.5 ps at SS and
-  119.3 ps at FF against 80 ps (F12; F9: 405.6, 120.9 and 102.3 ps). The
+- Setup at SS misses by 62.1 ps over 21 endpoints in F15 (F12: 64.9 ps over
+  675), worst from a core port's candidate register to a tag macro's
+  address input.
+- Hold at FF misses by 31.0 ps over 185 endpoints at the memory port's
+  write-data registers (F12: 50.6 ps over 284), 9 endpoints at TT; SS
+  passes. The port skew now passes (51.2 ps against 62.5 ps at SS).
+- Insertion at SS is 376.0 ps against 350 ps, and skew 107.2 ps at SS and
+  96.0 ps at FF against 80 ps (F15; F12: 404.4, 135.5 and 119.3 ps). The
   trunk and the tap take about 150 ps of the insertion from the corner pin.
-  The tree built by script (F9), the trials recorded with it, and the
-  relieved corridor (F12) have all missed both targets. 35 clock pins
-  exceed the 60 ps clock slew at TT, the worst (89.2 ps) at a ring
-  register.
-- Static drop is 4.71% on VDD and 4.46% on VSS in F12 against 2%, at the
-  supply nodes of the outer data macros at the core's east and west edges
-  (F9: 12.09% and 11.82%). The grid of run I3 estimated 0.89% and 1.26%.
-- 49 pins exceed the slew limit at SS (F9: 197), left by the repair after
-  global routing. The DRC deck finds one V1.S.2 marker.
+  The tree built by script (F9), the trials recorded with it, the relieved
+  corridor (F12) and the grid of F15 have all missed both targets. The
+  gated branches arrive latest: a clock-gate copy's clock pin loads its
+  middle net 2.5 times as much as a leaf buffer, which run T2 counts in the
+  tree script at the head of `main`, judged at the tree stage only
+  (`runs/t2_gate_copy_load.rst`).
+- 40 clock pins exceed the 60 ps clock slew at TT, the worst (237.5 ps) at
+  a `ring_clk` register (F12: 35 at 89.2 ps); not analysed yet.
+- 29 pins exceed the slew limit at SS (F12: 49), worst 529.0 ps, left by
+  the repair after global routing.
+- The router left one M3 short between VDD and `net23765` at (212.517,
+  181.710) um in F15, which the routing and LVS groups report; not
+  analysed yet.
 - The ECO stage (`make eco`, `flow/eco.tcl`) closes hold and cuts the slew
   misses by a third on a copy of F3c, but it makes SS setup worse, from
   -316.8 to -437.4 ps even without a setup pass (runs E1 and E2,
