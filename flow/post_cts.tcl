@@ -146,6 +146,106 @@ foreach pin $::macro_clock_pins {
 }
 
 # --------------------------------------------------------------
+#  ring_clk leaves
+# --------------------------------------------------------------
+
+# The tree builder makes the ring_clk tree under ring_clk_tap and legalises
+# its leaf buffers near the tap, east of the west bank's inner column, while
+# about 30 ring registers (inject_address, inject_bit_*, correction_threshold,
+# command_data) stand 45 to 50 um west of them, across the inner column. In
+# run F15 their leaf wires took those registers to a clock slew of 237.5 ps
+# at TT against 60 ps (40 pins), and on the tree-stage estimate of run F16 23 of the
+# 190 ring_clk registers are already over 60 ps. Each leaf's sinks more than
+# 20 um from its driver get a buffer of the leaf's cell at their centre,
+# driven from the leaf driver's input net, or the leaf buffer itself moves
+# there when all its registers are far, so that the long wire carries one
+# buffer input and the register wires stay short.
+proc ring_leaf_split {} {
+  global block dbu
+  set limit [expr {20.0 * $dbu}]
+  set added 0
+  foreach net [$block getNets] {
+    if {![string match clknet_*ring_clk_tap [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend sinks $iterm
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] dx dy
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set cx [expr {$sum_x / [llength $far]}]
+    set cy [expr {$sum_y / [llength $far]}]
+    if {[llength $far] == [llength $sinks]} {
+      # Every register is far: the leaf buffer itself moves to them
+      $driver_inst setLocation $cx $cy
+      utl::info FLW 47 [format "%s: %s moved to its %d registers at (%.1f, %.1f)." \
+        [$net getName] [$driver_inst getName] [llength $far] \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+      incr added
+      continue
+    }
+    set input_net ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set name [$net getName]_far
+    set inst [odb::dbInst_create $block [$driver_inst getMaster] ${name}_buf]
+    $inst setSourceType TIMING
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 47 [format "%s: %d of %d registers moved to %s at (%.1f, %.1f)." \
+      [$net getName] [llength $far] [llength $sinks] ${name}_buf \
+      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr added
+  }
+  utl::info FLW 48 "ring_clk leaves: $added leaf buffers moved or added beside far registers."
+}
+
+ring_leaf_split
+global_connect
+
+# --------------------------------------------------------------
 #  Constraints with the built tree
 # --------------------------------------------------------------
 
@@ -179,8 +279,12 @@ estimate_parasitics -placement
 # macros. Routed, they were clocked 40 ps later at FF than estimated here
 # (run F9, clk_upper_28 with 197 um of wire for a 95 um span), and the
 # memory read-data inputs missed hold by 38.6 ps. Their clock pins carry
-# 60 ps more hold uncertainty during this repair only.
-set refill_clock_pins [get_pins u_refill.buffer_q*/CLK]
+# 60 ps more hold uncertainty during this repair only. The memory port's
+# write-data registers stand at the same east edge, and in run F15 the
+# sign-off found 185 hold misses there at FF, up to 31.0 ps, the worst from
+# one register's output to a neighbour's scan input, with the tree-stage
+# repair met; they carry the same margin.
+set refill_clock_pins [get_pins {u_refill.buffer_q*/CLK u_mem_port.mem_req_wdata*/CLK}]
 set_clock_uncertainty -hold 70 $refill_clock_pins
 
 # Setup and hold at the slow and the fast corner together
