@@ -280,11 +280,11 @@ estimate_parasitics -placement
 # (run F9, clk_upper_28 with 197 um of wire for a 95 um span), and the
 # memory read-data inputs missed hold by 38.6 ps. Their clock pins carry
 # 60 ps more hold uncertainty during this repair only. The memory port's
-# write-data registers stand at the same east edge, and in run F15 the
-# sign-off found 185 hold misses there at FF, up to 31.0 ps, the worst from
-# one register's output to a neighbour's scan input, with the tree-stage
-# repair met; they carry the same margin.
-set refill_clock_pins [get_pins {u_refill.buffer_q*/CLK u_mem_port.mem_req_wdata*/CLK}]
+# write-data registers, where F15 missed hold at FF on scan inputs, do not
+# take it: with it (run F17a) the repair put hold buffers on their data
+# inputs from mem_req_ready too, and setup after the tree fell from -2.8 ps
+# to -55.0 ps on those inputs.
+set refill_clock_pins [get_pins u_refill.buffer_q*/CLK]
 set_clock_uncertainty -hold 70 $refill_clock_pins
 
 # Setup and hold at the slow and the fast corner together
