@@ -69,6 +69,9 @@ F13    F12 tree, hold at GR        global route    -573.4   \-           -37.8  
 F14    halos matched, clean clone  detailed route  -24.2    \-           \-        0         \-     \-              `f14_grid_halos.rst`_
 F15    F14 again, new machine      GDS, sign-off   -62.1    -0.28        -31.0     0         0      39,133          `f14_grid_halos.rst`_
 T2     F15 placement, gate load    clock tree      -2.8     \-           7.2       \-        \-     \-              `t2_gate_copy_load.rst`_
+F16    T2 tree, clean clone        detailed route  -1.7     \-           7.2       0         \-     \-              `f16_f17_tree_and_ring.rst`_
+F17a   F16 placement, wdata hold   clock tree      -55.0    \-           7.2       \-        \-     \-              `f16_f17_tree_and_ring.rst`_
+F17    F16 placement, ring leaves  detailed route  0.0      \-           7.2       0         1      \-              `f16_f17_tree_and_ring.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -98,7 +101,11 @@ after its regions pass. H1 is given after global routing, with the hold
 figure of its tree's repair. F11 is given after global routing, with its
 DRC count the router's when it was stopped. F12 is given by the flow's
 final report on its own extraction, and F12s as F3s is. F12b is the sign-off
-of F12's database again, at a later commit with the same flow inputs.
+of F12's database again, at a later commit with the same flow inputs. F16
+is given after global routing, with its tree's hold figure; its detailed
+route was killed by the out-of-memory handler, and no database was written.
+F17a is given after the tree's repair and was stopped there. F17 is given
+after global routing, with its DRC count the router's last.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
@@ -134,3 +141,4 @@ of F12's database again, at a later commit with the same flow inputs.
 .. _i4_drop_trace.rst: i4_drop_trace.rst
 .. _f14_grid_halos.rst: f14_grid_halos.rst
 .. _t2_gate_copy_load.rst: t2_gate_copy_load.rst
+.. _f16_f17_tree_and_ring.rst: f16_f17_tree_and_ring.rst

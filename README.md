@@ -22,10 +22,19 @@ LVS groups); the drop and DRC groups fail only because their pending rows
 match nothing any more (drop 1.05% and 1.27%, no DRC marker), and those
 rows are removed. The project's clock report misses on insertion at SS
 (376.0 ps) and on skew (107.2 and 96.0 ps). Every miss stands in
-`signoff/pending`. The tree script at the head of `main` carries the change
-of run T2 (`runs/t2_gate_copy_load.rst`), which has been judged at the tree
-stage only, so the head's flow inputs differ from F15's in
-`flow/cts.tcl`.
+`signoff/pending`. The head of `main` differs from F15's flow inputs in
+two tree-stage scripts, neither of which has reached a sign-off: the tree
+script counts a clock-gate copy's clock pin as 2.5 loads (run T2,
+`runs/t2_gate_copy_load.rst`), and `flow/post_cts.tcl` moves the
+`ring_clk` leaf buffers to the registers that stand across the west bank's
+inner column, which took F15's worst `ring_clk` clock slew (run F17,
+`runs/f16_f17_tree_and_ring.rst`; 21.3 ps at TT on the tree stage's
+estimate, against 79.9 ps without). Run F16, the routed trial of T2's
+tree, was killed in detailed routing for lack of memory while a second
+detailed route ran beside it, and wrote no database. Run F17, `make
+signoff` of commit `4b1e348` with both changes, was routed with one router
+marker left (an M3 spacing fault between VSS and a signal net), and its
+sign-off has not run.
 
 ![Routed l2c_slice, run F15](runs/images/f15_final.png)
 
@@ -148,7 +157,11 @@ Open (also in `signoff/pending`, with figures):
   tree script at the head of `main`, judged at the tree stage only
   (`runs/t2_gate_copy_load.rst`).
 - 40 clock pins exceed the 60 ps clock slew at TT, the worst (237.5 ps) at
-  a `ring_clk` register (F12: 35 at 89.2 ps); not analysed yet.
+  a `ring_clk` register (F12: 35 at 89.2 ps). About 30 `ring_clk`
+  registers stand west of the west bank's inner column and their leaf
+  buffers east of it, so each leaf wire crosses the column; the head's
+  `flow/post_cts.tcl` moves those leaf buffers to their registers (run
+  F17), judged on estimated wires only.
 - 29 pins exceed the slew limit at SS (F12: 49), worst 529.0 ps, left by
   the repair after global routing.
 - The router left one M3 short between VDD and `net23765` at (212.517,
@@ -158,13 +171,6 @@ Open (also in `signoff/pending`, with figures):
   misses by a third on a copy of F3c, but it makes SS setup worse, from
   -316.8 to -437.4 ps even without a setup pass (runs E1 and E2,
   `runs/e1_eco_trials.rst`), so it is not a step of `make signoff`.
-- `make views` built every view from F12, and `make views-check` fails on
-  it: the LEF matches the layout and every timing model is within 0.38 ps
-  of the block at the 97 sampled ports, but at SS the database's session
-  leaves 27 drivers unannotated (2 partly) against the netlist view's 11.
-  The extra ones are the macro clock nets, whose names hold the kept
-  bank's `/` (`clk_macro_u_bank_west/g_way2_u_data_u_macro`) and are not
-  found in the sign-off's SPEF by that session.
 - The synthesised size is 41% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - Two mutants survive the sign-off command's mutants group, whose own
