@@ -17,9 +17,9 @@ after its tree stage, and F17 is ``make signoff`` of commit 4b1e348, eight
 threads. While F16's detailed route ran, F17's global route and the first
 half of its detailed route ran beside it on the same machine.
 
----------------------------------
+-------------------------------
 1. ring_clk leaves (F16's tree)
----------------------------------
+-------------------------------
 
 F15 left 40 clock pins over the sign-off's 60 ps clock slew at TT, the
 worst 237.5 ps at ``u_ring.u_regs.inject_bit_second[0]``. The ``ring_clk``
@@ -59,9 +59,9 @@ gives the worst ``ring_clk`` clock slew as 21.3 ps with no register over
 registers arrive about 20 ps after the others at SS (``ring_clk`` skew
 51.6 ps against a period of 5 ns).
 
----------------------------------
+---------------------------------------
 2. Hold margin at the write data (F17a)
----------------------------------
+---------------------------------------
 
 F15 missed hold at FF by up to 31.0 ps over 185 endpoints at the memory
 port's write-data registers, the worst from ``mem_req_wdata[85]`` to the
@@ -76,9 +76,9 @@ estimated wires, the twelve worst setup endpoints were all data inputs of
 applies to every path into those registers, not only to the scan inputs,
 so F17a was stopped and the margin taken back in F17 (commit 4b1e348).
 
----------------------------------
+-----------------------------------
 3. F16: global and detailed routing
----------------------------------
+-----------------------------------
 
 The tree of T2 carried into global routing as the tree stage left it. The
 table compares the stages before detailed routing with F15's.
@@ -111,9 +111,9 @@ longer than F15's: F15's whole detailed route took 63 minutes, and F16
 had reached its 14th round after 2 h 29 min with F17's global and detailed
 routes beside it.
 
----------------------------------
+------
 4. F17
----------------------------------
+------
 
 F17's tree stage gave the four ``ring_clk`` lines of section 1 again (the
 fourth buffer at y = 118.0 um), 4,316 hold buffers and -2.78 ps of setup
@@ -139,9 +139,9 @@ analysed. F17's finishing stage and its sign-off had not run when this
 record was written, so F17 has no sign-off figures yet; its routed
 database is the input of the next sign-off.
 
----------------------------------
+--------------
 5. Not checked
----------------------------------
+--------------
 
 - F16 has no routed database and no sign-off, so T2's tree has not been
   judged on extracted wires, and the estimate's bias of F15 (insertion
