@@ -83,17 +83,17 @@ so F17a was stopped and the margin taken back in F17 (commit 4b1e348).
 The tree of T2 carried into global routing as the tree stage left it. The
 table compares the stages before detailed routing with F15's.
 
-=================================  ==================  ==================  ==================
-Figure                             F15                 F16                 F17
-=================================  ==================  ==================  ==================
-placed half-perimeter              1,087,265 um        1,087,265 um        F16's placement
-setup after the tree (SS, est.)    -83.58 ps           -2.78 ps            -2.78 ps
-hold buffers of the tree's repair  8,568               4,317               4,316
-global-route rounds to no overflow 15                  18                  15
-global-route wire                  1,431,167 um        1,440,885 um        1,438,049 um
-M6 demand                          406,818             409,885             411,722
-setup after global routing         -24.23 ps           -1.70 ps            +0.02 ps
-=================================  ==================  ==================  ==================
+===================================  ==================  ==================  ==================
+Figure                               F15                 F16                 F17
+===================================  ==================  ==================  ==================
+placed half-perimeter                1,087,265 um        1,087,265 um        F16's placement
+setup after the tree (SS, est.)      -83.58 ps           -2.78 ps            -2.78 ps
+hold buffers of the tree's repair    8,568               4,317               4,316
+global-route rounds to no overflow   15                  18                  15
+global-route wire                    1,431,167 um        1,440,885 um        1,438,049 um
+M6 demand                            406,818             409,885             411,722
+setup after global routing           -24.23 ps           -1.70 ps            +0.02 ps
+===================================  ==================  ==================  ==================
 
 F16's detailed route was killed by the kernel's out-of-memory handler in
 its 14th round, 2 h 29 min after it started, at 28.3 GB, while F17's
