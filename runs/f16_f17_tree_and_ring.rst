@@ -134,22 +134,153 @@ stopped with one marker after its last round, as F15 did::
 The marker is an M3 spacing fault between VSS and ``net22772`` at
 (274.572, 201.977) um (``5_route_drc.rpt``), of the same kind as F15's M3
 short between VDD and ``net23765``: a signal wire left against a supply
-shape on M3 after the router's last rounds. Neither spot has been
-analysed. F17's finishing stage and its sign-off had not run when this
-record was written, so F17 has no sign-off figures yet; its routed
-database is the input of the next sign-off.
+shape on M3 after the router's last rounds.
+
+F17's finishing stage was interrupted by the end of a session while it
+wrote its reports. It was run again from the kept stages in the same
+clone and build (``make signoff``: every stage through routing printed
+"inputs unchanged"), and the sign-off of section 5 followed.
+
+------------------
+5. F17's sign-off
+------------------
+
+The sign-off command's verdict and groups, as it printed them::
+
+    FAIL  lvs          7 of 8 items passed, 702 s
+            fail pending/*: nothing fails under the pending row l2c_slice:lvs:*: remove the row
+    OPEN  electrical   11 of 13 items passed, 1091 s
+            fail slew/func/SS: 28 pins over; worst place20936/A 0.4122 ns (at most 0.32), _36800_/Y 0.4032 ns (at most 0.32)
+    OPEN  slack        37 of 42 items passed, 1105 s
+            fail setup/func/SS: -0.024017 ns (at least 0), u_port1.candidate[3]$_SDFFE_PN0P_/QN to u_tag_ram1.u_macro/addr_in[1]; 28 of 32139 endpoints miss, by 0.2028 ns in all
+            fail hold/func/TT: -0.008779 ns (at least 0), u_writeback.buffer_q[4]$_DFF_P_/QN to u_writeback.buffer_q[5]$_DFF_P_/SI; 27 of 32133 endpoints miss, by 0.07462 ns in all
+            fail hold/func/FF: -0.027289 ns (at least 0), p1_req_addr[9] to u_port1.address_q[133]$_DFF_P_/D; 177 of 32133 endpoints miss, by 1.419 ns in all
+    OPEN  clocks       14 of 16 items passed, 3195 s
+            fail slew/func/TT: 67.623 ps (at most 60), u_bank_east/wdata_q[64]$_SDFF_PP0_/CLK; 4 of 14495 pins over
+    OPEN  routing      5 of 6 items passed, 3711 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and net22772 at 274.581 201.984 um
+    PASS  drc          3 of 3 items passed, 4011 s
+    SIGNOFF FAIL l2c_slice (not signed off): 23 passed; failed: lvs; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(the shift-mode lines repeat the function-mode ones and are left out). The
+only failed group is LVS, whose pending row from F15 matched nothing: F17
+has no short, and the one router marker is a spacing fault, not a short.
+The row was removed with F17's figures in ``signoff/pending``. The static
+drop reads 1.11% on VDD at ``clk_macro_tag_tap_buf`` and 1.28% on VSS at
+``u_tag_ram1.u_macro`` (estimates on the typical-only macro views); the
+project's own checks, run by ``make signoff`` on F17's final database::
+
+    PASS  scan_shift_sim   SHIFT PASS: 8 chains, 2 loads and an unload of 2043 cycles
+    PASS  xprop_check      XPROP PASS: 19 control outputs known for 64 cycles
+    FAIL  clock_report     CLOCK FAIL: insertion over the limit at slow, skew over the limit at slow, skew over the limit at fast
+    PASS  slvt_share       SLVT PASS: 12.4% of 84552 cells (limit 25%)
+    PASS  check_floorplan  check_floorplan: all checks pass
+    PASS  hit_latency      LATENCY PASS: 6 cycles (limit 7), from build/signoff/full/bench/run.test=workload.log
+
+The clock report on the sign-off's extraction::
+
+    CLOCK NOTE slow: macro lead 54.9 to 115.6 ps against a mean flip-flop arrival of 321.0 ps (arrival_max_rise), least at u_bank_east/g_way[7].u_data.u_macro/clk
+    CLOCK NOTE slow: clock slew 75.0 ps at most, at u_bank_east/wdata_q[64]$_SDFF_PP0_/CLK
+    slow   insertion  371.8 ps (limit 350, at u_port1.address_q[155]$_DFF_P_/CLK)  skew 106.6 ps (limit 80)  hold buffers  5.0% (limit 10%)
+    CLOCK NOTE fast: macro lead 26.9 to 76.2 ps against a mean flip-flop arrival of 205.2 ps (arrival_min_rise), least at u_tag_ram2.u_macro/clk
+    CLOCK NOTE fast: clock slew 65.7 ps at most, at u_bank_east/wdata_q[64]$_SDFF_PP0_/CLK
+    fast   insertion  291.8 ps (limit 350, at u_port1.address_q[155]$_DFF_P_/CLK)  skew 101.6 ps (limit 80)  hold buffers  5.0% (limit 10%)
+
+===================================  ==================  ==================
+Figure (sign-off extraction)         F15                 F17
+===================================  ==================  ==================
+setup at SS                          -62.1 ps, 21 ends   -24.0 ps, 28 ends
+hold at FF                           -31.0 ps, 185 ends  -27.3 ps, 177 ends
+hold at TT                           -18.0 ps, 9 ends    -8.8 ps, 27 ends
+clock pins over 60 ps at TT          40, worst 237.5 ps  4, worst 67.6 ps
+signal pins over 320 ps at SS        29, worst 529.0 ps  28, worst 412.2 ps
+router markers                       1 M3 short          1 M3 spacing
+LVS                                  1 short             clean
+insertion at SS / FF                 376.0 / 288.6 ps    371.8 / 291.8 ps
+skew at SS / FF                      107.2 / 96.0 ps     106.6 / 101.6 ps
+hold buffers, share of cell area     5.0%                5.0%
+static drop VDD / VSS (estimate)     1.05% / 1.27%       1.11% / 1.28%
+===================================  ==================  ==================
+
+The ring leaves took the ``ring_clk`` clock-slew misses away, as the tree
+stage's estimate had said: the four pins still over 60 ps at TT are
+``clk`` registers, the worst the east bank's write-data register
+``wdata_q[64]`` behind the bank's load gate. T2's tree, which counts a
+gate copy as 2.5 loads, moved the insertion and the skew little (SS
+376.0 to 371.8 ps and 107.2 to 106.6 ps; the skew at FF rose from 96.0 to
+101.6 ps): the latest flip-flop is still a port register behind a
+request's gate copy (``u_port1.address_q[155]``).
+
+Hold at FF. The 177 misses, listed endpoint by endpoint (one path each) in an
+OpenSTA session on F17's final database with the sign-off's FF extraction
+and the function-mode constraints, by a script outside the repository,
+fall into two families::
+
+    40  p1_req_addr[*]    -> u_port1.address_q[*]/D
+    28  p1_req_wstrb[*]   -> u_port1.g_request[*].wstrb[*]/D
+     2  p1_req_wdata[*]   -> u_port1.g_request[*].wdata[*]/D
+    12  u_writeback.buffer_q  -> buffer_q scan inputs
+    10  u_scrubber.data_q     -> data_q scan inputs
+     9  u_port1.address_q     -> address_q scan inputs
+     ... 76 more, scan-input hops of other registers, 1 to 5 each
+
+In F15 the worst misses were scan inputs of the memory write-data
+registers; in F17 these miss at 3 endpoints, and port 1's inputs lead.
+Their registers take their clock through port 1's request clock-gate
+copies (``u_port1.g_request[*].u_gate``) at 291.2 ps at FF, while the
+input delay counts from the register that the constraints' mean-arrival
+reference picks, at 205.9 ps. The worst input path, with the three hold
+buffers that the tree stage's repair put on it, takes 73.4 ps from the
+port to the register; the capture clock's 85.3 ps lead, 10 ps of
+uncertainty and 5.3 ps of hold time ask for 100.6 ps. The cause is the
+same late gated branch that sets the insertion and the skew.
+
+-----------------------------------------
+6. The router's marker and F15's short
+-----------------------------------------
+
+Both spots lie on the stack that joins an M9 strap to a cell rail. The
+supply shapes within 1 um of F17's marker, read from ``5_2_route.odb``
+(script outside the repository, on OpenROAD's Python database API)::
+
+    special VSS M9 273.686 0.0 275.386 237.6
+    special VSS M8 274.339 201.94 274.733 201.98
+    special VSS via:VIA34_1_2_114_340 274.346 201.943 274.726 201.977
+    special VSS via:VIA23_1_2_114_340 274.352 201.946 274.72 201.974
+    special VSS M2 212.166 201.951 305.964 201.969
+
+and at F15's short, on the same grid in F17's database::
+
+    special VDD M9 211.586 0.0 213.286 237.6
+    special VDD via:VIA34_1_2_114_340 212.246 181.693 212.626 181.727
+    special VDD via:VIA23_1_2_114_340 212.252 181.696 212.62 181.724
+    special VDD M2 2.808 181.701 305.964 181.719
+
+Each stack of ``flow/pdn.tcl`` (two columns of cuts, 0.34 um apart)
+leaves on M3 a bar 0.37 um long across the vertical M3 tracks, about ten
+of them at the 36 nm pitch, on every rail under each M9 strap. At F17's
+marker the bar stands among the scan flip-flops of port 1's write data
+(``u_port1.g_request[*].wdata[111]``, six ``SDFHx1`` within 1.5 um) and the
+driver of their scan-enable net ``net22772`` (``place22773``, 27 loads),
+so the scan-enable wire has to reach pins on both sides of the bar. F15's
+short lay at the same kind of bar, on VDD. Candidate fixes, none tried:
+one column of cuts on the stacks in the cell area (a 0.03 um bar), or a
+placement blockage of the width of the bar around every stack, so that no
+cell pin stands under it. Either changes the grid or the placement, so its
+effect on the drop (section 14 of the *Gizycko-L2C Slice Specification*)
+and on the routing must be judged by a full run.
 
 --------------
-5. Not checked
+7. Not checked
 --------------
 
-- F16 has no routed database and no sign-off, so T2's tree has not been
-  judged on extracted wires, and the estimate's bias of F15 (insertion
-  41.5 ps higher at the tree stage than signed off) is not known for it.
-- The ring-leaf change is judged at the tree stage on estimated wires only
-  (F16's database with the change applied, and F17's tree stage).
-- F15's M3 short between VDD and ``net23765`` and F17's M3 spacing fault
-  between VSS and ``net22772`` have not been analysed; F15's database was
-  lost with its machine, and F16 wrote none.
-- The hold misses at the memory write data are not fixed: F17a's margin
-  was taken back, and no scan-input-only margin has been tried.
+- F16 has no routed database and no sign-off; T2's tree was judged on
+  extracted wires in F17 only, together with the ring leaves.
+- The tree stage's estimate of insertion was not set against F17's
+  sign-off figure, so its bias for T2's tree is not known.
+- The two candidate fixes of section 6 for the stacks' M3 bars were not
+  tried. F15's short was read only as its position on the same grid in
+  F17's database; F15's own database was lost with its machine.
+- The hold misses at FF are not fixed: F17a's margin on the memory
+  write-data registers was taken back, and neither a margin on scan
+  inputs alone nor one on port 1's input registers has been tried.

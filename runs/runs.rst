@@ -72,6 +72,7 @@ T2     F15 placement, gate load    clock tree      -2.8     \-           7.2    
 F16    T2 tree, clean clone        detailed route  -1.7     \-           7.2       0         \-     \-              `f16_f17_tree_and_ring.rst`_
 F17a   F16 placement, wdata hold   clock tree      -55.0    \-           7.2       \-        \-     \-              `f16_f17_tree_and_ring.rst`_
 F17    F16 placement, ring leaves  detailed route  0.0      \-           7.2       0         1      \-              `f16_f17_tree_and_ring.rst`_
+F17s   F17 routed, sign-off        GDS, sign-off   -24.0    -0.20        -27.3     0         1      39,185          `f16_f17_tree_and_ring.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -105,7 +106,8 @@ of F12's database again, at a later commit with the same flow inputs. F16
 is given after global routing, with its tree's hold figure; its detailed
 route was killed by the out-of-memory handler, and no database was written.
 F17a is given after the tree's repair and was stopped there. F17 is given
-after global routing, with its DRC count the router's last.
+after global routing, with its DRC count the router's last, and F17s, the
+sign-off of F17's final database, as F3s is.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst

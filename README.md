@@ -12,29 +12,18 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
 and the outline is fixed from its synthesis. Four changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The latest layout
-judged by a full sign-off run is F15 (`runs/f14_grid_halos.rst`), `make
-signoff` of commit `3c67cad` from an empty build folder, where the sign-off
-command reads SIGNOFF FAIL with 21 groups passing. It misses on setup at SS
-(-62.1 ps over 21 endpoints), hold at FF at the memory port's write-data
-registers (-31.0 ps), clock slew on the `ring_clk` tree, signal slew, and
-one M3 short between VDD and a signal net that the router left (routing and
-LVS groups); the drop and DRC groups fail only because their pending rows
-match nothing any more (drop 1.05% and 1.27%, no DRC marker), and those
-rows are removed. The project's clock report misses on insertion at SS
-(376.0 ps) and on skew (107.2 and 96.0 ps). Every miss stands in
-`signoff/pending`. The head of `main` differs from F15's flow inputs in
-two tree-stage scripts, neither of which has reached a sign-off: the tree
-script counts a clock-gate copy's clock pin as 2.5 loads (run T2,
-`runs/t2_gate_copy_load.rst`), and `flow/post_cts.tcl` moves the
-`ring_clk` leaf buffers to the registers that stand across the west bank's
-inner column, which took F15's worst `ring_clk` clock slew (run F17,
-`runs/f16_f17_tree_and_ring.rst`; 21.3 ps at TT on the tree stage's
-estimate, against 79.9 ps without). Run F16, the routed trial of T2's
-tree, was killed in detailed routing for lack of memory while a second
-detailed route ran beside it, and wrote no database. Run F17, `make
-signoff` of commit `4b1e348` with both changes, was routed with one router
-marker left (an M3 spacing fault between VSS and a signal net), and its
-sign-off has not run.
+judged by a full sign-off run is F17 (`runs/f16_f17_tree_and_ring.rst`),
+`make signoff` of commit `4b1e348`, where the sign-off command reads
+SIGNOFF FAIL: it passes 23 groups, leaves routing, slack, clocks and
+electrical open on their pending rows, and fails LVS (below). It misses on
+setup at SS (-24.0 ps over 28 endpoints), hold at FF (-27.3 ps over 177
+endpoints, most at port 1's inputs and at scan inputs) and at TT (-8.8
+ps), clock slew on 4 pins (67.6 ps against 60 ps at TT), signal slew on
+28 pins at SS, and one M3 spacing fault that the router left beside a
+supply stack. Its LVS group found no short, so its pending row from F15
+matched nothing and the group failed for that alone; the row is removed.
+The project's clock report misses on insertion at SS (371.8 ps) and on
+skew (106.6 and 101.6 ps). Every miss stands in `signoff/pending`.
 
 ![Routed l2c_slice, run F15](runs/images/f15_final.png)
 
@@ -66,24 +55,24 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F15 (bench group), workload |
-| Hit latency, request to first data | at most 7 cycles | 6 | F15 (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20); both survivors proved to change no port | F15, C8, C8b |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b, F15 (coverage group) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -62.1 ps over 21 endpoints (sign-off, extracted); +156.1 ps at TT, +224.1 ps at FF | F15 |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F17s (bench group), workload |
+| Hit latency, request to first data | at most 7 cycles | 6 | F17s (`scripts/hit_latency.py`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20); both survivors proved to change no port | F17s, C8, C8b |
+| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b, F17s (coverage group) |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -24.0 ps over 28 endpoints (sign-off, extracted); +127.3 ps at TT, +194.3 ps at FF | F17s |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
-| Hold at FF, 10 ps uncertainty | slack not negative | -31.0 ps over 185 endpoints at the memory write-data registers (sign-off); -18.0 ps at TT on 9 | F15 |
-| Insertion delay from the corner pin | at most 350 ps | 376.0 ps at SS, 288.6 ps at FF (sign-off extraction) | F15 (`scripts/clock_report.tcl`) |
-| Skew across flip-flops | at most 80 ps | 107.2 ps at SS, 96.0 ps at FF (sign-off extraction) | F15 (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 5.0% | F15 (`scripts/clock_report.tcl`) |
-| Static IR drop per rail | at most 2% | 1.05% on VDD, 1.27% on VSS (sign-off, estimate: macro power from the typical-only views) | F15 |
-| SLVT cells | at most 25% | 11.9% of 84,364 cells | F15 (`scripts/slvt_share.py`) |
+| Hold at FF, 10 ps uncertainty | slack not negative | -27.3 ps over 177 endpoints, 70 of them port 1's inputs and most others scan inputs (sign-off); -8.8 ps at TT on 27 | F17s |
+| Insertion delay from the corner pin | at most 350 ps | 371.8 ps at SS, 291.8 ps at FF (sign-off extraction) | F17s (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 106.6 ps at SS, 101.6 ps at FF (sign-off extraction) | F17s (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 5.0% | F17s (`scripts/clock_report.tcl`) |
+| Static IR drop per rail | at most 2% | 1.11% on VDD, 1.28% on VSS (sign-off, estimate: macro power from the typical-only views) | F17s |
+| SLVT cells | at most 25% | 12.4% of 84,552 cells | F17s (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.4% at global placement | F3, CI |
-| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F15 (goals group) |
-| Planned size | about 50,000 cells | 70,496 synthesised cells | F15 (size group) |
+| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F17s (goals group) |
+| Planned size | about 50,000 cells | 70,496 synthesised cells | F17s (size group) |
 | Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C3, lockstep |
 | Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C3, errors |
-| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F15 |
+| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F17s |
 
 ## Status
 
@@ -106,14 +95,15 @@ Closed:
 - Constraints of both modes, full scan in eight chains, swapped and
   stitched by the flow's own scripts, and the outline fixed from the frozen
   RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
-- Routing to GDS (runs F3c, F8, F9, F12 and F15). On F15 the sign-off
-  command's groups lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, power,
-  parasitics, corners, sdc, constrained, exceptions and goals pass, and
-  `runs/signoff.csv` holds F15's figures. The scan shift simulation, the
-  four-state check, the SLVT share (11.9%), the hit-latency bound and the
-  floorplan check pass on F15's final database; the clock report fails
-  (below).
+- Routing to GDS (runs F3c, F8, F9, F12, F15 and F17). On F17 the
+  sign-off command's groups lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+  grid, power, ir, drc, parasitics, corners, sdc, constrained, exceptions
+  and goals pass, its LVS items pass (no short, no open among 87,656
+  nets), and `runs/signoff.csv` holds F17's figures. The scan shift
+  simulation, the four-state check, the SLVT share (12.4%), the
+  hit-latency bound and the floorplan check pass on F17's final database;
+  the clock report fails (below).
 - The clock tree is built by `flow/cts.tcl` in four levels under the tap,
   with each clock gate copied to its register clusters, and the macros on
   taps of their own. Against F8, insertion at SS fell from 556.7 ps to
@@ -136,37 +126,43 @@ Closed:
   views-check` compares them with the final database and passes on F15's,
   with the models within 0.39 ps of the block at the 97 sampled ports
   (integration notes, section 7; `runs/f14_grid_halos.rst`).
-- Static drop within 2% per rail: 1.05% on VDD and 1.27% on VSS in F15
+- Static drop within 2% per rail: 1.11% on VDD and 1.28% on VSS in F17
   (estimate on the typical-only macro views), with the grid's halo patterns
-  matching the kept banks (run I4); the DRC deck finds no marker on F15.
+  matching the kept banks (run I4); the DRC deck finds no marker on F15 or
+  F17.
+- The `ring_clk` clock slew: F15 left 40 pins over 60 ps at TT, worst
+  237.5 ps, at registers west of the west bank's inner column whose leaf
+  buffers stood east of it. `flow/post_cts.tcl` moves such leaf buffers
+  to their registers, and in F17 no `ring_clk` pin is over.
 
 Open (also in `signoff/pending`, with figures):
-- Setup at SS misses by 62.1 ps over 21 endpoints in F15 (F12: 64.9 ps over
-  675), worst from a core port's candidate register to a tag macro's
+- Setup at SS misses by 24.0 ps over 28 endpoints in F17 (F15: 62.1 ps
+  over 21), worst from a core port's candidate register to a tag macro's
   address input.
-- Hold at FF misses by 31.0 ps over 185 endpoints at the memory port's
-  write-data registers (F12: 50.6 ps over 284), 9 endpoints at TT; SS
-  passes. The port skew now passes (51.2 ps against 62.5 ps at SS).
-- Insertion at SS is 376.0 ps against 350 ps, and skew 107.2 ps at SS and
-  96.0 ps at FF against 80 ps (F15; F12: 404.4, 135.5 and 119.3 ps). The
+- Hold at FF misses by 27.3 ps over 177 endpoints in F17 (F15: 31.0 ps
+  over 185), and by 8.8 ps at TT over 27; SS passes. 70 of the FF misses
+  are port 1's inputs, whose registers are clocked through the request
+  clock-gate copies 85 ps after the register that the input delays count
+  from; most others are scan inputs. The port skew passes (45.2 ps
+  against 62.5 ps at SS).
+- Insertion at SS is 371.8 ps against 350 ps, and skew 106.6 ps at SS and
+  101.6 ps at FF against 80 ps (F17; F15: 376.0, 107.2 and 96.0 ps). The
   trunk and the tap take about 150 ps of the insertion from the corner pin.
   The tree built by script (F9), the trials recorded with it, the relieved
-  corridor (F12) and the grid of F15 have all missed both targets. The
-  gated branches arrive latest: a clock-gate copy's clock pin loads its
-  middle net 2.5 times as much as a leaf buffer, which run T2 counts in the
-  tree script at the head of `main`, judged at the tree stage only
-  (`runs/t2_gate_copy_load.rst`).
-- 40 clock pins exceed the 60 ps clock slew at TT, the worst (237.5 ps) at
-  a `ring_clk` register (F12: 35 at 89.2 ps). About 30 `ring_clk`
-  registers stand west of the west bank's inner column and their leaf
-  buffers east of it, so each leaf wire crosses the column; the head's
-  `flow/post_cts.tcl` moves those leaf buffers to their registers (run
-  F17), judged on estimated wires only.
-- 29 pins exceed the slew limit at SS (F12: 49), worst 529.0 ps, left by
+  corridor (F12), the grid of F15 and the gate-copy load of T2 (F17) have
+  all missed both targets. The gated branches arrive latest: the latest
+  flip-flop is a port register behind a request's gate copy.
+- 4 clock pins exceed the 60 ps clock slew at TT, worst 67.6 ps at the
+  east bank's write-data register `wdata_q[64]` behind the bank's load
+  gate (F15: 40 at 237.5 ps).
+- 28 pins exceed the slew limit at SS (F15: 29), worst 412.2 ps, left by
   the repair after global routing.
-- The router left one M3 short between VDD and `net23765` at (212.517,
-  181.710) um in F15, which the routing and LVS groups report; not
-  analysed yet.
+- The router left one M3 spacing fault between VSS and `net22772` at
+  (274.581, 201.984) um in F17, and F15 one M3 short between VDD and a
+  signal net. Both lie at the M3 bar of a stack from an M9 strap down to a
+  cell rail, among dense scan flip-flops; the candidate fixes (one column
+  of cuts, or a placement blockage at the stacks) have not been tried
+  (`runs/f16_f17_tree_and_ring.rst`, section 6).
 - The ECO stage (`make eco`, `flow/eco.tcl`) closes hold and cuts the slew
   misses by a third on a copy of F3c, but it makes SS setup worse, from
   -316.8 to -437.4 ps even without a setup pass (runs E1 and E2,
