@@ -192,8 +192,11 @@ limit of 350 ps at SS (405.6 ps) and meets it at FF (307.1 ps), and the skew
 across flip-flops exceeds 80 ps at both corners (section 10). The chip must
 therefore balance against the measured figures, not against the limits. In
 F12 the mean at SS is 300.4 ps, and 7 port registers lie up to 64.6 ps from
-it, the memory port's write-data registers (sign-off, clocks group). The
-mean moves by 78.5 ps from SS to FF in F9 (140.7 ps in F8),
+it, the memory port's write-data registers (sign-off, clocks group). In F17,
+the layout of release 1.0, the means are 297.0 ps at SS, 247.0 ps at TT and
+223.1 ps at FF, and no port register lies more than 45.2 ps from them
+(section 10). The mean moves by 73.9 ps from SS to FF in F17 (78.5 ps in
+F9, 140.7 ps in F8),
 and a spine balanced at one corner must cover the difference at the other in
 its own skew budget. The lead of the macro clock pins over the flip-flops is internal
 to the block and needs nothing of the chip.
@@ -398,6 +401,21 @@ TT      229.9, 246.1        425.1, 465.1
 FF      199.7, 211.8        379.1, 413.5
 ======  ==================  ==================
 
+In the function-mode models of F17, the layout of release 1.0, they are:
+
+======  ==================  ==================
+Corner  Shortest            Longest
+======  ==================  ==================
+SS      171.1, 186.0        336.0, 373.7
+TT      143.1, 154.3        290.5, 323.1
+FF      128.8, 137.9        270.4, 298.7
+======  ==================  ==================
+
+At FF the shortest rising path equals the earliest macro clock pin of the
+clock report (205.2 ps less the 76.2 ps lead, 129.0 ps) within 0.2 ps.
+The longest paths lie below the clock report's insertion (section 10),
+which, unlike the models, counts the 5% derate.
+
 The port budgets of the SDC count from the mean clock arrival at the block's
 registers, and the model's arcs count from the clock pin. The chip must
 therefore add the block's insertion delay when it turns a budget into a
@@ -577,6 +595,7 @@ sign-off, two-column stacks on F9's layout      12.09% (84.6 mV)          11.82%
 estimate, current grid on F8's placed design    0.89% (6.2 mV)            1.26% (8.8 mV)            I3
 sign-off, F12 (halo patterns matched no bank)   4.71% (33.0 mV)           4.46% (31.2 mV)           F12
 sign-off, current grid on F15's layout          1.05% (7.36 mV)           1.27% (8.92 mV)           F15
+sign-off, current grid on F17's layout          1.11% (7.74 mV)           1.28% (8.93 mV)           F17
 ==============================================  ========================  ========================  =========
 
 F8's worst nodes lie at the check macros of ways 1 (VDD) and 5 (VSS). The
@@ -587,7 +606,8 @@ west check pair for VDD and tag macro ``u_tag_ram1`` for VSS. F12 was
 meant to carry this grid, but its halo patterns matched none of the kept
 banks' macros (run I4). F15 (commit 3c67cad) carries it: its sign-off
 reads 1.05% on VDD at ``clk_macro_tag_tap_buf`` and 1.27% on VSS at
-``u_tag_ram1.u_macro``, estimates on the typical-only macro views.
+``u_tag_ram1.u_macro``, estimates on the typical-only macro views. F17,
+the layout of release 1.0, reads 1.11% and 1.28% at the same two nodes.
 
 In the sign-off's power analysis of F8 at the workload the block drew 135.9
 mW, 112.2 mW of it in the macros, whose power is an estimate. At 0.7 V that
@@ -686,6 +706,23 @@ slew of ``clk`` is 82.1 ps and 70.1 ps, and hold buffers take 5.0% of the
 standard-cell area. At TT the sign-off finds 40 clock pins over 60 ps, at
 most 237.5 ps at a ``ring_clk`` register. The mean ``clk`` arrival at SS
 is 295.3 ps, and no port register lies more than 51.2 ps from it.
+
+In F17 (the layout of release 1.0, built from the flow inputs of commit
+4b1e348; the same report on its sign-off extraction) the latest flip-flop
+is ``u_port1.address_q[155]``, behind a request's clock-gate copy, at
+371.8 ps at SS and 291.8 ps at FF, and the earliest at 265.2 ps and
+190.2 ps, so the skew across flip-flops is 106.6 ps and 101.6 ps. The
+macro lead is 54.9 to 115.6 ps at SS against a mean flip-flop arrival of
+321.0 ps, least at the data macro of the east bank's way 7, and 26.9 to
+76.2 ps at FF against 205.2 ps, least at ``u_tag_ram2``. The largest
+clock slew of ``clk`` is 75.0 ps at SS and 65.7 ps at FF, at the east
+bank's ``wdata_q[64]``, and hold buffers take 5.0% of the standard-cell
+area. At TT the sign-off finds 4 clock pins over 60 ps, at most 67.6 ps,
+and none of ``ring_clk``. The sign-off's mean ``clk`` arrival is 297.0 ps
+at SS, 247.0 ps at TT and 223.1 ps at FF, and no port register lies more
+than 45.2 ps from it (``u_port1.address_q[155]``); for ``ring_clk`` the
+means are 200.1, 155.7 and 131.6 ps, with at most 35.0 ps to a port
+register. The chip balances its spine against these means.
 
 The limits are the specification's, and the lead's is that of section 13.2
 of the *Gizycko-L2C Slice Specification*. The sign-off limits the clock

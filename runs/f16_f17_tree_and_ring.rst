@@ -270,8 +270,141 @@ cell pin stands under it. Either changes the grid or the placement, so its
 effect on the drop (section 14 of the *Gizycko-L2C Slice Specification*)
 and on the routing must be judged by a full run.
 
+---------------------------------
+7. Worst paths at SS and at FF
+---------------------------------
+
+From the sign-off's reports of F17 in function mode
+(``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of its
+folder), the worst ``clk`` path of each. The worst setup path at FF
+(+194.3 ps, from the input ``mem_req_ready`` to
+``u_mem_port.mem_req_wdata[1]``) and the worst hold path at SS (+7.3 ps,
+from ``u_writeback.buffer_q[277]`` to the scan input of
+``buffer_q[296]``) meet their limits. Setup at SS::
+
+    Startpoint: u_port1.candidate[3]$_SDFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_tag_ram1.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: max
+
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1    5.7630    0.0318    0.0141    0.0141 ^ clk (in)
+         4   21.4447    0.0169    0.0279    0.0420 ^ clk_trunk_0_buf/Y (BUFx24_ASAP7_75t_SL)
+         1   17.6403    0.0202    0.0547    0.0967 ^ clk_trunk_1_buf/Y (BUFx24_ASAP7_75t_SL)
+         8   37.8334    0.0290    0.0546    0.1513 ^ clk_tap_buf/Y (BUFx24_ASAP7_75t_SL)
+         6   25.6234    0.0245    0.0581    0.2094 ^ clk_top_5_buf/Y (BUFx24_ASAP7_75t_SL)
+         3   19.8389    0.0211    0.0446    0.2540 ^ clk_upper_28_buf/Y (BUFx24_ASAP7_75t_SL)
+         3   16.5897    0.0207    0.0429    0.2969 ^ clk_middle_129_buf/Y (BUFx24_ASAP7_75t_SL)
+        27   26.3579    0.0276    0.0262    0.3231 ^ clk_leaf_90_buf/Y (BUFx16f_ASAP7_75t_SL)
+                        0.0335    0.0068    0.3299 ^ u_port1.candidate[3]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.9310    0.0375    0.0730    0.4028 ^ u_port1.candidate[3]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+        23   25.0255    0.0595    0.0414    0.4442 ^ place22005/Y (BUFx6f_ASAP7_75t_L)
+        37   31.5893    0.0765    0.0583    0.5026 ^ place22004/Y (BUFx6f_ASAP7_75t_L)
+         1    0.7204    0.0336    0.0496    0.5522 v _49152_/Y (NAND2x1_ASAP7_75t_R)
+         1    0.6436    0.0216    0.0620    0.6141 v _49153_/Y (OA211x2_ASAP7_75t_R)
+         1    0.9815    0.0227    0.0504    0.6645 v _49157_/Y (OR3x1_ASAP7_75t_R)
+         1    0.8043    0.0236    0.0230    0.6875 ^ _49165_/Y (NAND2x1_ASAP7_75t_R)
+         3   20.8795    0.0965    0.0467    0.7342 ^ place16382/Y (BUFx3_ASAP7_75t_L)
+         1    0.5574    0.0164    0.1002    0.8344 v _49248_/Y (XNOR2x2_ASAP7_75t_R)
+         1    0.6189    0.0174    0.0471    0.8814 v _49249_/Y (OR3x1_ASAP7_75t_R)
+         2    2.1150    0.0283    0.0418    0.9232 v _49255_/Y (OR4x1_ASAP7_75t_SL)
+         3    2.2655    0.0612    0.0294    0.9526 ^ _49256_/Y (NAND3x1_ASAP7_75t_SL)
+         1    1.0434    0.0174    0.0209    0.9735 ^ _49510_/Y (AO21x1_ASAP7_75t_SL)
+         1    0.6333    0.0182    0.0074    0.9808 v _49511_/Y (NAND2x1_ASAP7_75t_SL)
+        21   18.4381    0.0858    0.0676    1.0484 v _49513_/Y (AO221x2_ASAP7_75t_SL)
+         7   17.8556    0.0638    0.0655    1.1139 v place15393/Y (BUFx3_ASAP7_75t_L)
+         2    1.1758    0.0317    0.0296    1.1435 ^ _49539_/Y (NAND2x1_ASAP7_75t_SL)
+         4    4.7456    0.0340    0.0365    1.1799 ^ place15378/Y (BUFx2_ASAP7_75t_L)
+         2    2.6296    0.0205    0.0308    1.2107 ^ _49562_/Y (OA21x2_ASAP7_75t_SL)
+         1    1.2644    0.0346    0.0185    1.2292 v _49564_/Y (AOI21x1_ASAP7_75t_R)
+         2   32.1604    0.0589    0.0321    1.2613 v place15180/Y (BUFx6f_ASAP7_75t_L)
+         2   19.1419    0.0522    0.1047    1.3660 v place15178/Y (BUFx5_ASAP7_75t_L)
+                        0.0495    0.0145    1.3806 v u_tag_ram1.u_macro/addr_in[1] (fakeram7_128x64)
+                                            1.3806   data arrival time
+
+                                  1.2500    1.2500   clock clk (rise edge)
+                                  0.0000    1.2500   clock source latency
+         1    5.2153    0.0300    0.0115    1.2615 ^ clk (in)
+         4   19.2539    0.0167    0.0248    1.2863 ^ clk_trunk_0_buf/Y (BUFx24_ASAP7_75t_SL)
+         1   30.1012    0.0216    0.0469    1.3333 ^ clk_macro_tag_tap_buf/Y (BUFx24_ASAP7_75t_SL)
+         4   35.5574    0.0261    0.0639    1.3972 ^ clk_macro_tag_buf/Y (BUFx24_ASAP7_75t_SL)
+         1   29.7364    0.0390    0.0310    1.4282 ^ clk_macro_u_tag_ram1_u_macro_buf/Y (BUFx12_ASAP7_75t_SL)
+                        0.0421    0.0127    1.4409 ^ u_tag_ram1.u_macro/clk (fakeram7_128x64)
+                                 -0.0400    1.4009   clock uncertainty
+                                  0.0056    1.4065   clock reconvergence pessimism
+                                 -0.0500    1.3565   library setup time
+                                            1.3565   data required time
+    -------------------------------------------------------------------------------------
+                                            1.3565   data required time
+                                           -1.3806   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0240   slack (VIOLATED)
+
+Hold at FF::
+
+    Startpoint: p1_req_addr[9] (input port clocked by clk)
+    Endpoint: u_port1.address_q[133]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+    Path Group: clk
+    Path Type: min
+
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1    5.7178    0.0148    0.0063    0.0063 ^ clk (in)
+         4   21.2637    0.0104    0.0149    0.0212 ^ clk_trunk_0_buf/Y (BUFx24_ASAP7_75t_SL)
+         1   17.5950    0.0142    0.0380    0.0593 ^ clk_trunk_1_buf/Y (BUFx24_ASAP7_75t_SL)
+         8   37.4713    0.0171    0.0372    0.0964 ^ clk_tap_buf/Y (BUFx24_ASAP7_75t_SL)
+         6   32.7597    0.0146    0.0184    0.1148 ^ clk_top_1_buf/Y (BUFx24_ASAP7_75t_SL)
+         6   37.6851    0.0175    0.0360    0.1509 ^ clk_upper_5_buf/Y (BUFx24_ASAP7_75t_SL)
+         5   14.6245    0.0156    0.0373    0.1881 ^ clk_middle_38_buf/Y (BUFx24_ASAP7_75t_SL)
+        27   16.7843    0.0120    0.0150    0.2031 ^ clk_leaf_6_buf/Y (BUFx16f_ASAP7_75t_SL)
+                        0.0148    0.0028    0.2059 ^ u_error_log.evict_blocked_q[3]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0000    0.2059 v input external delay
+         1    2.3762    0.0087    0.0024    0.2083 v p1_req_addr[9] (in)
+         1    2.1162    0.0092    0.0147    0.2230 v hold27057/Y (BUFx2_ASAP7_75t_R)
+         1    5.8611    0.0199    0.0186    0.2416 v hold26768/Y (BUFx2_ASAP7_75t_R)
+         1    0.8845    0.0059    0.0179    0.2595 v input399/Y (BUFx2_ASAP7_75t_L)
+         8    6.4482    0.0203    0.0191    0.2786 v hold26769/Y (BUFx2_ASAP7_75t_R)
+                        0.0204    0.0006    0.2793 v u_port1.address_q[133]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            0.2793   data arrival time
+
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1    6.2563    0.0158    0.0077    0.0077 ^ clk (in)
+         4   23.4178    0.0105    0.0167    0.0243 ^ clk_trunk_0_buf/Y (BUFx24_ASAP7_75t_SL)
+         1   18.1335    0.0149    0.0455    0.0698 ^ clk_trunk_1_buf/Y (BUFx24_ASAP7_75t_SL)
+         8   41.7796    0.0178    0.0425    0.1123 ^ clk_tap_buf/Y (BUFx24_ASAP7_75t_SL)
+         6   29.7615    0.0160    0.0461    0.1584 ^ clk_top_6_buf/Y (BUFx24_ASAP7_75t_SL)
+         6   40.9312    0.0169    0.0404    0.1988 ^ clk_upper_33_buf/Y (BUFx24_ASAP7_75t_SL)
+         5   46.3147    0.0132    0.0253    0.2241 ^ clk_middle_150_buf/Y (BUFx24_ASAP7_75t_SL)
+        11   15.9009    0.0170    0.0639    0.2880 ^ u_port1.g_request[3].u_gate.u_cell/GCLK (ICGx8DC_ASAP7_75t_SL)
+                        0.0190    0.0032    0.2912 ^ u_port1.address_q[133]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0100    0.3012   clock uncertainty
+                                  0.0000    0.3012   clock reconvergence pessimism
+                                  0.0053    0.3065   library hold time
+                                            0.3065   data required time
+    -------------------------------------------------------------------------------------
+                                            0.3065   data required time
+                                           -0.2793   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0273   slack (VIOLATED)
+
+The pictures of F17 are ``runs/images/f17_final.png`` (drawn by
+``flow/layout_image.py`` from F17's final database),
+``runs/images/f17_clock_tree.png`` and ``runs/images/f17_drop_map.png``
+(``make images IMAGE_RUN=f17``, from the final database and the sign-off
+folder; the drop map prints VDD worst 1.11% (7.74 mV) at
+``clk_macro_tag_tap_buf`` and VSS worst 1.28% (8.93 mV) at
+``u_tag_ram1.u_macro``, an estimate on the typical-only macro views).
+
 --------------
-7. Not checked
+8. Not checked
 --------------
 
 - F16 has no routed database and no sign-off; T2's tree was judged on
