@@ -2,17 +2,21 @@
 Gizycko-L2C Slice Release Notes, 1.0
 ====================================
 
-Release 1.0 of ``l2c_slice`` is commit @RCOMMIT@. Its figures come from run
-F18 (``runs/f18_release.rst``): ``make signoff`` in a clean clone with an
-empty ``build/`` under /var/cache and eight threads, followed by ``make
-views-check`` (which builds the views first) and one run of ``signoff run
-signoff/l2c_slice.toml --release``. The flow inputs of the release commit
-are those of commit 4b1e348, from which run F17 was built; the release
-commit adds only records, documents and the pending list.
+Release 1.0 of ``l2c_slice`` is commit ec45fe3. Its figures come from run
+F17 (``runs/f16_f17_tree_and_ring.rst``): ``make signoff`` of the flow
+inputs of commit 4b1e348 in a clean clone, eight threads, followed at the
+release commit by ``make views-check`` (which builds the views first) and
+one run of ``signoff run signoff/l2c_slice.toml --release``
+(``runs/f18_release.rst``). The release commit differs from 4b1e348 only
+in run records, the README and ``signoff/pending``. Run F18, ``make
+signoff`` of the release commit from an empty build folder, repeated F17
+exactly through detailed routing.
 
-**The slice is not signed off.** The sign-off command reads @VERDICT@ on
-F18, and @RELEASE_VERDICT@ with ``--release``, whose bars allow nothing
-open. The misses are listed in section 3, each with its figure and cause,
+**The slice is not signed off.** The sign-off command reads SIGNOFF FAIL on
+F17, failing only the LVS group, whose pending row from F15 matched
+nothing because F17's LVS is clean (the row is removed); and the ``--release`` run, whose bars allow nothing open, fails at least
+the electrical and slack groups, which it judged before this note was
+written (``runs/f18_release.rst``, section 3). The misses are listed in section 3, each with its figure and cause,
 and they stand in ``signoff/pending``. Misses that three well-founded
 attempts have not closed are named as such; the release goes on from F18,
 the best routed database, as the release plan allows.
@@ -51,13 +55,73 @@ Figures of run F18 on the sign-off's extraction unless the line says
 otherwise. The README's table of targets gives the same figures with the
 rest of the specification's targets.
 
-@RESULTS@
+=======================================  ==========================  ==========================================
+Target                                   Limit                       F17 (sign-off extraction)
+=======================================  ==========================  ==========================================
+setup at SS, ``clk``                     slack not negative          -24.0 ps over 28 endpoints; TT +127.3 ps,
+                                                                     FF +194.3 ps
+hold at FF                               slack not negative          -27.3 ps over 177 endpoints; TT -8.8 ps
+                                                                     over 27; SS +7.3 ps
+insertion from the ``clk`` pin           at most 350 ps              371.8 ps at SS, 291.8 ps at FF
+skew across flip-flops                   at most 80 ps               106.6 ps at SS, 101.6 ps at FF
+hold buffers                             under 10% of cell area      5.0%
+clock slew at TT                         at most 60 ps               67.6 ps, 4 of 14,495 clock pins over
+signal slew                              at most 320 ps              28 pins over at SS, worst 412.2 ps; none
+                                                                     at TT or FF
+static drop per rail (estimate)          at most 2%                  1.11% on VDD, 1.28% on VSS
+router markers                           none                        1 (M3 spacing, VSS to a signal net)
+LVS (metal traced to cell pins)          no short, no open           clean
+DRC deck                                 no marker                   none in the judged rules
+hit latency                              at most 7 cycles            6
+read-hit throughput                      128 bits per cycle          128
+SLVT cells                               at most 25%                 12.4% of 84,552 cells
+die                                      at most 73,365 um2          73,364.2 um2 (308.772 x 237.6 um)
+=======================================  ==========================  ==========================================
+
+The insertion, skew and hold-buffer lines are the project's clock report
+(``scripts/clock_report.tcl``) on the sign-off extraction; the rest are the
+sign-off command's, apart from the hit latency and the SLVT share, which
+are own checks. The drop rests on the macro power of the typical-only
+views, and every path through a macro on their typical timing, so those
+figures are estimates.
 
 ------------------
 3. Pending items
 ------------------
 
-@PENDING@
+Each item stands in ``signoff/pending`` with its figure.
+
+- **Setup at SS**, -24.0 ps over 28 endpoints. The worst path runs from
+  port 1's arbitration candidate register (``u_port1.candidate[3]``)
+  through the request select to the address input of tag macro
+  ``u_tag_ram1``, whose clock pin leads the launching register by about
+  140 ps (the macros' clock lead of section 13.2 of the specification).
+- **Hold at FF**, -27.3 ps over 177 endpoints, and -8.8 ps at TT over 27.
+  70 of the FF misses are port 1's inputs, whose registers are clocked
+  through the request clock-gate copies 85 ps after the register that the
+  input delays count from; most others are scan inputs between registers
+  of different leaf clusters. The tree stage's repair met its margin on
+  estimated wires, 47.5 ps more optimistic than the sign-off at the worst
+  input (trial T3, ``runs/t3_port_hold_margin.rst``).
+- **Insertion and skew**: 371.8 ps at SS against 350 ps, and 106.6 ps and
+  101.6 ps of skew against 80 ps. The latest flip-flops are port registers
+  behind the request gate copies. Three different attempts have missed
+  both targets: the tree built by the project's script (F9), the relieved
+  corridor over the east bank (F12), and the gate-copy load of T2 carried
+  through routing (F17); the grid of F15 did not move them either. This
+  item is closed for this release as a miss, and the chip balances against
+  the measured figures (integration notes, section 3).
+- **Clock slew at TT**, 67.6 ps on 4 pins, the worst the east bank's
+  write-data register ``wdata_q[64]`` behind the bank's load gate.
+- **Signal slew at SS**, 28 pins over 320 ps, worst 412.2 ps, left by the
+  repair after global routing; the ECO stage that would mend them is not
+  in the flow (section 4).
+- **One router marker**, an M3 spacing fault between VSS and a scan-enable
+  net at (274.581, 201.984) um, at the M3 bar of a stack from an M9 strap
+  to a cell rail among dense scan flip-flops. F15's one short lay at such a
+  bar too. One column of cuts on these stacks, or a placement blockage at
+  them, has not been tried (``runs/f16_f17_tree_and_ring.rst``,
+  section 6).
 
 -------------------
 4. Known weaknesses
@@ -98,10 +162,23 @@ database and the sign-off extraction of the run: the GDS, the LEF abstract
 with the M8 and M9 straps as supply pins, the gate-level netlist, the SPEF
 of each corner, the SDC of each mode, and a late and an early timing model
 for each mode and corner, each written in an OpenROAD session of its own
-corner (integration notes, section 7). @VIEWS_CHECK@
+corner (integration notes, section 7). On F17, ``make views-check``
+passed: the LEF's 1,018 pins, outline and obstructions match the layout,
+and the timing models agree with the block within 0.26 ps at 97 sampled
+ports of every interface, in both modes and at every corner
+(``runs/f18_release.rst``, section 2).
 
 --------------------
 6. What was not run
 --------------------
 
-@NOT_RUN@
+- The slice was not signed off, so no figure here is a sign-off figure
+  in the specification's sense; each names the run that gave it.
+- The ECO stage is not part of ``make signoff`` and was not run on F17.
+- No chip-level check of four instances was run: the integration notes
+  give what the chip must do, from the block's figures.
+- No fault of the project's own is listed for the ``--release`` run.
+- Timing through the macros and the static drop rest on the typical-only
+  SRAM views; no corner view of the memories exists in the kit.
+- The fakeram macros have no layout, so the GDS and the DRC and LVS
+  groups treat them as their LEF pins.

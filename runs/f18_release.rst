@@ -1,0 +1,99 @@
+=================================================
+Release 1.0: Views of F17, and Run F18 from Empty
+=================================================
+
+Release 1.0 is the layout of run F17 (``runs/f16_f17_tree_and_ring.rst``):
+``make signoff`` of the flow inputs of commit 4b1e348, eight threads, in a
+clean clone whose build folder held F16's stages up to placement, kept by
+their content stamps. The release commit is ec45fe3, to which F17's clone
+was brought after its sign-off; it differs from 4b1e348 in the run
+records, the README and ``signoff/pending`` only, so every stage stamp
+stayed valid and no stage ran again. In that clone, at ec45fe3, ``make
+views-check`` built the hand-off views and checked them, and ``signoff run
+signoff/l2c_slice.toml --release`` ran once, with its own output folder.
+
+Run F18 is ``make signoff`` in a clean clone with an empty ``build/``
+under /var/cache and eight threads. It was cloned at ed09974 (the same
+flow inputs as 4b1e348) and brought to ec45fe3 during its detailed route,
+before its sign-off; no flow input changed between the two.
+
+--------------------------------
+1. F18 repeats F17 from empty
+--------------------------------
+
+Every figure that F18 has reached equals F17's: the legalised placement
+(half-perimeter 1,087,264.6 um, 1,062,292.5 um after detailed placement),
+the tree stage's log figures (``4_1_cts.json`` identical apart from times
+and memory: the four ``ring_clk`` leaf lines, 4,316 hold buffers), the
+global route's (``5_1_grt.json`` identical apart from times and memory:
+15 rounds, 1,438,049 um), and the detailed route round by round::
+
+    F17  52161 14179 13158 1691 597 282 161 86 68 60 59 59 27 15 15 15 5 8 7 6 6 9 4 1 1 1 1 1 1
+    F18  52161 14179 13158 1691 597 282 161 86 68 60 59 59 27 15 15 15 5 8 7 6 6 9 4 1 1 1 1 1 1
+
+with 1,277,593 um of wire and 1,138,457 vias in both, and the same one
+marker (M3 spacing, VSS and ``net22772``, (274.572, 201.977) to (274.590,
+201.991) um). The detailed route took 3 h 10 min and peaked at 32.9 GB;
+for most of it T3's tree stage and global route, and the CI entry point
+in a clone of its own, ran beside it.
+
+F18's finishing stage and sign-off followed its detailed route at the
+lowest scheduling priority, beside the release work on F17's build, and
+its sign-off was still running when this record was written. Its
+finishing stage repeated F17's stamps (``final.sha`` written).
+
+--------------------
+2. Hand-off views
+--------------------
+
+``make views-check THREADS=4`` in F17's clone at ec45fe3 built the views
+into ``build/views/`` from F17's ``6_final.odb`` and its sign-off folder
+(``build/signoff/full``), and checked them. Its lines (the per-port lines
+left out)::
+
+    GDS: fakeram7_128x64 placed 4 times, 0 shapes, no layout of its own
+    GDS: fakeram7_256x256 placed 8 times, 0 shapes, no layout of its own
+    GDS: fakeram7_256x32 placed 8 times, 0 shapes, no layout of its own
+    GDS: top l2c_slice 308.772 x 237.6 um
+    LEF PASS: 1018 pins, outline and obstructions as in the layout
+    timing: 97 ports sampled, model within 10 ps, database within 0.01 ps of the netlist view
+    parasitics func SS: netlist view 9 unannotated and 0 partially unannotated drivers, 0 SPEF names not found
+    pair     mode   corner compared  no path  worst |diff| ps  at
+    model    func   SS          184       10             0.26  scan_out[3] hold
+    database func   SS          184       10             0.00  -
+    model    func   TT          184       10             0.21  mem_req_write setup
+    model    func   FF          184       10             0.19  mem_req_write setup
+    model    shift  SS          130       64             0.26  scan_out[3] hold
+    database shift  SS          130       64             0.00  -
+    model    shift  TT          130       64             0.21  mem_req_write setup
+    model    shift  FF          130       64             0.19  mem_req_write setup
+    VIEWS PASS: files,gds,lef,timing
+
+The models agree with the block within 0.26 ps at the 97 sampled ports,
+against a tolerance of 10 ps (F15: 0.39 ps). The fakeram macros are empty
+cells in the GDS, as the kit has no layout of them.
+
+-------------------------
+3. The release bars
+-------------------------
+
+``signoff run signoff/l2c_slice.toml -j 8 --release --out
+build/signoff/release`` in F17's clone at ec45fe3, begun at 03:38 UTC.
+When this record was written it had judged 22 groups: lock, size,
+placement, structure, design, grid, crossings, equiv, lvs (7 of 7; no
+pending row counts under the release bars), coverage, parasitics,
+corners, macros, bench, power, ir and rtl pass, and electrical (11 of 13)
+and slack (37 of 42) fail, as the pending items of the release notes say.
+The routing and clocks groups, which hold pending items too, had not yet
+reported.
+
+--------------
+4. Not checked
+--------------
+
+- F18 has no sign-off figures in this record (section 1); its match with
+  F17 is shown through detailed routing only.
+- The views were checked against F17's final database and sign-off
+  extraction by ``make views-check``, whose bad-input cases
+  (``make views-check-cases``) were not run again on F17.
+- No chip-level timing or drop run with four instances was made.

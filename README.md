@@ -25,9 +25,22 @@ matched nothing and the group failed for that alone; the row is removed.
 The project's clock report misses on insertion at SS (371.8 ps) and on
 skew (106.6 and 101.6 ps). Every miss stands in `signoff/pending`.
 
-![Routed l2c_slice, run F15](runs/images/f15_final.png)
+Release 1.0 is the layout of run F17, built by `make signoff` from the
+flow inputs of commit `4b1e348`. The release commit, `ec45fe3`, differs
+from it only in records, this README and the pending list, and later
+commits only in records and documents. `make views` builds the hand-off views from the final database
+and the sign-off extraction into `build/views/`: GDS, LEF abstract, the
+gate-level netlist, the SPEF of each corner, the SDC of each mode and a
+late and an early Liberty model for each mode and corner (integration
+notes, section 7). `make views-check` compares them with the final
+database; on F17 it passes, with the timing models within 0.26 ps of
+the block at 97 sampled ports. The release bars (`signoff run
+signoff/l2c_slice.toml --release`), which allow nothing open, fail on
+F17 (`runs/f18_release.rst`). The release notes are `doc/release_notes.rst`.
 
-The picture shows the final database of run F15: data macros in blue, check
+<img src="runs/images/f17_final.png" alt="Routed l2c_slice, run F17" width="480">
+
+The picture shows the final database of run F17: data macros in blue, check
 macros in green, tag macros in violet, and the placement regions (the main
 tag pipeline at the north edge, the checker copy at the south end of the
 spine, the datapath's execute stage between them, and each bank's way
@@ -36,15 +49,15 @@ turn, with their members in the frame's colour. It was drawn by
 `flow/layout_image.py`.
 
 The clock tree and the static drop of the same run lie beside it in
-`runs/images` (`f15_clock_tree.png`, `f15_drop_map.png`), drawn by `make
-images` from F15's final database and its sign-off folder.
+`runs/images` (`f17_clock_tree.png`, `f17_drop_map.png`), drawn by `make
+images` from F17's final database and its sign-off folder.
 `scripts/clock_tree_image.py` draws each level of the `clk` tree in its own
 colour along its routed wires, from the trunk to the leaf buffers and
 clock-gate copies, with the registers they clock. `scripts/drop_map_image.py`
 draws the worst node of each 2 um bin of both supply nets from the sign-off's
-node voltages, in % of 0.7 V, and marks the worst node of each net. In F15
-the worst node is the clock buffer `clk_macro_tag_tap_buf` on VDD (1.05%)
-and the tag macro `u_tag_ram1` on VSS (1.27%). These figures rest on the
+node voltages, in % of 0.7 V, and marks the worst node of each net. In F17
+the worst node is the clock buffer `clk_macro_tag_tap_buf` on VDD (1.11%)
+and the tag macro `u_tag_ram1` on VSS (1.28%). These figures rest on the
 macro power of the typical-only views, so they are estimates.
 
 ## Targets and results
@@ -144,7 +157,11 @@ Open (also in `signoff/pending`, with figures):
   are port 1's inputs, whose registers are clocked through the request
   clock-gate copies 85 ps after the register that the input delays count
   from; most others are scan inputs. The port skew passes (45.2 ps
-  against 62.5 ps at SS).
+  against 62.5 ps at SS). Trial T3 gave port 1's request registers 30 ps
+  more hold margin in the tree stage's repair at no setup cost, but F17's
+  estimate at the worst input was 47.5 ps more optimistic than its
+  sign-off, so the margin was judged too small and not carried into the
+  flow (`runs/t3_port_hold_margin.rst`).
 - Insertion at SS is 371.8 ps against 350 ps, and skew 106.6 ps at SS and
   101.6 ps at FF against 80 ps (F17; F15: 376.0, 107.2 and 96.0 ps). The
   trunk and the tap take about 150 ps of the insertion from the corner pin.
