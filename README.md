@@ -136,9 +136,9 @@ Closed:
 - The hand-off views (`make views`): GDS, LEF abstract with the M8 and M9
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
   an early timing model for each mode and corner, in `build/views/`. `make
-  views-check` compares them with the final database and passes on F15's,
-  with the models within 0.39 ps of the block at the 97 sampled ports
-  (integration notes, section 7; `runs/f14_grid_halos.rst`).
+  views-check` compares them with the final database and passes on F17's,
+  with the models within 0.26 ps of the block at the 97 sampled ports
+  (integration notes, section 7; `runs/f18_release.rst`).
 - Static drop within 2% per rail: 1.11% on VDD and 1.28% on VSS in F17
   (estimate on the typical-only macro views), with the grid's halo patterns
   matching the kept banks (run I4); the DRC deck finds no marker on F15 or
