@@ -14,9 +14,9 @@ exactly through detailed routing.
 
 **The slice is not signed off.** The sign-off command reads SIGNOFF FAIL on
 F17, failing only the LVS group, whose pending row from F15 matched
-nothing because F17's LVS is clean (the row is removed); and the ``--release`` run, whose bars allow nothing open, fails at least
-the electrical and slack groups, which it judged before this note was
-written (``runs/f18_release.rst``, section 3). The misses are listed in section 3, each with its figure and cause,
+nothing because F17's LVS is clean (the row is removed); and reads SIGNOFF FAIL with ``--release``, whose bars allow nothing
+open: 25 groups pass, and routing, slack, clocks and electrical fail on
+the pending items of section 3 (``runs/f18_release.rst``, section 3). The misses are listed in section 3, each with its figure and cause,
 and they stand in ``signoff/pending``. Misses that three well-founded
 attempts have not closed are named as such; the release goes on from F18,
 the best routed database, as the release plan allows.

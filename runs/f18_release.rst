@@ -78,14 +78,23 @@ cells in the GDS, as the kit has no layout of them.
 -------------------------
 
 ``signoff run signoff/l2c_slice.toml -j 8 --release --out
-build/signoff/release`` in F17's clone at ec45fe3, begun at 03:38 UTC.
-When this record was written it had judged 22 groups: lock, size,
-placement, structure, design, grid, crossings, equiv, lvs (7 of 7; no
-pending row counts under the release bars), coverage, parasitics,
-corners, macros, bench, power, ir and rtl pass, and electrical (11 of 13)
-and slack (37 of 42) fail, as the pending items of the release notes say.
-The routing and clocks groups, which hold pending items too, had not yet
-reported.
+build/signoff/release`` ran once, in F17's clone at ec45fe3, from 03:38
+to 05:01 UTC. Its failed groups and verdict, as it printed them (the
+shift-mode lines and the pending notes left out)::
+
+    FAIL  electrical   11 of 13 items passed, 1600 s
+    FAIL  slack        37 of 42 items passed, 1624 s
+    FAIL  routing      5 of 6 items passed, 4461 s
+    FAIL  clocks       14 of 16 items passed, 4707 s
+    PASS  drc          3 of 3 items passed, 4858 s
+    PASS  mutants      2 of 2 items passed, 4984 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL l2c_slice (not signed off): 25 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four failed groups fail on exactly the items of ``signoff/pending``,
+with F17's figures, and LVS passes (7 of 7). The record group compares
+the main figures with ``runs/signoff.csv`` (F17's, written by its
+``--record``) and passes, so the release run gave F17's figures again.
 
 --------------
 4. Not checked

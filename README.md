@@ -35,8 +35,9 @@ late and an early Liberty model for each mode and corner (integration
 notes, section 7). `make views-check` compares them with the final
 database; on F17 it passes, with the timing models within 0.26 ps of
 the block at 97 sampled ports. The release bars (`signoff run
-signoff/l2c_slice.toml --release`), which allow nothing open, fail on
-F17 (`runs/f18_release.rst`). The release notes are `doc/release_notes.rst`.
+signoff/l2c_slice.toml --release`), which allow nothing open, read
+SIGNOFF FAIL on F17, failing routing, slack, clocks and electrical on the
+pending items (`runs/f18_release.rst`). The release notes are `doc/release_notes.rst`.
 
 <img src="runs/images/f17_final.png" alt="Routed l2c_slice, run F17" width="480">
 
