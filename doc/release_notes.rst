@@ -12,14 +12,15 @@ in run records, the README and ``signoff/pending``. Run F18, ``make
 signoff`` of the release commit from an empty build folder, repeated F17
 exactly through detailed routing.
 
-**The slice is not signed off.** The sign-off command reads SIGNOFF FAIL on
-F17, failing only the LVS group, whose pending row from F15 matched
-nothing because F17's LVS is clean (the row is removed); and reads SIGNOFF FAIL with ``--release``, whose bars allow nothing
-open: 25 groups pass, and routing, slack, clocks and electrical fail on
-the pending items of section 3 (``runs/f18_release.rst``, section 3). The misses are listed in section 3, each with its figure and cause,
-and they stand in ``signoff/pending``. Misses that three well-founded
-attempts have not closed are named as such; the release goes on from F18,
-the best routed database, as the release plan allows.
+**The slice is not signed off.** On F17 the sign-off command reads SIGNOFF
+FAIL, failing only the LVS group, whose pending row from F15 matched
+nothing because F17's LVS is clean (the row is removed). With
+``--release``, whose bars allow nothing open, it reads SIGNOFF FAIL: 25
+groups pass, and routing, slack, clocks and electrical fail on the items
+of section 3 (``runs/f18_release.rst``, section 3). Each miss is listed
+there with its figure and cause, and stands in ``signoff/pending``. The
+insertion and skew targets have missed in three different attempts; the
+release is made from F17, the best routed database.
 
 -----------------
 1. What was built
