@@ -10,7 +10,7 @@ one run of ``signoff run signoff/l2c_slice.toml --release``
 (``runs/f18_release.rst``). The release commit differs from 4b1e348 only
 in run records, the README and ``signoff/pending``. Run F18, ``make
 signoff`` of the release commit from an empty build folder, repeated F17
-exactly through detailed routing.
+exactly, through detailed routing and in every sign-off figure.
 
 **The slice is not signed off.** On F17 the sign-off command reads SIGNOFF
 FAIL, failing only the LVS group, whose pending row from F15 matched
@@ -52,7 +52,7 @@ release is made from F17, the best routed database.
 2. Results
 ----------
 
-Figures of run F18 on the sign-off's extraction unless the line says
+Figures of run F17 on the sign-off's extraction unless the line says
 otherwise. The README's table of targets gives the same figures with the
 rest of the specification's targets.
 

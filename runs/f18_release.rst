@@ -38,9 +38,29 @@ for most of it T3's tree stage and global route, and the CI entry point
 in a clone of its own, ran beside it.
 
 F18's finishing stage and sign-off followed its detailed route at the
-lowest scheduling priority, beside the release work on F17's build, and
-its sign-off was still running when this record was written. Its
-finishing stage repeated F17's stamps (``final.sha`` written).
+lowest scheduling priority, beside the release work on F17's build. Its
+finishing stage repeated F17's stamps (``final.sha`` written). Its first
+sign-off run was stopped with the session, and ``make signoff THREADS=8``
+in the same clone (at ec45fe3), which found every stage kept by its
+stamps, ran the sign-off command and the own checks again. The command
+read::
+
+    SIGNOFF OPEN l2c_slice (not signed off): 24 passed; open: routing, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+with every open item equal to F17's (setup at SS -24.017 ps over 28
+endpoints, hold at FF -27.289 ps over 177 and at TT -8.779 ps over 27,
+clock slew 67.623 ps at ``u_bank_east/wdata_q[64]`` on 4 pins, 28 signal
+pins over 320 ps at SS with the worst 412.2 ps at ``place20936/A``, and
+the one M3 spacing marker at (274.581, 201.984) um). The 16 figures that
+``--record`` wrote to ``runs/signoff.csv`` equal F17's, so the file did
+not change. F17 read SIGNOFF FAIL only for the LVS row that matched
+nothing, which F18's commit no longer has. The own checks gave F17's
+results: scan shift, four-state, SLVT share (12.4% of 84,552 cells),
+floorplan and hit latency pass, and the clock report fails with F17's
+figures (insertion 371.8 ps at SS and 291.8 ps at FF at
+``u_port1.address_q[155]``, skew 106.6 and 101.6 ps, hold buffers 5.0%).
 
 --------------------
 2. Hand-off views
@@ -100,8 +120,6 @@ the main figures with ``runs/signoff.csv`` (F17's, written by its
 4. Not checked
 --------------
 
-- F18 has no sign-off figures in this record (section 1); its match with
-  F17 is shown through detailed routing only.
 - The views were checked against F17's final database and sign-off
   extraction by ``make views-check``, whose bad-input cases
   (``make views-check-cases``) were not run again on F17.

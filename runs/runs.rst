@@ -74,7 +74,7 @@ F17a   F16 placement, wdata hold   clock tree      -55.0    \-           7.2    
 F17    F16 placement, ring leaves  detailed route  0.0      \-           7.2       0         1      \-              `f16_f17_tree_and_ring.rst`_
 F17s   F17 routed, sign-off        GDS, sign-off   -24.0    -0.20        -27.3     0         1      39,185          `f16_f17_tree_and_ring.rst`_
 T3     F17 placement, p1 margin    global route    5.2      \-           7.2       0         \-     \-              `t3_port_hold_margin.rst`_
-F18    F17 again, empty build      detailed route  0.0      \-           7.2       0         1      \-              `f18_release.rst`_
+F18    F17 again, empty build      GDS, sign-off   -24.0    -0.20        -27.3     0         1      39,185          `f18_release.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -111,8 +111,8 @@ F17a is given after the tree's repair and was stopped there. F17 is given
 after global routing, with its DRC count the router's last, and F17s, the
 sign-off of F17's final database, as F3s is. T3 is given after global
 routing, with its tree's hold figure. F18, ``make signoff`` of the release
-commit from an empty build, is given as F17 is, whose figures it repeated
-through detailed routing.
+commit from an empty build, is given as F17s is, whose figures it repeated
+in detailed routing and in sign-off.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
