@@ -5,21 +5,40 @@
 # The flow's final report and GDS steps read fixed names, so they run on a
 # copy of the repaired database in a flow variant of its own, and the GDS
 # comes back to the main results folder as 7_eco.gds. The finishing hook is
-# left out there, because eco.tcl has reported both corners on the new
-# extraction.
+# left out there, because eco_route.tcl has reported every corner on the
+# new extraction.
+#
+# eco.tcl repairs and routes globally; eco_route.tcl routes in detail in a
+# process of its own, and runs again, at most three times, while the
+# router names new pins without an access point.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(ECO_VARIANT)
+
+# The stage times the typical corner as well, where the sign-off judges
+# clock slew and finds hold misses of its own. The platform's typical lists
+# are expanded inside the flow's make.
+ECO_CORNERS = CORNERS='slow typical fast' \
+              TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 .PHONY: eco
 
 eco: final
 	@mkdir -p $(FLOW_STAMPS)
-	@stamp=$$($(call flow_hash,final,$(FLOW_ROOT)/flow/eco.tcl $(FLOW_SDC),Corners Placement Routing Finishing)); \
+	@stamp=$$($(call flow_hash,final,$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl eco.mk) $(FLOW_SDC),Corners Placement Routing Finishing)); \
 	if [ -f $(FLOW_RESULTS)/7_eco.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/eco.sha 2>/dev/null)" ]; then \
 	    echo "eco: inputs unchanged, 7_eco.gds kept"; \
 	else \
-	    rm -f $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/7_eco.* && \
-	    $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco ECO_SDC=$(FLOW_SDC) && \
+	    rm -f $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/7_eco.* $(FLOW_RESULTS)/7_eco_* && \
+	    $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco ECO_SDC=$(FLOW_SDC) \
+	        $(ECO_CORNERS) && \
+	    for attempt in 1 2 3; do \
+	        before=$$(cat $(FLOW_RESULTS)/7_eco_no_access.txt 2>/dev/null | wc -l); \
+	        if $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$attempt \
+	               ECO_SDC=$(FLOW_SDC) $(ECO_CORNERS); then break; fi; \
+	        after=$$(cat $(FLOW_RESULTS)/7_eco_no_access.txt 2>/dev/null | wc -l); \
+	        if [ $$attempt = 3 ] || [ $$after = $$before ]; then exit 1; fi; \
+	    done && \
+	    test -f $(FLOW_RESULTS)/7_eco.odb && \
 	    rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	    cp $(FLOW_RESULTS)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
 	    cp $(FLOW_RESULTS)/7_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc && \

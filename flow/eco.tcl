@@ -1,6 +1,15 @@
 # ==============================================================
-#  eco.tcl  Hold, slew and load repair on the routed layout
+#  eco.tcl  Repair of the last misses on the routed layout
 # ==============================================================
+
+# The stage reads the finished database and its extraction, which is the
+# sign-off's own (the same rules and via resistances; run F17's two SPEF
+# files differ only in their date and divider), into the slow, typical and
+# fast corners. It mends the clock slew at the typical corner, the signal
+# slew, setup at the slow corner by sizing only and hold at every corner,
+# moves only new and resized cells, routes again only the nets whose pins
+# changed and the nets of the router's last faults, extracts again and
+# compares every endpoint's slack with its slack before the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
@@ -44,6 +53,65 @@ proc net_pins {block} {
   return $pins_of
 }
 
+# Slack of every endpoint within 20 ps of failing, one line each: kind,
+# corner, endpoint, slack in ps
+proc endpoint_slacks {file_name} {
+  set out [open $file_name w]
+  foreach corner $::env(CORNERS) {
+    foreach {kind delay} {setup max hold min} {
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 20] {
+        puts $out [format "%s %s %s %.2f" $kind $corner [get_full_name [$path pin]] \
+                     [sta::time_sta_ui [$path slack]]]
+      }
+    }
+  }
+  close $out
+}
+
+# Endpoints that end the stage failing and worse than they began, as
+# "kind corner endpoint before after"; an endpoint missing from the first
+# file had at least 20 ps of slack before
+proc endpoints_made_worse {before_file after_file} {
+  set before {}
+  set source_file [open $before_file]
+  foreach line [split [read $source_file] "\n"] {
+    if {[llength $line] == 4} { dict set before [lrange $line 0 2] [lindex $line 3] }
+  }
+  close $source_file
+  set worse {}
+  set source_file [open $after_file]
+  foreach line [split [read $source_file] "\n"] {
+    if {[llength $line] != 4} continue
+    set key [lrange $line 0 2]
+    set after [lindex $line 3]
+    set earlier [expr {[dict exists $before $key] ? [dict get $before $key] : 20.0}]
+    if {$after < 0 && $after < $earlier - 0.5} { lappend worse [list {*}$key $earlier $after] }
+  }
+  close $source_file
+  return [lsort -real -index 4 $worse]
+}
+
+# Clock pins of registers and macros whose slew at the typical corner is
+# over the bar, each with its slew in ps. The slew over all corners, which
+# the slow corner gives, picks the pins to look at.
+proc clock_slews_over {bar} {
+  set scenes [list [sta::find_scene typical]]
+  set over {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] <= $bar} continue
+    set worst 0
+    foreach vertex [$pin vertices] {
+      foreach rf {rise fall} {
+        set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+      }
+    }
+    if {$worst > $bar} { lappend over [list [get_full_name $pin] $worst] }
+  }
+  return $over
+}
+
 # --------------------------------------------------------------
 #  Routed design
 # --------------------------------------------------------------
@@ -59,12 +127,13 @@ source $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The final report read the SPEF into one corner only, which left hold at
-# the fast corner 6 ps optimistic. One extraction serves both corners.
+# The flow's extraction uses the sign-off's rules and via resistances, and
+# is read into every corner.
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $results/6_final.spef
 }
 report_figures "Before ECO, 6_final.spef"
+endpoint_slacks $::env(REPORTS_DIR)/7_eco_slack_before.txt
 
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -91,17 +160,102 @@ log_cmd global_route -start_incremental
 # changed nets are estimated from placement, and every other net keeps its
 # extraction.
 est::set_parasitics_src placement
+
+# Clock slew at the typical corner. A clock driver whose pins are over the
+# bar less 2 ps is made stronger; where it is already the strongest of its
+# kind, a copy of it placed among them takes the pins over 10 ps below the
+# bar, so that their wire is short and their arrival stays near the rest.
+set clock_slew_bar 58.0
+set clock_fixes 0
+set by_driver {}
+foreach item [clock_slews_over $clock_slew_bar] {
+  lassign $item pin_name slew
+  set pin [get_pins $pin_name]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict lappend by_driver [get_full_name $driver] $pin_name
+  utl::info FLW 810 [format "Clock pin %s: %.1f ps at the typical corner, driven by %s." \
+    $pin_name $slew [get_full_name $driver]]
+}
+dict for {driver_name pin_names} $by_driver {
+  # The database escapes the brackets of names, so cells and pins are
+  # taken from the timer's objects
+  set driver [get_pins $driver_name]
+  if {[$driver is_top_level_port]} {
+    utl::warn FLW 814 "Clock slew at $pin_names comes from the port $driver_name: left."
+    continue
+  }
+  set output [sta::sta_to_db_pin $driver]
+  set inst [$output getInst]
+  set net [$output getNet]
+  set master [$inst getMaster]
+  # A stronger cell of the same kind and threshold voltage: ICGx8DC for
+  # ICGx5, BUFx24 for BUFx16f, by the name's kind and its flavour suffix
+  set stronger {}
+  if {[regexp {^([A-Z0-9]+)x[0-9p]+[A-Za-z]*_(ASAP7_75t_[A-Z]+)$} [$master getName] -> kind flavour]} {
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    foreach library [[ord::get_db] getLibs] {
+      foreach other [$library getMasters] {
+        if {[regexp "^${kind}x\[0-9p\]+\[A-Za-z\]*_${flavour}\$" [$other getName]]
+            && [$other getWidth] * [$other getHeight] > $area} {
+          lappend stronger [list [$other getName] [expr {[$other getWidth] * [$other getHeight]}]]
+        }
+      }
+    }
+  }
+  if {[llength $stronger]} {
+    set choice [lindex [lsort -integer -index 1 $stronger] 0 0]
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    utl::info FLW 811 "Clock driver [$inst getName] made stronger, [$master getName] to $choice."
+  } else {
+    # The copy takes every pin of the net within 10 ps of the bar
+    set moved {}
+    foreach item [clock_slews_over [expr {$clock_slew_bar - 10.0}]] {
+      set iterm [sta::sta_to_db_pin [get_pins [lindex $item 0]]]
+      if {[$iterm getNet] eq $net} {
+        lappend moved $iterm
+      }
+    }
+    set copy [odb::dbInst_create $block $master "[$inst getName]_eco_copy"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_eco_copy"]
+    $copy_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+      if {$other eq $net} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+      } else {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $other
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $copy_net
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 812 "Clock driver [$inst getName] is the strongest of its kind: a copy drives [llength $moved] of its pins."
+  }
+  incr clock_fixes
+}
+utl::info FLW 813 "$clock_fixes clock drivers changed for the slew at the typical corner."
+
 log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
-# No setup pass: it judges its buffers on placement estimates, and on the
-# database of run F3c they came out slower once routed (setup at SS went
-# from -316.8 to -540.0 ps). Without it the stage still cost about 120 ps
-# of setup at SS on F3c, in the slew repair and the reroute, so it is not
-# yet a step of the sign-off build.
+# Setup at the slow corner by sizing and pin swaps only: new buffers would
+# be judged on placement estimates, and on the database of run F3c such
+# buffers came out slower once routed (setup at SS from -316.8 to -540.0 ps).
+log_cmd repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 
-# Sign-off missed hold by 15 ps at FF on scan inputs, as timed here, and by
-# 5 ps at SS on memory read data, which is timed here 8 ps better (+2.9 ps
-# from mem_rsp_rdata[121]). The margin of 10 ps covers that difference.
+# Hold at every corner. On run F17 this session read hold at the fast
+# corner 5.5 ps better than the sign-off (-21.8 against -27.3 ps), and the
+# slow and typical corners within 0.1 ps; the margin of 10 ps covers that
+# and the rerouted wires.
 log_cmd repair_timing -hold -hold_margin 10 -verbose
 
 # --------------------------------------------------------------
@@ -152,93 +306,31 @@ dict for {name pins} $pins_after {
     incr rerouted
   }
 }
-utl::info FLW 804 "$rerouted nets changed and are routed again."
+# The signal nets of the faults that the flow's router left are routed
+# again from their guides
+set marked 0
+if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+  set source_file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  foreach name [regexp -all -inline {net:(\S+)} [read $source_file]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr marked
+    }
+  }
+  close $source_file
+}
+utl::info FLW 804 "$rerouted nets changed and are routed again, and $marked nets of the router's last faults."
 
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
-# Detailed routing takes the flow's own arguments
-set route_arguments {}
-append_env_var route_arguments dbProcessNode -db_process_node 1
-append_env_var route_arguments OR_SEED -or_seed 1
-append_env_var route_arguments OR_K -or_k 1
-append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_arguments -verbose 1 -drc_report_iter_step 5
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_arguments $::env(DETAILED_ROUTE_ARGS)
-}
-lappend route_arguments -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt
-
-# On a routed block, detailed routing can stop with DRT-1231 (a pin without
-# an access point) on a net that the repair did not touch. That net's
-# wiring is removed as well and routing starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || [llength $stuck] == 0} {
-    error $message
-  }
-  foreach {line pin} $stuck {
-    set split [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net   [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 805 "Detailed routing stopped on [expr {[llength $stuck] / 2}] pins without access, attempt $attempt."
-}
-
-# Antennas as in the flow's routing step
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr round} {
-    log_cmd detailed_route {*}$route_arguments
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets."
-}
-
-# --------------------------------------------------------------
-#  Fill
-# --------------------------------------------------------------
-
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# --------------------------------------------------------------
-#  Results
-# --------------------------------------------------------------
-
-log_cmd write_db $results/7_eco.odb
+# The repaired and globally routed database. Detailed routing runs in a
+# process of its own (eco_route.tcl): in run E3 the router stopped once on
+# a pin without access (DRT-1231) and, started again in the same process,
+# began from 4,423 faults of its first attempt and stayed at 4,425 from its
+# eighth round on.
 write_sdc -no_timestamp $results/7_eco.sdc
-
-deleteRoutingObstructions
-log_cmd write_def $results/7_eco.def
-log_cmd write_verilog -remove_cells [find_physical_only_masters] $results/7_eco.v
-
-# --------------------------------------------------------------
-#  Extraction
-# --------------------------------------------------------------
-
-# The flow's own extraction, as in its final report
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $results/7_eco.spef
-file delete $::env(DESIGN_NAME).totCap
-
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $results/7_eco.spef
-}
-report_figures "After ECO, 7_eco.spef"
+log_cmd write_db $results/7_eco_placed.odb

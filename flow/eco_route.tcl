@@ -1,0 +1,191 @@
+# ==============================================================
+#  eco_route.tcl  Detailed routing and extraction of the repair stage
+# ==============================================================
+
+# Reads the database that eco.tcl repaired and globally routed, routes the
+# changed nets in detail, fills, writes the results and times the new
+# extraction at every corner against the slacks before the stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+
+set results $::env(RESULTS_DIR)
+
+# Worst slack at each corner and the count of each kind of miss
+proc report_figures {state} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 801 [format "%s, %s: worst setup %s ps, worst hold %s ps." $state $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+  }
+  # The fanout count is left out: sta::max_fanout_violation_count crashes
+  # with two corners loaded
+  utl::info FLW 802 [format "%s: %d setup and %d hold endpoints, %d slew and %d load pins over the limit." \
+    $state [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Slack of every endpoint within 20 ps of failing, one line each: kind,
+# corner, endpoint, slack in ps
+proc endpoint_slacks {file_name} {
+  set out [open $file_name w]
+  foreach corner $::env(CORNERS) {
+    foreach {kind delay} {setup max hold min} {
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 20] {
+        puts $out [format "%s %s %s %.2f" $kind $corner [get_full_name [$path pin]] \
+                     [sta::time_sta_ui [$path slack]]]
+      }
+    }
+  }
+  close $out
+}
+
+# Endpoints that end the stage failing and worse than they began, as
+# "kind corner endpoint before after"; an endpoint missing from the first
+# file had at least 20 ps of slack before
+proc endpoints_made_worse {before_file after_file} {
+  set before {}
+  set source_file [open $before_file]
+  foreach line [split [read $source_file] "\n"] {
+    if {[llength $line] == 4} { dict set before [lrange $line 0 2] [lindex $line 3] }
+  }
+  close $source_file
+  set worse {}
+  set source_file [open $after_file]
+  foreach line [split [read $source_file] "\n"] {
+    if {[llength $line] != 4} continue
+    set key [lrange $line 0 2]
+    set after [lindex $line 3]
+    set earlier [expr {[dict exists $before $key] ? [dict get $before $key] : 20.0}]
+    if {$after < 0 && $after < $earlier - 0.5} { lappend worse [list {*}$key $earlier $after] }
+  }
+  close $source_file
+  return [lsort -real -index 4 $worse]
+}
+
+# --------------------------------------------------------------
+#  Repaired design
+# --------------------------------------------------------------
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $results/7_eco_placed.odb
+set block [ord::get_db_block]
+
+# Nets whose pins had no access point in an earlier attempt are routed
+# afresh. The router names a pin with the database's escaped brackets.
+if {[file exists $results/7_eco_no_access.txt]} {
+  set source_file [open $results/7_eco_no_access.txt]
+  foreach pin [split [string trim [read $source_file]] "\n"] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 named $pin, which is not in the database."
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 808 "Wiring of [$net getName] removed: its pin $pin had no access point."
+  }
+  close $source_file
+}
+
+# --------------------------------------------------------------
+#  Detailed routing
+# --------------------------------------------------------------
+
+# Detailed routing takes the flow's own arguments
+set route_arguments {}
+append_env_var route_arguments dbProcessNode -db_process_node 1
+append_env_var route_arguments OR_SEED -or_seed 1
+append_env_var route_arguments OR_K -or_k 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# The flow's own limit of 30 rounds (flow/detail_route.tcl)
+lappend route_arguments -droute_end_iter 30
+lappend route_arguments -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_arguments $::env(DETAILED_ROUTE_ARGS)
+}
+lappend route_arguments -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt
+
+# On a routed block, detailed routing can stop with DRT-1231 (a pin without
+# an access point) on a net that the repair did not touch. The pin is
+# written down, and the stage runs this script again in a new process
+# (flow/eco.mk), which removes that net's wiring before it routes.
+utl::teeStringBegin
+set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $stuck] == 0} {
+    error $message
+  }
+  # The pins are kept for the next attempt, which removes their nets'
+  # wiring before it routes
+  set marker [open $results/7_eco_no_access.txt a]
+  foreach {line pin} $stuck {
+    puts $marker $pin
+  }
+  close $marker
+  error "Detailed routing stopped on [expr {[llength $stuck] / 2}] pins without access; their nets are routed afresh in the next attempt."
+}
+
+# Antennas as in the flow's routing step
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr round} {
+    log_cmd detailed_route {*}$route_arguments
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+
+# --------------------------------------------------------------
+#  Fill
+# --------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# --------------------------------------------------------------
+#  Results
+# --------------------------------------------------------------
+
+log_cmd write_db $results/7_eco.odb
+
+deleteRoutingObstructions
+log_cmd write_def $results/7_eco.def
+log_cmd write_verilog -remove_cells [find_physical_only_masters] $results/7_eco.v
+
+# --------------------------------------------------------------
+#  Extraction
+# --------------------------------------------------------------
+
+# The flow's own extraction, as in its final report
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $results/7_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $results/7_eco.spef
+}
+report_figures "After ECO, 7_eco.spef"
+endpoint_slacks $::env(REPORTS_DIR)/7_eco_slack_after.txt
+set worse [endpoints_made_worse $::env(REPORTS_DIR)/7_eco_slack_before.txt $::env(REPORTS_DIR)/7_eco_slack_after.txt]
+foreach item [lrange $worse 0 19] {
+  utl::info FLW 807 [format "Worse and failing: %s %s %s, %.2f ps before, %.2f ps after." {*}$item]
+}
+utl::info FLW 806 "[llength $worse] endpoints end the stage failing and worse than they began."

@@ -181,10 +181,19 @@ Open (also in `signoff/pending`, with figures):
   cell rail, among dense scan flip-flops; the candidate fixes (one column
   of cuts, or a placement blockage at the stacks) have not been tried
   (`runs/f16_f17_tree_and_ring.rst`, section 6).
-- The ECO stage (`make eco`, `flow/eco.tcl`) closes hold and cuts the slew
-  misses by a third on a copy of F3c, but it makes SS setup worse, from
-  -316.8 to -437.4 ps even without a setup pass (runs E1 and E2,
-  `runs/e1_eco_trials.rst`), so it is not a step of `make signoff`.
+- The repair stage on the finished layout (`make eco`, `flow/eco.tcl` and
+  `flow/eco_route.tcl`) is not yet a step of `make signoff`. On a copy of
+  F17's build (run E4, `runs/e3_e4_eco_stage.rst`), timed on its own
+  extraction with the sign-off's rules, it meets hold at every corner (FF
+  from -21.8 to +5.5 ps), leaves no pin over the slew limit, gives the
+  east bank's load gate a copy for its clock pins near the slew bar, routes
+  with no fault left (the router's marker beside the supply stack is
+  gone) and improves setup at SS from -24.0 to -15.2 ps, but 30 of the
+  memory port's write-data registers end 2 to 5 ps worse than they began,
+  from rerouted neighbours. With three corners loaded the stage reads those
+  input paths about 9.5 ps worse than the sign-off does. Earlier forms of
+  the stage, on F3c, made SS setup worse (runs E1 and E2,
+  `runs/e1_eco_trials.rst`).
 - The synthesised size is 41% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - Two mutants survive the sign-off command's mutants group, whose own
@@ -243,7 +252,7 @@ The project needs these installed tools.
 | `make own-checks` | the own checks on the routed design: scan shift, four-state reset, clocks, SLVT share, floorplan, hit latency |
 | `make views` | the hand-off views: GDS, netlist, SPEF, SDC, LEF abstract and a late and an early timing model for each mode and corner |
 | `make views-check` | the views against the final database: LEF, GDS, and port timing of the models and of the netlist with its SPEF |
-| `make eco` | repairs slew and hold on the finished layout with its extraction, routes the changes and writes `7_eco.*` beside the final results |
+| `make eco` | on the finished layout and its extraction, at SS, TT and FF: mends clock slew, signal slew, setup by sizing and hold, routes the changed nets in a process of its own, extracts again, lists every endpoint left failing and worse, and writes `7_eco.*` beside the final results and the flow variant `eco` |
 | `make images IMAGE_RUN=f9` | pictures of the clock tree of the final database and of the sign-off's static drop, written to `runs/images` under the run's name |
 | `make grid-solve` | a static drop estimate of the grid in `flow/pdn.tcl`, built afresh on the placed design (not a sign-off figure) |
 
