@@ -168,12 +168,90 @@ judge them with the slow corner alone loaded) so that the setup pass
 sees the sign-off's figures, and give the setup pass a margin that
 covers the re-routing of neighbours (about 5 ps here).
 
+---------------------------------
+7. Sign-off of E4's layout
+---------------------------------
+
+The eco variant's final report and GDS (``do-6_report do-gds``, drop
+1.56% in the flow's own estimate) were followed by ``signoff run
+signoff/l2c_slice.toml -j 12 --out build/signoff/e4`` in E4's clone, whose
+configuration named the eco variant's ``6_final.odb`` and ``6_final.gds``
+and whose pending list was F17's (so a row under which nothing fails any
+more fails its group). Groups as they finished::
+
+    PASS  size, placement, structure, design, crossings, grid, equiv, lvs,
+          parasitics, corners, macros, bench, rtl, power, gatesim,
+          coverage, ir, drc
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row l2c_slice:electrical:*: remove the row
+    OPEN  slack        39 of 42 items passed
+          fail setup/func/SS: -0.004899 ns (at least 0), mem_req_ready to
+               u_mem_port.mem_req_wdata[94]$_SDFFCE_PN0P_/D; 6 of 32140 endpoints miss, by 0.01668 ns in all
+          fail hold/func/FF: -0.001044 ns (at least 0), p1_req_wstrb[7] to
+               u_port1.g_request[6].wstrb[7]$_DFF_P_/D; 2 of 32134 endpoints miss, by 0.001221 ns in all
+          (hold/shift/FF the same)
+
+and then::
+
+    PASS  mutants, exceptions, constrained, sdc, goals
+    OPEN  routing      5 of 9 items passed
+          fail rules/Metal_Spacing/M6: 73, Metal_Spacing/M7: 5,
+               Corner_Spacing/M6: 2, Lef58SpacingEndOfLine/M6: 2
+               (e.g. capture_data[235] and clk_top_3 at 151.541 159.792 um,
+               clk_top_7 and net32405 at 205.488 176.624 um)
+    FAIL  clocks       16 of 17 items passed
+          fail pending/*: nothing fails under the pending row l2c_slice:clocks:*: remove the row
+    FAIL  record       17 of 18 items passed
+          fail hold_slack_ns: -0.001044, recorded as -0.027289 (within 0.025)
+    SIGNOFF FAIL l2c_slice (not signed off): 24 passed; failed: clocks,
+    electrical, record; open: routing, slack
+
+The clocks group passes every item (no clock pin over 60 ps at TT, port
+skew met); it fails only on F17's pending row. The record group compares
+with F17's figures in ``runs/signoff.csv`` and fails on the changed hold
+figure, as a changed layout must. The routing group is the regression:
+the router reported no fault, but the sign-off's rule check found 82 on
+M6 and M7, each between a top-level ``clk`` tree net (``clk_top_*``,
+which carries the tree's non-default rule) and a signal net, several of
+them nets that the repair made (``net32xxx``). F17 had one fault. The
+incremental route put new wires beside the tree's trunk nets at the
+LEF's spacing rather than the rule's; the stage must keep the tree's
+nets and their neighbours as they were, or route new nets off M6 and M7.
+
+Against F17's sign-off: setup at SS -24.0 ps over 28 endpoints becomes
+-4.9 ps over 6 (the memory port's write-data registers of section 6);
+hold at FF -27.3 ps over 177 becomes -1.0 ps over 2 (port 1's write
+strobes), and hold at TT, -8.8 ps over 27, passes; no pin is over the
+slew limit (28); the layout passes DRC, LVS and the equivalence proof.
+The stage read hold at FF +5.5 ps where the sign-off reads -1.0 ps, so at
+port 1's inputs the difference at the fast corner is at least 6.5 ps, more
+than section 2's 5.5 ps; the 10 ps margin left nothing to spare there.
+
+The own clock report on E4's database and the sign-off's extraction
+(``scripts/clock_report.tcl``)::
+
+    slow   insertion  372.7 ps (limit 350, at u_port1.address_q[155]$_DFF_P_/CLK)  skew 108.0 ps (limit 80)  hold buffers  5.3% (limit 10%)
+    fast   insertion  292.6 ps (limit 350, at u_port1.address_q[155]$_DFF_P_/CLK)  skew 102.9 ps (limit 80)  hold buffers  5.3% (limit 10%)
+    CLOCK NOTE slow: clock slew 63.6 ps at most, at u_refill.buffer_q[240]$_DFF_P_/CLK
+
+(F17: 371.8 and 291.8 ps, skew 106.6 and 101.6 ps, 5.0%). The east
+bank's write-data registers are no longer the slowest clock edges; the
+worst at SS is now a refill-buffer register, which read 54.3 ps at TT in
+F17. ``scripts/slvt_share.py``: 12.4% of 85,341 cells.
+
+The layout picture is ``runs/images/e4_final.png`` (``flow/layout_image.py``
+on the eco variant's ``6_final.odb``).
+
 ---------------------
-7. Not done
+8. Not done
 ---------------------
 
-- E4 has had no full sign-off run; section 8 gives the groups that were
-  run on its database.
+- E4's layout is a trial on a copy of F17's build, not a layout that
+  ``make signoff`` builds. The stage is not yet a step of it: it leaves
+  the memory port's write-data registers up to 3 ps worse (section 6) and
+  82 routing faults beside the clock trunk (section 7).
+- The own scan-shift, four-state, floorplan and hit-latency checks were
+  not run on E4's database.
 - The stage's own extraction after routing was not compared with the
   sign-off's extraction of E4's database net by net.
 - The hold repair's 564 buffers and the slew repair's 224 were not split

@@ -76,7 +76,7 @@ F17s   F17 routed, sign-off        GDS, sign-off   -24.0    -0.20        -27.3  
 T3     F17 placement, p1 margin    global route    5.2      \-           7.2       0         \-     \-              `t3_port_hold_margin.rst`_
 F18    F17 again, empty build      GDS, sign-off   -24.0    -0.20        -27.3     0         1      39,185          `f18_release.rst`_
 E3     F17 routed, repair stage    repair          5.6      \-           10.0      \-        \-     \-              `e3_e4_eco_stage.rst`_
-E4     E3, route in own process    repair, route   -15.2    \-           5.5       \-        0      \-              `e3_e4_eco_stage.rst`_
+E4     E3, route in own process    GDS, sign-off   -4.9     -0.02        -1.0      \-        82     39,261          `e3_e4_eco_stage.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -117,8 +117,8 @@ commit from an empty build, is given as F17s is, whose figures it repeated
 in detailed routing and in sign-off. E3 and E4 ran the repair stage on a
 copy of F17's build: E3 is given after its repair (on the placement
 estimates of the changed nets, before its detailed route, which did not
-converge), and E4 after its detailed route on the stage's own extraction
-at SS for setup and FF for hold.
+converge), and E4 as the sign-off read its layout, with its DRC count the
+sign-off's routing faults (the router's own count was 0).
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _p1_first_placement.rst: p1_first_placement.rst

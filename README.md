@@ -184,16 +184,18 @@ Open (also in `signoff/pending`, with figures):
 - The repair stage on the finished layout (`make eco`, `flow/eco.tcl` and
   `flow/eco_route.tcl`) is not yet a step of `make signoff`. On a copy of
   F17's build (run E4, `runs/e3_e4_eco_stage.rst`), timed on its own
-  extraction with the sign-off's rules, it meets hold at every corner (FF
-  from -21.8 to +5.5 ps), leaves no pin over the slew limit, gives the
-  east bank's load gate a copy for its clock pins near the slew bar, routes
-  with no fault left (the router's marker beside the supply stack is
-  gone) and improves setup at SS from -24.0 to -15.2 ps, but 30 of the
-  memory port's write-data registers end 2 to 5 ps worse than they began,
-  from rerouted neighbours. With three corners loaded the stage reads those
-  input paths about 9.5 ps worse than the sign-off does. Earlier forms of
-  the stage, on F3c, made SS setup worse (runs E1 and E2,
-  `runs/e1_eco_trials.rst`).
+  extraction with the sign-off's rules, it met hold at every corner,
+  left no pin over the slew limit and gave the east bank's load gate a
+  copy for its clock pins near the slew bar. The sign-off command on E4's
+  layout read setup at SS -4.9 ps over 6 endpoints (F17: -24.0 over 28),
+  hold at FF -1.0 ps over 2 (F17: -27.3 over 177), TT hold, signal slew
+  and clock slew met, DRC, LVS and equivalence passing, but 82 M6 and M7
+  spacing faults between the `clk` trunk nets and signal nets, several of
+  them the repair's, which the router did not report (F17: one). It also
+  left the memory port's write-data registers up to 3 ps worse than it
+  found them. Until both are mended the stage is not part of the
+  sign-off build. Earlier forms of the stage, on F3c, made SS setup worse
+  (runs E1 and E2, `runs/e1_eco_trials.rst`).
 - The synthesised size is 41% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
 - Two mutants survive the sign-off command's mutants group, whose own
