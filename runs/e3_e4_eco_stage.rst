@@ -10,9 +10,9 @@ stage as one process; E4 ran it with the detailed route in a process of
 its own (``flow/eco_route.tcl``). The repair steps were the same in both
 and gave the same counts.
 
--------------------------
+----------------------
 1. What the stage does
--------------------------
+----------------------
 
 - It reads the finished database and the flow's extraction into the
   slow, typical and fast corners. That extraction is the sign-off's: F17's
@@ -34,9 +34,9 @@ and gave the same counts.
   only where its pins, their cells or their places changed, and so are the
   signal nets of the faults that the flow's router left.
 
---------------------------------------
+----------------------------------------------
 2. Timing before the stage (F17, 6_final.spef)
---------------------------------------
+----------------------------------------------
 
 The stage's own timing of F17 against F17's sign-off (``runs/signoff.csv``
 and the sign-off's timing reports)::
@@ -54,9 +54,9 @@ sign-off counted 28 (not traced), 157 hold endpoints at FF where the
 sign-off counted 177, 15 at TT where it counted 27, and 28 slew pins, as
 the sign-off did.
 
-----------------
+-------------
 3. The repair
-----------------
+-------------
 
 Both runs gave the same repair::
 
@@ -79,9 +79,9 @@ the changed nets (from -24.0 ps, worst ``u_tag_ram1.u_macro/addr_in[1]``),
 and the hold pass at the margin (+10.0 ps) at every corner. The slew
 repair counts pins within its 20% margin of the limit, hence 189.
 
----------------------------------
+------------------------------------
 4. E3: detailed route not converging
----------------------------------
+------------------------------------
 
 In E3 the detailed route ran in the repair's process. Its first attempt
 stopped at 90% of its first round on a pin without an access point::
@@ -102,9 +102,9 @@ partial routing in the router's memory, so the second started on shapes
 that the reloaded database did not have; this is the likeliest cause, and
 E4 tests it. No result of E3 was written.
 
-------------------------------------------
+----------------------------------------
 5. E4: detailed route in its own process
-------------------------------------------
+----------------------------------------
 
 E4 ran the stage from the start with the detailed route moved to
 ``flow/eco_route.tcl``, which ``flow/eco.mk`` runs in a new process, at
@@ -137,9 +137,9 @@ after the stage only 30 of the memory port's write-data registers fail,
 each 2 to 5 ps worse than before (worst ``mem_req_wdata[94]``, -11.5 to
 -15.2 ps).
 
----------------------------------------------
+-----------------------------------------
 6. The memory port's write-data registers
----------------------------------------------
+-----------------------------------------
 
 ``mem_req_wdata[94]`` was timed again at SS alone (one corner loaded,
 the SS libraries, F17's and E4's extraction, the func constraints), as
@@ -168,9 +168,9 @@ judge them with the slow corner alone loaded) so that the setup pass
 sees the sign-off's figures, and give the setup pass a margin that
 covers the re-routing of neighbours (about 5 ps here).
 
----------------------------------
+--------------------------
 7. Sign-off of E4's layout
----------------------------------
+--------------------------
 
 The eco variant's final report and GDS (``do-6_report do-gds``, drop
 1.56% in the flow's own estimate) were followed by ``signoff run
@@ -242,9 +242,9 @@ F17. ``scripts/slvt_share.py``: 12.4% of 85,341 cells.
 The layout picture is ``runs/images/e4_final.png`` (``flow/layout_image.py``
 on the eco variant's ``6_final.odb``).
 
----------------------
+-----------
 8. Not done
----------------------
+-----------
 
 - E4's layout is a trial on a copy of F17's build, not a layout that
   ``make signoff`` builds. The stage is not yet a step of it: it leaves
