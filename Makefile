@@ -58,8 +58,8 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 SIGNOFF_OUT  = build/signoff/full
 OWN_WORK     = build/own
-OWN_DB      ?= $(FLOW_RESULTS)/6_final.odb
-OWN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+OWN_DB      ?= $(SIGNED_RESULTS)/6_final.odb
+OWN_NETLIST ?= $(SIGNED_RESULTS)/6_final.v
 OWN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.json
 OWN_SIGNOFF ?= $(SIGNOFF_OUT)
 OWN_TIMEOUT  = 3600
@@ -68,7 +68,7 @@ OWN_VERDICT  = ^(SHIFT|XPROP|CLOCK|SLVT|LATENCY) (PASS|FAIL)|^check_floorplan:
 # The own checks run even when the sign-off command fails, so that one
 # run shows every miss. The run writes its figures to runs/signoff.csv, so
 # that the record check of the next run at the same commit compares with it.
-signoff: final
+signoff: eco
 	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

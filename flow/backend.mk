@@ -65,19 +65,19 @@ VIEW_PORTS    = $(FLOW_WORK)/objects/views
 
 VIEW_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=4 \
-            DONT_USE_CELLS='$(FLOW_DONT_USE)'
+            DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco
 
 .PHONY: views-check views-check-cases
 
-views: final
+views: eco
 	@mkdir -p $(FLOW_STAMPS) $(BACKEND_VIEWS)
-	@stamp=$$($(call flow_hash,final,$(addprefix $(FLOW_ROOT)/flow/,views.tcl views_parasitics.py) \
+	@stamp=$$($(call flow_hash,eco,$(addprefix $(FLOW_ROOT)/flow/,views.tcl views_parasitics.py) \
 	    $(VIEW_SDCS) $(VIEW_SPEFS),Finishing)); \
 	if [ -f $(BACKEND_VIEWS)/l2c_slice.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/views.sha 2>/dev/null)" ]; then \
 	    echo "views: inputs unchanged, $(BACKEND_VIEWS) kept"; \
 	else \
 	    rm -f $(FLOW_STAMPS)/views.sha && rm -rf $(BACKEND_VIEWS) && mkdir -p $(BACKEND_VIEWS) && \
-	    python3 $(FLOW_ROOT)/flow/views_parasitics.py $(VIEW_SIGNOFF) $(FLOW_RESULTS)/6_final.odb $(VIEW_CORNERS) \
+	    python3 $(FLOW_ROOT)/flow/views_parasitics.py $(VIEW_SIGNOFF) $(SIGNED_RESULTS)/6_final.odb $(VIEW_CORNERS) \
 	        --ports $(VIEW_PORTS) && \
 	    $(VIEW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
 	        VIEW=abstract VIEW_DIR=$(BACKEND_VIEWS) && \
@@ -93,8 +93,8 @@ views: final
 	        done; \
 	    done && \
 	    test -f $(BACKEND_VIEWS)/l2c_slice.lef && \
-	    cp $(FLOW_RESULTS)/6_final.gds $(BACKEND_VIEWS)/l2c_slice.gds && \
-	    cp $(FLOW_RESULTS)/6_final.v   $(BACKEND_VIEWS)/l2c_slice.v && \
+	    cp $(SIGNED_RESULTS)/6_final.gds $(BACKEND_VIEWS)/l2c_slice.gds && \
+	    cp $(SIGNED_RESULTS)/6_final.v   $(BACKEND_VIEWS)/l2c_slice.v && \
 	    for mode in $(VIEW_MODES); do \
 	        cp $(FLOW_ROOT)/constraints/l2c_slice_$$mode.sdc $(BACKEND_VIEWS)/l2c_slice_$$mode.sdc || exit 1; \
 	    done && \
@@ -107,7 +107,7 @@ views: final
 # The views against the final database, and the same check on each bad
 # input in tests/cases, where it must fail
 VIEW_CHECK = $(PYTHON) $(FLOW_ROOT)/scripts/check_views.py --views $(BACKEND_VIEWS) \
-             --db $(FLOW_RESULTS)/6_final.odb --signoff $(VIEW_SIGNOFF) --platform $(FLOW_HOME)/platforms/asap7
+             --db $(SIGNED_RESULTS)/6_final.odb --signoff $(VIEW_SIGNOFF) --platform $(FLOW_HOME)/platforms/asap7
 
 views-check: views
 	$(VIEW_CHECK) --work $(VIEW_WORK)/views

@@ -24,7 +24,7 @@ ECO_CORNERS = CORNERS='slow typical fast' \
 
 eco: final
 	@mkdir -p $(FLOW_STAMPS)
-	@stamp=$$($(call flow_hash,final,$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl trunk_keepout.tcl eco.mk) $(FLOW_SDC),Corners Placement Routing Finishing)); \
+	@stamp=$$($(call flow_hash,final,$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl trunk_spacing.tcl regions.tcl region_buffers.tcl eco.mk) $(FLOW_SDC),Corners Placement Routing Finishing)); \
 	if [ -f $(FLOW_RESULTS)/7_eco.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/eco.sha 2>/dev/null)" ]; then \
 	    echo "eco: inputs unchanged, 7_eco.gds kept"; \
 	else \

@@ -315,14 +315,17 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 803 "Repair added $added cells and resized $resized, [llength $held] cells held."
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-log_cmd detailed_placement
+# The flow's hook before global routing lets the tag groups go from their
+# regions. The legalisation runs through flow/regions.tcl, as after global
+# routing: the new cells of a tag module (u_tag_main/hold*, for instance)
+# join its group and are pulled inside its region, other new cells leave
+# the regions, and the groups are bound again. Run F19 legalised without
+# it, and left 53 and 30 of its hold buffers in the two tag regions
+# outside their groups (scripts/check_floorplan.py).
+source [file join [file dirname [file normalize [info script]]] regions.tcl]
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
 
 # --------------------------------------------------------------
 #  Routing of the changed nets
@@ -359,8 +362,31 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
 }
 utl::info FLW 804 "$rerouted nets changed and are routed again, and $marked nets of the router's last faults."
 
+# The nets that are routed again stay on M2 to M5, clock nets on M4 and M5.
+# On M6 and M7 a new wire beside a wide trunk wire must keep the LEF's 72 nm
+# (flow/trunk_spacing.tcl), which the detailed router does not see (run
+# E4: 82 faults at sign-off), and a band that kept it made the router route
+# the trunk again (run F19). Held off those layers, the new wiring cannot
+# stand beside the trunk. The layers take effect for the nets that the
+# incremental route routes; the other nets keep their routing.
+log_cmd set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5 -clock $::env(MIN_CLK_ROUTING_LAYER)-M5
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+
+# Guides of the nets routed again, counted on M6 and M7: none is expected
+set upper_guides 0
+set upper_nets {}
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {M6 M7}} {
+      incr upper_guides
+      dict set upper_nets $name 1
+    }
+  }
+}
+utl::info FLW 809 "Nets routed again: $upper_guides guides on M6 and M7, of [dict size $upper_nets] nets [lrange [dict keys $upper_nets] 0 4]."
 
 # The repaired and globally routed database. Detailed routing runs in a
 # process of its own (eco_route.tcl): in run E3 the router stopped once on

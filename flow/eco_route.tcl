@@ -8,7 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-source [file join [file dirname [info script]] trunk_keepout.tcl]
+source [file join [file dirname [info script]] trunk_spacing.tcl]
 
 set results $::env(RESULTS_DIR)
 
@@ -99,9 +99,8 @@ if {[file exists $results/7_eco_no_access.txt]} {
 #  Detailed routing
 # --------------------------------------------------------------
 
-# New wires keep the deck's 72 nm from the wide trunk wires
-# (flow/trunk_keepout.tcl)
-set keepout [trunk_keepout::create $block]
+# Other wires beside the wide trunk wires, before the route (flow/trunk_spacing.tcl)
+set near_before [lindex [trunk_spacing::near_wires $block] 0]
 
 # Detailed routing takes the flow's own arguments
 set route_arguments {}
@@ -148,7 +147,12 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
     log_cmd detailed_route {*}$route_arguments
   }
 }
-trunk_keepout::remove $keepout
+# The same count after the route: the rerouted nets stay below M6
+# (flow/eco.tcl), so any wire found here is one that the router moved
+set near_after [lindex [trunk_spacing::near_wires $block] 0]
+if {$near_after > $near_before} {
+  utl::warn FLW 822 "The route left [expr {$near_after - $near_before}] more wire shapes within 72 nm of a trunk wire than it found."
+}
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if {![design_is_routed]} {
   error "Design has unrouted nets."

@@ -9,6 +9,10 @@ FLOW_WORK     = $(FLOW_ROOT)/build/orfs
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/l2c_slice/base
 
+# The signed-off layout is the one that the repair stage on the finished
+# layout writes (ECO_RESULTS in eco.mk), in a flow variant of its own.
+SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/eco
+
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 is added because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -95,7 +99,7 @@ place-report: place
 # make images IMAGE_RUN=f9. The drop map needs a full sign-off run first.
 # Outside CI.
 IMAGE_RUN     ?=
-IMAGE_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+IMAGE_ODB     ?= $(SIGNED_RESULTS)/6_final.odb
 IMAGE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/full
 IMAGE_DIR     ?= $(FLOW_ROOT)/runs/images
 

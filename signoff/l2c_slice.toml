@@ -8,8 +8,9 @@ patience = 4
 
 [files]
 synth = "build/orfs/results/asap7/l2c_slice/base/1_2_yosys.v"
-odb   = "build/orfs/results/asap7/l2c_slice/base/6_final.odb"
-gds   = "build/orfs/results/asap7/l2c_slice/base/6_final.gds"
+# The layout after the repair stage on the finished layout (flow/eco.mk)
+odb   = "build/orfs/results/asap7/l2c_slice/eco/6_final.odb"
+gds   = "build/orfs/results/asap7/l2c_slice/eco/6_final.gds"
 
 # --------------------------------------------------------------
 #  Macros
