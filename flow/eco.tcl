@@ -335,12 +335,15 @@ foreach inst $held {
 # are exactly as before
 set pins_after [net_pins $block]
 set rerouted 0
+set rerouted_nets {}
 dict for {name pins} $pins_after {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend rerouted_nets $net
     incr rerouted
   }
 }
@@ -355,6 +358,7 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend rerouted_nets $net
       incr marked
     }
   }
@@ -362,31 +366,68 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
 }
 utl::info FLW 804 "$rerouted nets changed and are routed again, and $marked nets of the router's last faults."
 
-# The nets that are routed again stay on M2 to M5, clock nets on M4 and M5.
-# On M6 and M7 a new wire beside a wide trunk wire must keep the LEF's 72 nm
-# (flow/trunk_spacing.tcl), which the detailed router does not see (run
-# E4: 82 faults at sign-off), and a band that kept it made the router route
-# the trunk again (run F19). Held off those layers, the new wiring cannot
-# stand beside the trunk. The layers take effect for the nets that the
-# incremental route routes; the other nets keep their routing.
-log_cmd set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5 -clock $::env(MIN_CLK_ROUTING_LAYER)-M5
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
-# Guides of the nets routed again, counted on M6 and M7: none is expected
-set upper_guides 0
-set upper_nets {}
-dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set net [$block findNet $name]
+# The nets that are routed again stay off M6 and M7. There a new wire beside
+# a wide trunk wire must keep the LEF's 72 nm (flow/trunk_spacing.tcl),
+# which the detailed router does not see (run E4: 82 faults at sign-off),
+# and a band that kept it made the router route the trunk again (run F19).
+#
+# In this session the incremental global route leaves most of those nets
+# with the guides of the flow's global route: run F20, with a routing-layer
+# range of M2 to M5 set before -end_incremental, counted 1,121 guides on M6
+# and M7 among 202 of the nets routed again, and in a trial on F20's
+# repaired database, nets whose wiring was destroyed after
+# -start_incremental were not routed again (GRT-0014: 0 nets). So each of their
+# guides on M6 or M7 moves to the layer two below, which runs the same way
+# (M6 to M4, M7 to M5), and its via layer likewise; a guide keeps its box,
+# so it still meets the guides next to it on the layers above and below.
+set lower_layer {M6 M4 M7 M5}
+set tech [[ord::get_db] getTech]
+set moved_guides 0
+set moved_nets 0
+foreach net $rerouted_nets {
+  set upper {}
   foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] in {M6 M7}} {
-      incr upper_guides
-      dict set upper_nets $name 1
+    set layer [[$guide getLayer] getName]
+    set via_layer [$guide getViaLayer]
+    set via [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}]
+    if {[dict exists $lower_layer $layer] || [dict exists $lower_layer $via]} {
+      lappend upper $guide
     }
   }
+  foreach guide $upper {
+    set layer [[$guide getLayer] getName]
+    if {[dict exists $lower_layer $layer]} { set layer [dict get $lower_layer $layer] }
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via [$via_layer getName]
+      if {[dict exists $lower_layer $via]} { set via [dict get $lower_layer $via] }
+      set via_layer [$tech findLayer $via]
+    }
+    set box [$guide getBox]
+    set congested [$guide isCongested]
+    set jumper [$guide isJumper]
+    set to_term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set copy [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+    incr moved_guides
+  }
+  if {[llength $upper]} { incr moved_nets }
 }
-utl::info FLW 809 "Nets routed again: $upper_guides guides on M6 and M7, of [dict size $upper_nets] nets [lrange [dict keys $upper_nets] 0 4]."
+set upper_guides 0
+foreach net $rerouted_nets {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {M6 M7}} { incr upper_guides }
+  }
+}
+utl::info FLW 809 "Nets routed again: $moved_guides guides of $moved_nets nets moved from M6 and M7 to M4 and M5, $upper_guides left on M6 and M7."
+if {$upper_guides} {
+  utl::error FLW 815 "$upper_guides guides of the nets routed again are left on M6 and M7."
+}
 
 # The repaired and globally routed database. Detailed routing runs in a
 # process of its own (eco_route.tcl): in run E3 the router stopped once on
