@@ -78,6 +78,8 @@ F18    F17 again, empty build      GDS, sign-off   -24.0    -0.20        -27.3  
 E3     F17 routed, repair stage    repair          5.6      \-           10.0      \-        \-     \-              `e3_e4_eco_stage.rst`_
 E4     E3, route in own process    GDS, sign-off   -4.9     -0.02        -1.0      \-        82     39,261          `e3_e4_eco_stage.rst`_
 F19    F17, repair in signoff      GDS, sign-off   -27.9    -0.77        -31.9     \-        6      39,283          `f19_repair_in_signoff.rst`_
+F20    F17, reroute layer range    repair          \-       \-           \-        \-        \-     \-              `f20_f21_rerouted_below_m6.rst`_
+F21    F17, rerouted below M6      GDS, sign-off   -17.3    -0.35        -5.1      \-        48     39,283          `f20_f21_rerouted_below_m6.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -122,10 +124,14 @@ converge), and E4 as the sign-off read its layout, with its DRC count the
 sign-off's routing faults (the router's own count was 0). F19, ``make
 signoff`` of f1500a3 with the repair stage as a step, is given as F17s is,
 with its DRC count the sign-off's routing faults (two opens and four
-minimum-area faults on trunk nets).
+minimum-area faults on trunk nets). F20 (commit f029a20) was stopped after its
+repair, whose guides it counted (no figure). F21, ``make signoff`` of 29517d7, is
+given as F19 is, with its DRC count the sign-off's routing faults (47 on
+M6 and one on M7, all beside trunk nets).
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
+.. _f20_f21_rerouted_below_m6.rst: f20_f21_rerouted_below_m6.rst
 .. _p1_first_placement.rst: p1_first_placement.rst
 .. _p2_macro_input_flops.rst: p2_macro_input_flops.rst
 .. _p3_stages_apart.rst: p3_stages_apart.rst
