@@ -237,8 +237,10 @@ asserted. The block finishes a write-back burst that has started, so the
 interconnect must go on accepting its beats, and ``rst_n`` must stay asserted
 until ``mem_req_valid`` has fallen. The interconnect must keep delivering the
 responses of earlier requests, which the block accepts and drops after the
-release. The fault outputs are 0 during the reset. The ring keeps running,
-and the ring registers keep their values.
+release. The fault outputs are 0 from the first ``clk`` edge after the reset
+has passed the block's two-flop synchroniser, no later than the third edge
+at which ``rst_n`` is 0. The ring keeps running, and the ring registers keep
+their values.
 
 A reset of ``ring_clk`` alone leaves the cache, its ports and the fault
 outputs running. It returns the ring registers to their reset values, and a
@@ -246,6 +248,11 @@ packet passing the instance at that moment is cut. ``ring_in_ready`` rises
 at the second ``ring_clk`` edge at which ``ring_rst_n`` is 1. The ring master
 must discard the partial packet and any response that it was waiting for
 from that instance or beyond it.
+
+Any overlap of ``rst_n`` and ``ring_rst_n``, however short and in either
+order, can be a reset of both, so the memory must be reset with the block
+whenever the two overlap. A reset of one domain alone must not overlap a
+reset of the other.
 
 The full behaviour at every port is given in the *Gizycko-L2C Slice Interface
 Specification*, section 8.

@@ -125,10 +125,15 @@ driven directly from flip-flops.
 =======================  ====  =====  ========  ==========================================
 Port                     Dir   Width  In reset  Description
 =======================  ====  =====  ========  ==========================================
-``fault_lockstep``       out   1      0         main and checker tag pipelines disagreed
-``fault_uncorrectable``  out   1      0         data was lost or is held back as poisoned
-``fault_corrected``      out   1      0         a single-bit error was corrected
+``fault_lockstep``       out   1      note 2    main and checker tag pipelines disagreed
+``fault_uncorrectable``  out   1      note 2    data was lost or is held back as poisoned
+``fault_corrected``      out   1      note 2    a single-bit error was corrected
 =======================  ====  =====  ========  ==========================================
+
+Note 2: The fault outputs have a synchronous reset. After ``rst_n`` falls
+they keep their values until the reset has passed the two-flop synchroniser,
+and they are 0 from the next edge of ``clk``, no later than the third edge of
+``clk`` at which ``rst_n`` is 0.
 
 2.5 Ring
 --------
@@ -305,7 +310,8 @@ table below. The log causes are those of ``ERR_INFO`` (section 7.5).
      - ``rsp_error`` for every request waiting for its line
      - none
      - 5
-     - line not installed
+     - line not installed, logged once per refill however many beats carry
+       the error
    * - ``mem_rsp_error`` on a write response
      - none
      - none
@@ -331,9 +337,11 @@ the scrubber's checks can be dropped, and the scrubber then clears the set in
 its next pass.
 
 A core read logs and counts a correction once, and the rewrite of the row
-that follows logs nothing. A write hit corrects the row as it writes it. A
-repair that finds the maintenance queue full is dropped, and the error is
-then found, logged and counted again by the next read or by the scrubber.
+that follows logs nothing. A lookup that corrects several words logs one
+entry, with the syndrome of the lowest-numbered corrected word, and counts
+one correction. A write hit corrects the row as it writes it. A repair that
+finds the maintenance queue full is dropped, and the error is then found,
+logged and counted again by the next read or by the scrubber.
 
 A poisoned line holds the tag state valid 0, dirty 1. It leaves the cache only
 by a write-back with ``mem_req_poison`` at 1, either as a victim or when the
@@ -345,9 +353,13 @@ lines, so a poisoned line stays in error until then.
 An uncorrectable tag entry may have held a dirty line of any tag in its set.
 It is never chosen as a victim and never written back, and it stays until the
 next reset of ``clk``. Every lookup in its set that misses therefore gets
-``rsp_error`` until then. A lookup checks all eight entries of its set, so
-each lookup in that set logs the entry with cause 4 and sets
-``fault_uncorrectable``. The entry's way is retired at the first.
+``rsp_error`` until then. A lookup checks all eight entries of its set, and
+every lookup in that set that is not cancelled behind an older lookup of its
+port sets ``fault_uncorrectable``. The entry is logged with cause 4 at every
+such core-port lookup, a replayed one again at each pass, and at every tag
+check of the scrubber's walk. Installs, eviction reads, row checks and the
+other maintenance lookups do not log it.
+The entry's way is retired at the first lookup that logs it.
 
 The scrubber finds errors in rows that no request reads. It handles them as
 the table says, without a response, and it refetches nothing. Errors that it
@@ -355,8 +367,11 @@ finds are logged and set the fault outputs as above. An uncorrectable row of
 an invalid line holds no data and is neither logged nor retired. The scrubber
 reads one row of one way every 16 cycles, row by row with ways 0 to 7 for each
 row, and defers a read while that way is in use. A full pass over the 2,048
-rows therefore takes 32,768 cycles when the slice is idle. Before the first
-row of each set it checks the set's tag entries.
+rows therefore takes 32,768 cycles when the slice is idle. A row whose way
+stays in use for the whole 16-cycle interval is passed over until the next
+pass, so a stream that keeps one way in use at every edge leaves rows of that
+way unread while the other ways are read at the normal rate. Before the first
+row of each set the scrubber checks the set's tag entries.
 
 ------------------------
 5. Memory port protocol
@@ -407,9 +422,11 @@ of the refill that displaced it. A read of
 a line is never sent while a write-back of that line is in flight, so the
 memory needs no ordering of its own between a write-back and a read.
 
-The slice holds ``mem_rsp_ready`` at 1 whenever ``rst_n`` is released. The
-memory may hold ``mem_req_ready`` at 0 for any number of cycles. Refills then
-wait, while hits on both core ports go on.
+``mem_rsp_ready`` is 1 outside a reset of ``clk``. The release of ``rst_n``
+passes a two-flop synchroniser, and ``mem_rsp_ready`` rises at the second
+edge of ``clk`` at which ``rst_n`` is 1. The memory may hold
+``mem_req_ready`` at 0 for any number of cycles. Refills then wait, while
+hits on both core ports go on.
 
 5.4 Epoch
 ---------
@@ -504,8 +521,9 @@ opcode is 1 when the access could not be made, in the cases below.
 * A write of ``SELFTEST``, ``FAULT_CLEAR`` or ``ERR_POP`` while ``clk`` is in
   reset. The data echoes the command, and the write has no effect.
 
-Otherwise a read returns the register's value and a write returns the data
-that it wrote. A read of a write-only register returns 0 with bit 6 at 0.
+Otherwise a read returns the register's value, and a write returns the 32
+data bits of its command, also those of fields that are not stored. A read
+of a write-only register returns 0 with bit 6 at 0.
 Whether ``clk`` is in reset is seen through a two-flop synchroniser, so an
 access within three ``ring_clk`` cycles of an edge of ``rst_n`` may take
 either outcome.
@@ -629,7 +647,9 @@ Bits      Field                     Description
 
 For tag errors only the set bits (``addr[12:6]``) of ``ERR_ADDR`` are
 meaningful. For a memory error it holds the address of the line with
-``addr[5]`` at 0. The fields of ``ERR_INFO`` are listed below.
+``addr[5]`` at 0. With the log empty, the other fields of ``ERR_ADDR`` and
+``ERR_INFO``, apart from the overflow count, are free. The fields of
+``ERR_INFO`` are listed below.
 
 ========  ========================  =========================================
 Bits      Field                     Description
@@ -701,7 +721,7 @@ after its release. The sections that follow give the details.
      - run on
      - run on
    * - Fault outputs
-     - 0
+     - 0 from an edge of ``clk`` (section 2.4, note 2)
      - 0 until a new event
      - hold their values
      - hold their values
@@ -715,10 +735,11 @@ after its release. The sections that follow give the details.
 ----------------------
 
 While ``rst_n`` is asserted, ``p0_req_ready``, ``p1_req_ready``,
-``p0_rsp_valid``, ``p1_rsp_valid`` and ``mem_rsp_ready`` are 0, and the fault
-outputs are cleared. Requests accepted before the reset get no response. The
-cache contents are lost, including dirty lines. ``clk`` must keep running
-while ``rst_n`` is asserted.
+``p0_rsp_valid``, ``p1_rsp_valid`` and ``mem_rsp_ready`` are 0. The fault
+outputs are 0 from the first edge of ``clk`` after the reset has passed the
+two-flop synchroniser (section 2.4, note 2). Requests accepted before the
+reset get no response. The cache contents are lost, including dirty lines.
+``clk`` must keep running while ``rst_n`` is asserted.
 
 A write-back burst whose first beat has been sent is finished. The memory-port
 logic takes the reset only after the last beat, and ``mem_req_valid`` stays 1
@@ -759,9 +780,13 @@ injection that was armed but not made is cancelled.
 8.3 Reset of both domains
 -------------------------
 
-When ``rst_n`` and ``ring_rst_n`` are asserted together, all state is cleared,
-the memory-port state included. A write-back burst in progress is cut, and
-old responses are not awaited. The memory must be reset with the slice.
+When ``rst_n`` and ``ring_rst_n`` are both asserted, all state is cleared, the
+memory-port state included. A write-back burst in progress is cut, old
+responses are not awaited, and the epoch returns to 0 (section 5.4). Any
+overlap of ``rst_n`` and ``ring_rst_n``, however short and in either order,
+can be a reset of both, so the memory must be reset with the slice whenever
+the two overlap. A reset of one domain alone must not overlap a reset of the
+other.
 
 -----------------------------------
 9. Requests that meet on a resource

@@ -429,9 +429,11 @@ was read. On a clean line the write is made again after the refill.
 An uncorrectable tag entry may have been a dirty line of any tag in its set,
 so it is treated as possibly dirty. A lookup in that set that hits no other
 way returns ``rsp_error`` and sets ``fault_uncorrectable``, without a refill.
-A lookup checks all eight entries of its set, so each lookup in that set logs
-the entry and sets ``fault_uncorrectable``, and the entry's way is retired at
-the first. The entry is never corrected, never chosen as a victim and never
+A lookup checks all eight entries of its set, so every lookup in that set
+sets ``fault_uncorrectable``. Core-port lookups and the scrubber's tag checks
+also log the entry, and its way is retired at the first of them. The
+*Gizycko-L2C Slice Interface Specification*, section 4, lists the lookups
+that log it. The entry is never corrected, never chosen as a victim and never
 written back. When its tag row is rewritten for the other entry of the macro,
 it is written with two check bits inverted, so that it stays uncorrectable.
 The set keeps failing its misses until the next reset of ``clk``.
@@ -498,9 +500,13 @@ edge, so the scrubber never takes a lookup slot. A full pass of 2,048 rows
 takes 2,048 x 16 = 32,768 cycles when the ways are idle. ``CONTROL[0]``
 enables it.
 
-The scrubber reads at least one row in every 256 cycles as long as no way is
-busy at every edge for the 240 cycles after its read falls due. A stream of
-hits that keeps one way busy at every edge can delay the walk beyond that.
+A row whose way stays in use for the whole 16-cycle interval is passed over
+until the next pass, so a stream that keeps one way in use at every edge
+leaves rows of that way unread while the other ways are read at the normal
+rate. The scrubber therefore reads at least one row in every 256 cycles,
+unless 15 rows in succession are passed over or one of its repairs waits that
+long for the maintenance queue. Only a stream that keeps every way in use in
+turn passes over 15 rows in succession.
 
 Before the first row of each set in a pass, the scrubber checks the set's tag
 entries through a maintenance request. A tag check clears one line of a

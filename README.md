@@ -207,8 +207,9 @@ Open (also in `signoff/pending`, with figures):
   bits have no second copy outside the lockstep compare (design review,
   finding W3).
 - The scrubber passes over a row whose way stays busy for a whole interval
-  and reads it on the next pass. A read in every 256 cycles holds, but under a
-  permanent stream to one way some rows of that way are not read. After a
+  and reads it on the next pass. A stream that keeps one way in use at every
+  edge leaves rows of that way unread while the other ways are read at the
+  normal rate, so a read in every 256 cycles holds. After a
   reset of `clk` the rows that the sweep covers are passed over until the
   next pass.
 - The pipeline model leaves out what the specification lists in section
