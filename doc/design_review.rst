@@ -107,8 +107,10 @@ and the physical budgets. Its findings are listed below.
        a request is accepted and lost. Bytes passing a ring slice in reset
        are dropped, and packets are cut.
      - high
-     - Ready and valid outputs are gated by the asynchronously asserted
-       synchroniser output. The ring has a handshake and a start bit.
+     - Ready and valid outputs are gated by the synchroniser output, which
+       takes the assertion at a clock edge, so both sides agree on every
+       transfer and a request taken up to that edge is discarded with the
+       other accepted requests. The ring has a handshake and a start bit.
      - resets, ring (each reset in mid-traffic, and an access in the first
        cycle after it ends)
    * - R11

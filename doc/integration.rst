@@ -140,9 +140,9 @@ the ring ports count against ``ring_clk`` and every other port against
 ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` have no budget against a clock. Inside the
-block their assertion reaches every reset synchroniser within 1,250 ps of
-the pin in both modes. Their release is not timed, because it is
-synchronised inside.
+block each reaches only its reset synchronisers, within 1,250 ps of the pin
+in both modes. Hold is not timed, because both edges are synchronised
+inside.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver at its pin and
 every output with a 10 fF load. The fault outputs are driven directly from
@@ -218,9 +218,13 @@ at 1 (section 6).
 -------------------
 
 Each instance has one reset per clock domain, ``rst_n`` for ``clk`` and
-``ring_rst_n`` for ``ring_clk``. Both are active low, asserted
-asynchronously and released through a synchroniser inside the block. The
-ready and valid outputs of a domain fall as soon as its reset is asserted.
+``ring_rst_n`` for ``ring_clk``. Both are active low and may be asserted at
+any phase of their clocks. Each passes a two-flop synchroniser inside the
+block at its assertion and at its release, so the ready and valid outputs of
+a domain fall after the second edge of its clock at which its reset is 0,
+and the partner on each interface sees them fall at its next edge. A reset
+must stay asserted for at least two edges of its clock. An overlap of the
+two resets clears the memory port at once (see below).
 
 At power-on, both resets must be asserted together while both clocks run, for
 at least four ``ring_clk`` cycles. Only this clears the state that the
@@ -250,9 +254,8 @@ must discard the partial packet and any response that it was waiting for
 from that instance or beyond it.
 
 Any overlap of ``rst_n`` and ``ring_rst_n``, however short and in either
-order, can be a reset of both, so the memory must be reset with the block
-whenever the two overlap. A reset of one domain alone must not overlap a
-reset of the other.
+order, is a reset of both, and the memory must be reset with the block. A
+reset of one domain alone must not overlap a reset of the other.
 
 The full behaviour at every port is given in the *Gizycko-L2C Slice Interface
 Specification*, section 8.
@@ -290,8 +293,8 @@ the master tells the instances apart by hop count alone.
 -------
 
 Each instance has eight scan chains, with ``scan_in[n]`` and ``scan_out[n]``
-for chain n. Every functional flip-flop is in a chain apart from the six
-flip-flops of the three reset synchronisers. Chains 0 to 6 are clocked by
+for chain n. Every functional flip-flop is in a chain apart from the two
+flip-flops of the reset synchroniser that clears the memory-port state. Chains 0 to 6 are clocked by
 ``clk`` and balanced in length, and chain 7 is clocked by ``ring_clk``. The
 chain lengths are listed below.
 

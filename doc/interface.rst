@@ -690,8 +690,13 @@ write. ``SELFTEST``, ``FAULT_CLEAR`` and ``ERR_POP`` cross as single pulses.
 ---------
 
 Each domain can be reset alone, and no port accepts or offers a transfer while
-the logic behind it is in reset. The ready and valid outputs of a domain fall
-as soon as its reset is asserted, without waiting for a clock edge.
+the logic behind it is in reset. ``rst_n`` and ``ring_rst_n`` may be asserted
+at any phase of their clocks. Each passes a two-flop synchroniser on its own
+clock, at the assertion as at the release, so the logic of a domain enters
+reset at one edge of its clock, the second edge at which the reset input is
+0. The ready and valid outputs of the domain fall after that edge, and every
+transfer up to and including it is made on both sides. A request accepted
+up to that edge is an accepted request, and the reset discards it.
 
 The table below gives what each port does while one domain is in reset and
 after its release. The sections that follow give the details.
@@ -734,8 +739,9 @@ after its release. The sections that follow give the details.
 8.1 Reset of clk alone
 ----------------------
 
-While ``rst_n`` is asserted, ``p0_req_ready``, ``p1_req_ready``,
-``p0_rsp_valid``, ``p1_rsp_valid`` and ``mem_rsp_ready`` are 0. The fault
+From the second edge of ``clk`` at which ``rst_n`` is 0 until the release,
+``p0_req_ready``, ``p1_req_ready``, ``p0_rsp_valid``, ``p1_rsp_valid`` and
+``mem_rsp_ready`` are 0. The fault
 outputs are 0 from the first edge of ``clk`` after the reset has passed the
 two-flop synchroniser (section 2.4, note 2). Requests accepted before the
 reset get no response. The cache contents are lost, including dirty lines.
@@ -767,10 +773,11 @@ injection armed before or during the reset stays armed.
 8.2 Reset of ring_clk alone
 ---------------------------
 
-While ``ring_rst_n`` is asserted, ``ring_in_ready`` and ``ring_out_valid`` are
-0. A packet being received or sent is cut, and a command being served gets no
+From the second edge of ``ring_clk`` at which ``ring_rst_n`` is 0 until the
+release, ``ring_in_ready`` and ``ring_out_valid`` are 0. A packet being received or sent is cut, and a command being served gets no
 response. After the release the ring registers hold their reset values, and
-``ring_in_ready`` rises at the second edge of ``ring_clk`` at which ``ring_rst_n`` is 1, and a byte can be accepted at the next edge.
+``ring_in_ready`` rises at the second edge of ``ring_clk`` at which
+``ring_rst_n`` is 1, and a byte can be accepted at the next edge.
 
 The cache, the core ports, the memory port and the fault outputs run on
 without a break. After the release the ``clk`` domain takes the reset
@@ -781,11 +788,11 @@ injection that was armed but not made is cancelled.
 -------------------------
 
 When ``rst_n`` and ``ring_rst_n`` are both asserted, all state is cleared, the
-memory-port state included. A write-back burst in progress is cut, old
+memory-port state included. This reset does not wait for a clock edge.
+``mem_req_valid`` falls at once, a write-back burst in progress is cut, old
 responses are not awaited, and the epoch returns to 0 (section 5.4). Any
 overlap of ``rst_n`` and ``ring_rst_n``, however short and in either order,
-can be a reset of both, so the memory must be reset with the slice whenever
-the two overlap. A reset of one domain alone must not overlap a reset of the
+is a reset of both, and the memory must be reset with the slice. A reset of one domain alone must not overlap a reset of the
 other.
 
 -----------------------------------

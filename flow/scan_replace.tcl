@@ -15,8 +15,8 @@ set scan_enable [$scan_enable_port getNet]
 # Swaps by Vt
 # DFFHQN and SDFH both store QN = !D, so their pins carry over as they are.
 # DFFHQx4 has Q: its scan twin keeps the old net behind an inverter.
-# The flip-flops with an asynchronous reset (DFFASRHQN, reset synchronisers)
-# match no entry and stay as they are.
+# A flip-flop with an asynchronous reset (DFFASRHQN) matches no entry and
+# stays as it is.
 set scan_swaps {
   {^DFFHQNx([123])_ASAP7_75t_(\w+)$} SDFHx  0
   {^DFFHQx(4)_ASAP7_75t_(\w+)$}      SDFHx  1

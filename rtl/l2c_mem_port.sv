@@ -136,11 +136,11 @@ module l2c_mem_port
       out_valid_q <= 1'b1;
       sending_q <= 1'b1;
       beat_q <= 2'd0;
-    end else if (start_read) begin
-      out_valid_q <= 1'b1;
-    end else if (transfer) begin
-      out_valid_q <= 1'b0;
-      if (last_beat) begin
+    end else if (start_read || transfer) begin
+      out_valid_q <= start_read;
+
+      // The burst ends here also when a read starts at its last transfer
+      if (transfer && last_beat) begin
         sending_q <= 1'b0;
       end
     end

@@ -93,8 +93,12 @@ module l2c_slice
     .rst_n  (reset_n)
   );
 
-  // Memory-port state survives a reset of clk unless the ring is reset too
-  l2c_reset_sync u_power_reset_sync (
+  // Memory-port state survives a reset of clk unless the ring is reset too.
+  // A reset of both clears it at once, because the memory is reset with the
+  // slice then, and no state is left for the two sides to agree on.
+  l2c_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_power_reset_sync (
     .clk    (clk),
     .arst_n (rst_n | ring_rst_n),
     .rst_n  (power_reset_n)

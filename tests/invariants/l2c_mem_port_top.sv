@@ -27,7 +27,9 @@ module l2c_mem_port_top;
     .rst_n  (rst_n)
   );
 
-  l2c_reset_sync u_power_reset_sync (
+  l2c_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_power_reset_sync (
     .clk    (clk),
     .arst_n (arst_n),
     .rst_n  (power_rst_n)
