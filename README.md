@@ -209,7 +209,11 @@ Open (also in `signoff/pending`, with figures):
 - The scrubber passes over a row whose way stays busy for a whole interval
   and reads it on the next pass. A stream that keeps one way in use at every
   edge leaves rows of that way unread while the other ways are read at the
-  normal rate, so a read in every 256 cycles holds. After a
+  normal rate, so a read in every 256 cycles holds. By reading of the RTL,
+  the walk starts the tag check of a set only when it reads way 0 of the
+  set's first row, so a stream that keeps way 0 in use stops the
+  scrubber's tag checks, which interface section 4 and plan section 7
+  place before the first row of each set. No test covers that case. After a
   reset of `clk` the rows that the sweep covers are passed over until the
   next pass.
 - The pipeline model leaves out what the specification lists in section
