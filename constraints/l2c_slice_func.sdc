@@ -120,11 +120,10 @@ set_output_delay {*}$ring_clock -min    0 [get_ports {scan_out[7]}]
 #  Asynchronous resets
 # --------------------------------------------------------------
 
-# Both resets are asynchronous inputs, and each reaches only the first
-# flop of its two-flop synchroniser, which takes the assertion and the
-# release at edges of its own clock. The bound brings either edge to the
-# synchronisers within one clk cycle. Hold is not checked, because the
-# input is resynchronised.
+# Both resets reach only the asynchronous clear of the first flop of
+# their synchronisers, whose outputs change at edges of their own clocks.
+# The bound brings an assertion to every synchroniser within one clk
+# cycle. Removal is not checked, because the release is resynchronised.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

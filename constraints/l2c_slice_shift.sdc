@@ -79,9 +79,9 @@ set_output_delay {*}$ring_clock -min    0 $ring_outputs
 #  Asynchronous resets
 # --------------------------------------------------------------
 
-# Both resets reach only their two-flop synchronisers, as in function
-# mode. The bound of one function-mode clk cycle is kept, and hold is
-# not checked, because the input is resynchronised.
+# Both resets reach only the clear of their synchronisers' first flops,
+# as in function mode. The bound of one function-mode clk cycle is kept,
+# and removal is not checked, because the release is resynchronised.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

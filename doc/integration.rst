@@ -140,9 +140,9 @@ the ring ports count against ``ring_clk`` and every other port against
 ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` have no budget against a clock. Inside the
-block each reaches only its reset synchronisers, within 1,250 ps of the pin
-in both modes. Hold is not timed, because both edges are synchronised
-inside.
+block their assertion reaches every reset synchroniser within 1,250 ps of
+the pin in both modes. Their release is not timed, because it is
+synchronised inside.
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver at its pin and
 every output with a 10 fF load. The fault outputs are driven directly from
@@ -219,11 +219,11 @@ at 1 (section 6).
 
 Each instance has one reset per clock domain, ``rst_n`` for ``clk`` and
 ``ring_rst_n`` for ``ring_clk``. Both are active low and may be asserted at
-any phase of their clocks. Each passes a two-flop synchroniser inside the
-block at its assertion and at its release, so the ready and valid outputs of
-a domain fall after the second edge of its clock at which its reset is 0,
-and the partner on each interface sees them fall at its next edge. A reset
-must stay asserted for at least two edges of its clock. An overlap of the
+any phase of their clocks. Each passes a synchroniser inside the block at
+its assertion and at its release, so the ready and valid outputs of a
+domain fall after the second edge of its clock after its reset falls, and
+the partner on each interface sees them fall at its next edge. The domain
+leaves reset at the third edge at which its reset is 1. An overlap of the
 two resets clears the memory port at once (see below).
 
 At power-on, both resets must be asserted together while both clocks run, for
@@ -241,15 +241,14 @@ asserted. The block finishes a write-back burst that has started, so the
 interconnect must go on accepting its beats, and ``rst_n`` must stay asserted
 until ``mem_req_valid`` has fallen. The interconnect must keep delivering the
 responses of earlier requests, which the block accepts and drops after the
-release. The fault outputs are 0 from the first ``clk`` edge after the reset
-has passed the block's two-flop synchroniser, no later than the third edge
-at which ``rst_n`` is 0. The ring keeps running, and the ring registers keep
+release. The fault outputs are 0 from the third ``clk`` edge after ``rst_n``
+falls. The ring keeps running, and the ring registers keep
 their values.
 
 A reset of ``ring_clk`` alone leaves the cache, its ports and the fault
 outputs running. It returns the ring registers to their reset values, and a
 packet passing the instance at that moment is cut. ``ring_in_ready`` rises
-at the second ``ring_clk`` edge at which ``ring_rst_n`` is 1. The ring master
+at the third ``ring_clk`` edge at which ``ring_rst_n`` is 1. The ring master
 must discard the partial packet and any response that it was waiting for
 from that instance or beyond it.
 
@@ -293,8 +292,8 @@ the master tells the instances apart by hop count alone.
 -------
 
 Each instance has eight scan chains, with ``scan_in[n]`` and ``scan_out[n]``
-for chain n. Every functional flip-flop is in a chain apart from the two
-flip-flops of the reset synchroniser that clears the memory-port state. Chains 0 to 6 are clocked by
+for chain n. Every functional flip-flop is in a chain apart from the four
+flip-flops of the reset synchronisers that have an asynchronous reset. Chains 0 to 6 are clocked by
 ``clk`` and balanced in length, and chain 7 is clocked by ``ring_clk``. The
 chain lengths are listed below.
 

@@ -131,9 +131,8 @@ Port                     Dir   Width  In reset  Description
 =======================  ====  =====  ========  ==========================================
 
 Note 2: The fault outputs have a synchronous reset. After ``rst_n`` falls
-they keep their values until the reset has passed the two-flop synchroniser,
-and they are 0 from the next edge of ``clk``, no later than the third edge of
-``clk`` at which ``rst_n`` is 0.
+they keep their values until the reset has passed the synchroniser at the
+second edge of ``clk`` (section 8), and they are 0 from the next edge.
 
 2.5 Ring
 --------
@@ -423,8 +422,8 @@ a line is never sent while a write-back of that line is in flight, so the
 memory needs no ordering of its own between a write-back and a read.
 
 ``mem_rsp_ready`` is 1 outside a reset of ``clk``. The release of ``rst_n``
-passes a two-flop synchroniser, and ``mem_rsp_ready`` rises at the second
-edge of ``clk`` at which ``rst_n`` is 1. The memory may hold
+passes the reset synchroniser, and ``mem_rsp_ready`` rises at the third edge
+of ``clk`` at which ``rst_n`` is 1. The memory may hold
 ``mem_req_ready`` at 0 for any number of cycles. Refills then wait, while
 hits on both core ports go on.
 
@@ -691,12 +690,14 @@ write. ``SELFTEST``, ``FAULT_CLEAR`` and ``ERR_POP`` cross as single pulses.
 
 Each domain can be reset alone, and no port accepts or offers a transfer while
 the logic behind it is in reset. ``rst_n`` and ``ring_rst_n`` may be asserted
-at any phase of their clocks. Each passes a two-flop synchroniser on its own
-clock, at the assertion as at the release, so the logic of a domain enters
-reset at one edge of its clock, the second edge at which the reset input is
-0. The ready and valid outputs of the domain fall after that edge, and every
-transfer up to and including it is made on both sides. A request accepted
-up to that edge is an accepted request, and the reset discards it.
+at any phase of their clocks, for any length. Each passes a synchroniser on
+its own clock at the assertion as at the release, so the logic of a domain
+enters reset at one edge of its clock, the second edge after the reset input
+falls (the third, if the fall is within a flop's setup window of the first).
+The ready and valid outputs of the domain fall after that edge, and every
+transfer up to and including it is made on both sides. A request accepted up
+to that edge is an accepted request, and the reset discards it. The domain
+leaves reset at the third edge at which the reset input is 1.
 
 The table below gives what each port does while one domain is in reset and
 after its release. The sections that follow give the details.
@@ -739,12 +740,11 @@ after its release. The sections that follow give the details.
 8.1 Reset of clk alone
 ----------------------
 
-From the second edge of ``clk`` at which ``rst_n`` is 0 until the release,
+From the second edge of ``clk`` after ``rst_n`` falls until the release,
 ``p0_req_ready``, ``p1_req_ready``, ``p0_rsp_valid``, ``p1_rsp_valid`` and
-``mem_rsp_ready`` are 0. The fault
-outputs are 0 from the first edge of ``clk`` after the reset has passed the
-two-flop synchroniser (section 2.4, note 2). Requests accepted before the
-reset get no response. The cache contents are lost, including dirty lines.
+``mem_rsp_ready`` are 0. The fault outputs are 0 from the next edge of
+``clk`` (section 2.4, note 2). Requests accepted before the reset get no
+response. The cache contents are lost, including dirty lines.
 ``clk`` must keep running while ``rst_n`` is asserted.
 
 A write-back burst whose first beat has been sent is finished. The memory-port
@@ -773,10 +773,10 @@ injection armed before or during the reset stays armed.
 8.2 Reset of ring_clk alone
 ---------------------------
 
-From the second edge of ``ring_clk`` at which ``ring_rst_n`` is 0 until the
+From the second edge of ``ring_clk`` after ``ring_rst_n`` falls until the
 release, ``ring_in_ready`` and ``ring_out_valid`` are 0. A packet being received or sent is cut, and a command being served gets no
 response. After the release the ring registers hold their reset values, and
-``ring_in_ready`` rises at the second edge of ``ring_clk`` at which
+``ring_in_ready`` rises at the third edge of ``ring_clk`` at which
 ``ring_rst_n`` is 1, and a byte can be accepted at the next edge.
 
 The cache, the core ports, the memory port and the fault outputs run on

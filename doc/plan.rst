@@ -58,16 +58,18 @@ Clock           Function mode    Shift mode  Domain contents
 ==============  ===============  ==========  =====================================
 
 Each clock has its own active-low reset (``rst_n`` and ``ring_rst_n``).
-Each passes a two-flop synchroniser (``l2c_reset_sync``) on its own clock,
-at the assertion as at the release, so every register of a domain, and every
-ready and valid output gated by the synchroniser's output, enters reset at
-the same edge. The interface partners and the state that survives a reset of
-one domain therefore agree on every transfer. A third instance clears the
-memory-port state that survives a reset of ``clk``, when both resets are
-asserted. Its assertion is asynchronous, because the memory is reset with the
-slice then, and its two flip-flops are the only ones with an asynchronous
-reset. Every other register has a synchronous reset and can be a scan
-flip-flop. Single-bit crossings go through ``l2c_sync`` (two flip-flops). Configuration crosses from ``ring_clk`` to ``clk`` as held data
+Each has a synchroniser (``l2c_reset_sync``) on its own clock. Its first
+flop is cleared asynchronously, so that no assertion is missed, and two more
+flops bring both edges into the clock domain. Every register of a domain,
+and every ready and valid output gated by the synchroniser's output, thus
+enters reset at the same edge, the second after the reset input falls, and
+the interface partners and the state that survives a reset of one domain
+agree on every transfer. A third instance clears the memory-port state that
+survives a reset of ``clk`` when both resets are asserted. Its output falls
+at once, because the memory is reset with the slice then. The first flops of
+the three synchronisers and the second of the third are the only flip-flops
+with an asynchronous reset. Every other register has a synchronous reset and
+can be a scan flip-flop. Single-bit crossings go through ``l2c_sync`` (two flip-flops). Configuration crosses from ``ring_clk`` to ``clk`` as held data
 with a synchronised request, and status crosses back as held data behind a
 synchronised acknowledge.
 
@@ -1317,9 +1319,9 @@ figures rest on the typical-only SRAM views and are estimates.
 15. Test
 --------
 
-Every functional flip-flop is a scan flip-flop, apart from the two
-flip-flops of the synchroniser that clears the memory-port state, which have
-an asynchronous reset that no scan cell of the kit offers. There are eight chains. Chains 0 to 6 are in
+Every functional flip-flop is a scan flip-flop, apart from the four
+flip-flops of the reset synchronisers that have an asynchronous reset, which
+no scan cell of the kit offers. There are eight chains. Chains 0 to 6 are in
 the ``clk`` domain, balanced in length and stitched by location, and chain 7
 is in the ``ring_clk`` domain. With about 10,550 ``clk`` flip-flops, a ``clk``
 chain holds about 1,510, and one load takes about 15 us at the 100 MHz shift

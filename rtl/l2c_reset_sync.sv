@@ -1,5 +1,5 @@
 // ==============================================================
-//  l2c_reset_sync.sv  Two-flop reset synchroniser
+//  l2c_reset_sync.sv  Reset synchroniser
 // ==============================================================
 
 module l2c_reset_sync #(
@@ -22,13 +22,24 @@ module l2c_reset_sync #(
         rst_n <= capture;
       end
     end
-  end else begin : g_clocked
-    // The assertion passes the flops as the release does. An asynchronous
-    // clear would reach the handshake gates and the registers behind them
-    // on different sides of a clock edge.
+  end else begin : g_clocked_assert
+    logic settle;
+
+    // The first flop holds the assertion, however short. The output changes
+    // only at clock edges, so that the handshake gates and every register of
+    // the domain take the reset at the same edge, and the two flops behind
+    // the first resolve its metastability at both edges of the reset.
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        capture <= 1'b0;
+      end else begin
+        capture <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      capture <= arst_n;
-      rst_n <= capture;
+      settle <= capture;
+      rst_n <= settle;
     end
   end
 

@@ -48,7 +48,7 @@ sdc  = ["constraints/l2c_slice_shift.sdc"]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "Both resets are asynchronous inputs. Each reaches only the first flop of a two-flop reset synchroniser, which takes the assertion and the release at edges of its own clock."
+reason = "Both resets are asynchronous inputs. Each reaches only the asynchronous clear of the first flop of a reset synchroniser, whose output changes at edges of its own clock."
 
 [[crossing]]
 scheme = "synchroniser"
