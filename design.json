@@ -16,7 +16,7 @@
     "seconds": 21, "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=collisions", "+test=write_edges", "+test=misses", "+test=errors", "+test=resets", "+test=ring",
                  "+test=lockstep", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=retirement", "+test=retired_lines"]
+                 "+test=retirement", "+test=hazards"]
   },
   "spec": "doc/plan.rst",
   "model": "model/l2c_model.py",

@@ -130,6 +130,21 @@ module l2c_core_driver (
     accepted.delete();
   endfunction
 
+  // A reset of both domains also drops what the slice has not taken
+  function automatic void discard();
+    result_t lost;
+    lost.dropped = 1;
+    flush();
+    foreach (waiting[i])
+      results[waiting[i].ticket] = lost;
+    if (presenting) begin
+      results[presented.ticket] = lost;
+      busy[presented.id] = 0;
+    end
+    waiting.delete();
+    presenting = 0;
+  endfunction
+
   // A request that touches the same beat as one of this port's, where either writes the other's bytes
   function automatic bit overlaps(bit [35:0] addr, bit write, bit [15:0] wstrb, bit writes_only);
     request_t all[$];

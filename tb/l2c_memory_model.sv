@@ -37,6 +37,8 @@ module l2c_memory_model (
   bit [29:0]   held_line;
   int unsigned burst_deadline  = 64;
   int unsigned read_limit      = 1;
+  bit          close_after_burst = 0;
+  bit          sample_ahead    = 0;
 
   // --------------------------------------------------------------
   //  Store and transactions
@@ -97,6 +99,37 @@ module l2c_memory_model (
   bit [29:0]    last_read_line;
   event         burst_started;
   event         read_accepted;
+  longint       burst_ended_at;
+  longint       read_taken_at;
+  longint       write_answered_at;
+
+  // --------------------------------------------------------------
+  //  Inputs as a register samples them
+  // --------------------------------------------------------------
+
+  // With sample_ahead, a handshake input that moved less than a setup time before the edge is
+  // taken at its earlier value, as a register whose setup window the change fell into may take it
+  localparam realtime SETUP_NS = 0.02;
+
+  wire  [2:0]   watched = {rst_n, mem_rsp_ready, mem_req_valid};
+  logic [2:0]   watched_now;
+  logic [2:0]   watched_before;
+  realtime      watched_moved [3] = '{-1.0, -1.0, -1.0};
+
+  always @(watched) begin
+    for (int k = 0; k < 3; k++)
+      if (watched[k] !== watched_now[k]) begin
+        watched_before[k] = watched_now[k];
+        watched_moved[k]  = $realtime;
+      end
+    watched_now = watched;
+  end
+
+  function automatic logic seen(int index);
+    if (sample_ahead && watched_moved[index] >= 0 && $realtime - watched_moved[index] < SETUP_NS)
+      return watched_before[index];
+    return watched[index];
+  endfunction
 
   // --------------------------------------------------------------
   //  Contents
@@ -245,7 +278,7 @@ module l2c_memory_model (
   function automatic void accept_read();
     transaction_t entry;
     bit [29:0]    line = mem_req_addr[35:6];
-    if (!rst_n)
+    if (!seen(2))
       report("read request accepted while rst_n is asserted");
     if (mem_req_addr[5:0] != 0)
       report($sformatf("read address %h is not line aligned", mem_req_addr));
@@ -292,6 +325,7 @@ module l2c_memory_model (
       report($sformatf("%0d reads outstanding", count_reads()));
     reads_seen++;
     last_read_line = line;
+    read_taken_at  = cycle;
     -> read_accepted;
   endfunction
 
@@ -299,7 +333,7 @@ module l2c_memory_model (
     transaction_t entry;
     bit [29:0]    line = mem_req_addr[35:6];
     if (!burst_active) begin
-      if (!rst_n)
+      if (!seen(2))
         report("write-back burst started while rst_n is asserted");
       if (mem_req_addr[5:0] != 0)
         report($sformatf("write-back address %h is not line aligned", mem_req_addr));
@@ -352,6 +386,9 @@ module l2c_memory_model (
       if (burst_poison)
         poison_writebacks++;
       last_writeback_line = burst_line;
+      burst_ended_at      = cycle;
+      if (close_after_burst)
+        req_ready_rate = 0;
     end
   endfunction
 
@@ -422,6 +459,7 @@ module l2c_memory_model (
       return;
     end
     if (entry.write) begin
+      write_answered_at = cycle;
       store[entry.line] = entry.data;
       if (entry.poison)
         poisoned[entry.line] = 1;
@@ -452,8 +490,14 @@ module l2c_memory_model (
   initial shown = -1;
 
   always @(posedge clk) begin
-    int index;
+    int   index;
+    logic valid_in;
+    logic ready_in;
+    logic reset_in;
     cycle++;
+    valid_in = seen(0);
+    ready_in = seen(1);
+    reset_in = seen(2);
 
     // Before the first reset of both domains the slice's state is arbitrary: take no request and judge nothing
     if (!started) begin
@@ -461,7 +505,7 @@ module l2c_memory_model (
     end else begin
 
     // request side
-    if (mem_req_ready && mem_req_valid === 1'b1) begin
+    if (mem_req_ready && valid_in === 1'b1) begin
       if ($isunknown({mem_req_addr, mem_req_write, mem_req_last, mem_req_poison, mem_req_id}))
         report("memory request fields are unknown");
       else if (mem_req_write)
@@ -471,20 +515,22 @@ module l2c_memory_model (
       else
         accept_read();
     end
-    if (!rst_n && mem_req_valid === 1'b1 && !burst_active && !mem_req_write)
+    if (!reset_in && valid_in === 1'b1 && !burst_active && !mem_req_write)
       report("mem_req_valid raised for a read while rst_n is asserted");
     if (burst_active && burst_limit != 0 && cycle > burst_limit) begin
       report($sformatf("write-back burst of %h stopped after %0d beats across a reset", {burst_line, 6'd0}, burst_beats));
       burst_limit = 0;
     end
-    if (burst_active && mem_req_valid !== 1'b1)
+    if (burst_active && valid_in !== 1'b1) begin
       report($sformatf("mem_req_valid fell inside the write-back burst of %h after %0d beats", {burst_line, 6'd0}, burst_beats));
+      burst_active = 0;
+    end
     if (mem_req_valid === 1'bx && rst_n)
       report("mem_req_valid is unknown");
     mem_req_ready <= ($urandom_range(99) < req_ready_rate);
 
     // response side
-    if (mem_rsp_valid && mem_rsp_ready === 1'b1) begin
+    if (mem_rsp_valid && ready_in === 1'b1) begin
       mem_rsp_valid <= 0;
       finish_beat(shown);
       shown = -1;

@@ -387,6 +387,48 @@ module l2c_slice_tb;
       report("ring_in_ready or ring_out_valid did not fall with ring_rst_n");
   end
 
+  // Handshake outputs move only in step with their own clock edge, so that the partner's
+  // register and the slice's own registers see the same value at every edge
+  bit      checking_phase = 1'b0;
+  realtime clk_edge_at;
+  realtime ring_edge_at;
+  wire [5:0] clk_handshakes  = {p0_req_ready, p1_req_ready, p0_rsp_valid, p1_rsp_valid, mem_req_valid, mem_rsp_ready};
+  wire [1:0] ring_handshakes = {ring_in_ready, ring_out_valid};
+  logic [5:0] clk_handshakes_before;
+  logic [1:0] ring_handshakes_before;
+
+  always @(posedge clk)
+    clk_edge_at = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_at = $realtime;
+
+  function automatic string moved(logic [5:0] earlier, logic [5:0] later, string names[6]);
+    string text = "";
+    for (int k = 0; k < 6; k++)
+      if (earlier[5 - k] !== later[5 - k])
+        text = {text, text == "" ? "" : ", ", $sformatf("%s %b to %b", names[k], earlier[5 - k], later[5 - k])};
+    return text;
+  endfunction
+
+  always @(clk_handshakes) begin
+    if (checking_phase && $realtime != clk_edge_at)
+      report($sformatf("%s at %0.3f ns, between clk edges (last edge %0.3f ns, rst_n %b)",
+                       moved(clk_handshakes_before, clk_handshakes,
+                             '{"p0_req_ready", "p1_req_ready", "p0_rsp_valid", "p1_rsp_valid", "mem_req_valid", "mem_rsp_ready"}),
+                       $realtime, clk_edge_at, rst_n));
+    clk_handshakes_before = clk_handshakes;
+  end
+
+  always @(ring_handshakes) begin
+    if (checking_phase && $realtime != ring_edge_at)
+      report($sformatf("%s at %0.3f ns, between ring_clk edges (last edge %0.3f ns, ring_rst_n %b)",
+                       moved({4'b0, ring_handshakes_before}, {4'b0, ring_handshakes},
+                             '{"", "", "", "", "ring_in_ready", "ring_out_valid"}),
+                       $realtime, ring_edge_at, ring_rst_n));
+    ring_handshakes_before = ring_handshakes;
+  end
+
   initial begin
     #1;
     while (cycle < watchdog)
@@ -453,6 +495,36 @@ module l2c_slice_tb;
     powered    = 1;
     memory.full_reset();
     board.clk_reset();
+    repeat (8) @(posedge clk);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1;
+    release_clk_reset();
+    wait_open();
+  endtask
+
+  // Both domains again, with the memory and the drivers cleared as at power-up
+  task automatic restart();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    checking_phase = 0;
+    rst_n          = 0;
+    ring_rst_n     = 0;
+    opened         = 0;
+    memory.full_reset();
+    board.clk_reset();
+    port0.discard();
+    port1.discard();
+    set_memory(10, 30, 100, 100, 0);
+    memory.hold_reads        = 0;
+    memory.hold_writes       = 0;
+    memory.hold_one_write    = 0;
+    memory.close_after_burst = 0;
+    memory.sample_ahead      = 0;
+    set_rates(100, 100);
+    allow_lockstep      = 0;
+    allow_uncorrectable = 0;
+    allow_corrected     = 0;
     repeat (8) @(posedge clk);
     @(posedge ring_clk);
     #1.0;
@@ -773,6 +845,7 @@ module l2c_slice_tb;
       "random":     run_random();
       "retirement": run_retirement();
       "retired_lines": run_retired_lines();
+      "hazards":    run_hazards();
       default:      report($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1767,7 +1767,7 @@
   endtask
 
   // --------------------------------------------------------------
-  //  retirement: tag check of the set at a threshold retirement
+  //  retirement: tag check of the set at a threshold retirement, then the retired_lines cases
   // --------------------------------------------------------------
 
   // The check must follow the retirement at once. The bound is far below a scrubber pass,
@@ -1842,6 +1842,9 @@
     retire_on_tag_count(at(24'h7180, 90), "threshold reached by a tag correction");
 
     register_write(REG_CONTROL, CONTROL_RESET);
+
+    // every line of the retired ways cleared, as in the retired_lines run
+    clear_retired_lines();
   endtask
 
   // A dirty line whose tag entry took a one-bit flip at its dirty-bit write, then a read that
@@ -2269,11 +2272,15 @@
   endfunction
 
   task automatic run_retired_lines();
+    power_up();
+    clear_retired_lines();
+  endtask
+
+  task automatic clear_retired_lines();
     string scenario = "all";
     int    lost[$];
 
     void'($value$plusargs("case=%s", scenario));
-    power_up();
     set_memory(10, 30, 100, 100, 0);
     set_rates(100, 100);
     allow_corrected = 1;
@@ -2379,4 +2386,460 @@
     set_memory(10, 20, 100, 100, 1);
     settle();
     read_back(pool);
+  endtask
+
+  // --------------------------------------------------------------
+  //  hazards: races at the memory port, errors met by writes and drops, one way left, reset phase
+  // --------------------------------------------------------------
+
+  task automatic wait_answered(int bound, string what, output bit answered);
+    int waited = 0;
+    answered = 1;
+    while (port0.pending() != 0 || port1.pending() != 0) begin
+      @(posedge clk);
+      if (++waited > bound) begin
+        report($sformatf("%s: requests still waiting after %0d cycles, port 0 %0d, port 1 %0d",
+                         what, bound, port0.pending(), port1.pending()));
+        answered = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_offered(bit write_request, int bound, string what, output bit offered);
+    int waited = 0;
+    offered = 1;
+    while (!(mem_req_valid === 1'b1 && mem_req_write === write_request)) begin
+      next_edge();
+      if (++waited > bound) begin
+        report($sformatf("%s: no %s offered on the memory port within %0d cycles", what,
+                         write_request ? "write-back" : "read", bound));
+        offered = 0;
+        return;
+      end
+    end
+  endtask
+
+  // Writes of eight lines of the set, then reads of four more, so that dirty victims are written back
+  task automatic dirty_victims(int tag_base, int set, string what);
+    int bursts = memory.writebacks_seen;
+    bit answered;
+    for (int k = 0; k < 8; k++)
+      void'(push(k % 2, at(tag_base + k, set), 1, random_data(), 16'hffff));
+    for (int k = 8; k < 12; k++)
+      void'(push(k % 2, at(tag_base + k, set)));
+    wait_answered(3000, $sformatf("%s, misses with dirty victims in set %0d", what, set), answered);
+    if (memory.writebacks_seen == bursts)
+      report($sformatf("%s: no write-back sent for the dirty victims of misses in set %0d", what, set));
+  endtask
+
+  // A tag check's write-back, which no refill waits for, ends while the refill read of another
+  // set waits, and its write response is taken with that read or before it
+  task automatic writeback_with_read(bit ready_held, string what);
+    bit [35:0]  retiring = at(24'h9a00, 20);
+    bit [35:0]  missing  = at(24'h9a10, 21);
+    bit [127:0] value;
+    bit         error;
+    bit         offered;
+    int         ticket;
+    int         written;
+    int         reads;
+    int         waited = 0;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0100);
+    allow_corrected = 1;
+    set_memory(0, 0, 100, 100, 0);
+    dirty_with_error(retiring, what);
+
+    memory.req_ready_rate = 0;
+    wait_cycles(4);
+    written = memory.written_back(retiring[35:6]);
+    read(0, retiring, value, error);
+    wait_offered(1, 400, what, offered);
+    if (!offered)
+      return;
+    reads  = memory.reads_seen;
+    ticket = push(1, missing);
+    wait_cycles(40);
+
+    memory.close_after_burst = ready_held;
+    memory.req_ready_rate    = 100;
+    while (memory.written_back(retiring[35:6]) == written && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ready_held) begin
+      wait_cycles(20);
+      memory.close_after_burst = 0;
+      memory.req_ready_rate    = 100;
+    end
+    wait_done(1, ticket, 2000, {what, ", read of the other set"});
+    if (memory.reads_seen != reads + 1 || memory.written_back(retiring[35:6]) != written + 1)
+      report($sformatf("%s: %0d reads and %0d write-backs of %h, expected one each", what,
+                       memory.reads_seen - reads, memory.written_back(retiring[35:6]) - written, retiring));
+    else if (!ready_held && !(memory.read_taken_at == memory.burst_ended_at + 1 && memory.write_answered_at == memory.read_taken_at))
+      report($sformatf("%s: last beat at %0d, read taken at %0d, write response at %0d; expected the read and the response one edge after the last beat",
+                       what, memory.burst_ended_at, memory.read_taken_at, memory.write_answered_at));
+    else if (ready_held && !(memory.write_answered_at == memory.burst_ended_at + 1 && memory.read_taken_at > memory.write_answered_at))
+      report($sformatf("%s: last beat at %0d, write response at %0d, read taken at %0d; expected the response one edge after the last beat and the read later",
+                       what, memory.burst_ended_at, memory.write_answered_at, memory.read_taken_at));
+
+    dirty_victims(24'h9a40, 22, what);
+  endtask
+
+  function automatic bit [127:0] byte_mask(bit [15:0] strobe);
+    for (int k = 0; k < 16; k++)
+      byte_mask[8*k +: 8] = {8{strobe[k]}};
+  endfunction
+
+  // A write hit on a clean line whose row holds a two-bit error in the other beat
+  task automatic clean_write_error();
+    bit [35:0]  line = at(24'h9b00, 30);
+    bit [127:0] data = random_data();
+    bit [127:0] value;
+    bit [15:0]  strobe = 16'h0ff0;
+    string      what = "write hit on a clean row with a two-bit error";
+    bit         error;
+    bit [7:0]   mask;
+    bit [7:0]   after;
+    int         way;
+    int         reads;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0800);
+    empty_log();
+    retire_mask(mask);
+    arm_injection(line | 36'h20, TARGET_DATA, 1, 3, 40);
+    expect_normal(0, line, what);
+    expect_injected(what);
+
+    reads = memory.reads_seen;
+    write(1, line | 36'h30, data, strobe, error);
+    if (error !== 1'b0)
+      report($sformatf("%s: write of %h got rsp_error, the line being clean", what, line | 36'h30));
+    wait_cycles(4);
+    expect_fault(1, 0, what);
+    settle(20);
+    expect_log(line | 36'h20, CAUSE_DATA_UNCORRECTABLE, 1, way, what);
+    retire_mask(after);
+    if (after != (mask | (8'h1 << way)))
+      report($sformatf("%s: retire mask %h, was %h, error logged in way %0d", what, after, mask, way));
+    if (memory.reads_seen == reads)
+      report($sformatf("%s: line %h not read again from the memory", what, line));
+
+    read(0, line | 36'h30, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, line | 36'h30, error, value, data, strobe));
+    read_back('{line});
+    settle(20);
+  endtask
+
+  // A refill round trip is the memory latency plus about 60 cycles of write-back beats, request
+  // register, response beats, install and lookup. With one way left a port's oldest request may
+  // wait for the refill in flight, for the write response of its own line, for one refill of the
+  // other port and for its own refill. A dirty victim can add a wait for the write-back buffer,
+  // so the bound is six round trips.
+  localparam int SLOW_LATENCY = 400;
+  localparam int ROUND_TRIP   = SLOW_LATENCY + 60;
+  localparam int OLDEST_BOUND = 6 * ROUND_TRIP;
+  localparam int SLOW_TRAFFIC = 16000;
+
+  // Longest time that a request of the port spent as its oldest unanswered one
+  function automatic int oldest_wait(int port, int first, int last, output int worst_ticket);
+    longint previous = -1;
+    int     worst = 0;
+    worst_ticket = -1;
+    for (int ticket = first; ticket < last; ticket++) begin
+      longint accepted = port == 0 ? port0.accepted_at(ticket) : port1.accepted_at(ticket);
+      longint start;
+      longint ended;
+      if (accepted < 0)
+        break;
+      start = previous > accepted ? previous : accepted;
+      if (port == 0 ? port0.done(ticket) : port1.done(ticket))
+        ended = port == 0 ? port0.results[ticket].answered : port1.results[ticket].answered;
+      else
+        ended = cycle;
+      if (ended - start > worst) begin
+        worst        = int'(ended - start);
+        worst_ticket = ticket;
+      end
+      previous = ended;
+    end
+    return worst;
+  endfunction
+
+  task automatic one_way_left();
+    bit [35:0] pool[$];
+    string     what = "one way left";
+    bit [7:0]  mask;
+    bit        answered;
+    int        first [2];
+    int        last [2];
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0100);
+    allow_corrected = 1;
+    retire_mask(mask);
+    for (int k = 0; k < 12 && ones(mask) < 7; k++) begin
+      bit [35:0] line = at(24'h9c00 + k, 40 + k);
+      arm_injection(line, TARGET_DATA, 0, 17, 0);
+      expect_normal(k % 2, line, what);
+      expect_injected(what);
+      settle(20);
+      retire_mask(mask);
+    end
+    if (ones(mask) != 7) begin
+      report($sformatf("%s: retire mask %h after the single-bit corrections, expected seven ways", what, mask));
+      return;
+    end
+    empty_log();
+
+    set_memory(SLOW_LATENCY, SLOW_LATENCY, 100, 100, 0);
+    for (int k = 0; k < 8; k++)
+      pool.push_back(at(24'h9d00 + k, 100));
+    first[0] = port0.next_ticket;
+    first[1] = port1.next_ticket;
+    traffic(pool, SLOW_TRAFFIC, 50, 50, 1, 3);
+    last[0] = port0.next_ticket;
+    last[1] = port1.next_ticket;
+    wait_answered((port0.pending() + port1.pending()) * 2 * ROUND_TRIP, what, answered);
+
+    begin
+      int worst [2];
+      int ticket [2];
+      for (int port = 0; port < 2; port++) begin
+        worst[port] = oldest_wait(port, first[port], last[port], ticket[port]);
+        if (worst[port] > OLDEST_BOUND)
+          report($sformatf("%s: request %0d of port %0d, accepted at cycle %0d, waited %0d cycles as the oldest of its port, bound %0d (six refills at a memory latency of %0d)",
+                           what, ticket[port] - first[port], port,
+                           port == 0 ? port0.accepted_at(ticket[port]) : port1.accepted_at(ticket[port]),
+                           worst[port], OLDEST_BOUND, SLOW_LATENCY));
+      end
+      $display("case one_way: longest wait as the oldest request, port 0 %0d, port 1 %0d cycles, bound %0d",
+               worst[0], worst[1], OLDEST_BOUND);
+    end
+  endtask
+
+  task automatic clk_reset_now();
+    rst_n  = 0;
+    opened = 0;
+    memory.clk_reset();
+    board.clk_reset();
+    port0.flush();
+    port1.flush();
+  endtask
+
+  // rst_n or ring_rst_n falls a few picoseconds before the edge
+  task automatic reset_before_edge();
+    @(posedge clk);
+    #(period_ns - 0.005);
+    clk_reset_now();
+  endtask
+
+  task automatic ring_reset_before_edge(int length = 4);
+    @(posedge ring_clk);
+    #(ring_period_ns - 0.005);
+    ring_rst_n = 0;
+    repeat (length) @(posedge ring_clk);
+    release_ring_reset();
+  endtask
+
+  task automatic expect_requests_again(int tag_base, int set, string what);
+    int reads = memory.reads_seen;
+    int waited = 0;
+    bit answered;
+    void'(push(1, at(tag_base, set)));
+    void'(push(0, at(tag_base + 1, set + 1) | 36'h10));
+    while (memory.reads_seen == reads && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (memory.reads_seen == reads)
+      report($sformatf("%s: no memory request sent within 600 cycles of the ports opening after the reset", what));
+    wait_answered(2000, what, answered);
+  endtask
+
+  // The memory takes its handshake inputs at their value a setup time before the edge
+  task automatic reset_at_first_beat();
+    string what = "rst_n before the edge of write-back beat 0";
+    int    bursts;
+    bit    answered;
+    bit    offered;
+
+    restart();
+    set_memory(10, 10, 100, 100, 0);
+    memory.sample_ahead = 1;
+    for (int k = 0; k < 8; k++)
+      void'(push(k % 2, at(24'h9f00 + k, 60), 1, random_data(), 16'hffff));
+    wait_answered(3000, what, answered);
+    memory.req_ready_rate = 0;
+    wait_cycles(3);
+    bursts = memory.writebacks_seen;
+    void'(push(0, at(24'h9f08, 60)));
+    wait_offered(1, 400, what, offered);
+    if (!offered)
+      return;
+
+    checking_phase = 1;
+    memory.req_ready_rate = 100;
+    reset_before_edge();
+    wait_cycles(12);
+    release_clk_reset();
+    wait_open();
+    if (memory.writebacks_seen != bursts + 1)
+      report($sformatf("%s: %0d whole write-backs received, expected the one whose beat 0 met the reset", what,
+                       memory.writebacks_seen - bursts));
+    expect_requests_again(24'h9f10, 61, what);
+    checking_phase = 0;
+  endtask
+
+  task automatic reset_at_last_response();
+    string what = "rst_n before the edge of a refill's last response beat";
+    int    waited = 0;
+
+    restart();
+    set_memory(10, 10, 100, 100, 0);
+    memory.sample_ahead = 1;
+    void'(push(0, at(24'h9f20, 62)));
+    forever begin
+      next_edge();
+      if (mem_rsp_valid === 1'b1 && mem_rsp_last === 1'b1 && mem_rsp_id[1:0] != 2'd3)
+        break;
+      if (++waited > 400) begin
+        report($sformatf("%s: last response beat not offered within 400 cycles", what));
+        return;
+      end
+    end
+
+    checking_phase = 1;
+    #(period_ns - 0.1 - 0.005);
+    clk_reset_now();
+    wait_cycles(12);
+    release_clk_reset();
+    wait_open();
+    expect_requests_again(24'h9f30, 63, what);
+    checking_phase = 0;
+  endtask
+
+  // The last command before the ring reset is not run again by the clk side after it. The
+  // extra STATUS read changes the parity of the request toggle that the reset returns to 0.
+  task automatic ring_reset_after_commands();
+    string      what = "ring_rst_n before a ring_clk edge";
+    bit [31:0]  data;
+    bit [127:0] value;
+    bit         error;
+    int         way;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0800);
+    allow_corrected = 1;
+    empty_log();
+    for (int extra = 0; extra < 2; extra++) begin
+      bit [35:0] popped = at(24'h9f40 + 2 * extra, 64 + extra);
+      bit [35:0] kept   = at(24'h9f41 + 2 * extra, 64 + extra);
+
+      // ERR_POP last
+      arm_injection(popped, TARGET_DATA, 0, 9, 0);
+      expect_normal(0, popped, what);
+      expect_injected(what);
+      settle(20);
+      arm_injection(kept, TARGET_DATA, 0, 10, 0);
+      if (extra)
+        register_read(REG_STATUS, data);
+      register_write(REG_ERR_POP, 32'h1);
+      expect_normal(1, kept, what);
+      settle(20);
+      checking_phase = 1;
+      ring_reset_before_edge();
+      checking_phase = 0;
+      wait_cycles(40);
+      expect_log(kept, CAUSE_DATA_CORRECTED, 1, way, {what, ", after ERR_POP"});
+
+      // SELFTEST last
+      if (extra)
+        register_read(REG_STATUS, data);
+      register_write(REG_SELFTEST, 32'h1);
+      allow_lockstep = 1;
+      read(0, popped | 36'h20, value, error);
+      wait_fault(0, 40, what);
+      checking_phase = 1;
+      ring_reset_before_edge();
+      checking_phase = 0;
+      wait_cycles(40);
+      clear_faults(3'b001);
+      wait_cycles(4);
+      allow_lockstep = 0;
+      for (int k = 0; k < 4; k++)
+        read(k % 2, popped | (36'(k) << 4), value, error);
+      wait_cycles(12);
+      expect_fault(0, 0, {what, ", after SELFTEST"});
+    end
+    register_write(REG_CONTROL, CONTROL_RESET);
+  endtask
+
+  // A one-bit tag flip armed while a clean line with a two-bit row error is dropped and refetched
+  task automatic tag_flip_at_drop();
+    bit [35:0]  line = at(24'h9e00, 70);
+    string      what = "tag flip armed over the drop of a clean line";
+    bit [127:0] value;
+    bit [31:0]  data;
+    bit         error;
+    int         ticket;
+    int         reads;
+    int         way;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0800);
+    allow_corrected = 1;
+    empty_log();
+    arm_injection(line, TARGET_DATA, 1, 3, 40);
+    expect_normal(1, line | 36'h20, what);
+    expect_injected(what);
+
+    arm_injection(line, TARGET_TAG, 0, 5, 0);
+    memory.hold_reads = 1;
+    reads  = memory.reads_seen;
+    ticket = push(0, line);
+    wait_until_reads(reads + 1, 400, what);
+    wait_cycles(20);
+    register_read(REG_INJECT, data);
+    if (!data[0])
+      report($sformatf("%s: INJECT[0] reads 0 with the refetch of %h held, so the drop's invalid entry took the flip", what, line));
+
+    // the log is emptied first, since the read's own lookup after the install finds the flip
+    expect_log(line, CAUSE_DATA_UNCORRECTABLE, 1, way, what);
+    memory.hold_reads = 0;
+    result(0, ticket, value, error);
+    if (error !== 1'b0)
+      report($sformatf("%s: read of %h got rsp_error", what, line));
+    expect_injected(what);
+    read(1, line | 36'h10, value, error);
+    settle(20);
+    expect_log(line, CAUSE_TAG_CORRECTED, 2, way, {what, ", lookups after the refetch"});
+    read_back('{line});
+  endtask
+
+  task automatic run_hazards();
+    string scenario = "all";
+
+    void'($value$plusargs("case=%s", scenario));
+    power_up();
+    if (scenario inside {"all", "write_response"}) begin
+      writeback_with_read(0, "write response with the refill read");
+      writeback_with_read(1, "write response before the refill read");
+    end
+    if (scenario inside {"all", "clean_write"})
+      clean_write_error();
+    if (scenario inside {"all", "one_way"})
+      one_way_left();
+    if (scenario inside {"all", "reset_phase"}) begin
+      reset_at_first_beat();
+      reset_at_last_response();
+      ring_reset_after_commands();
+    end
+    if (scenario inside {"all", "tag_drop"})
+      tag_flip_at_drop();
   endtask
