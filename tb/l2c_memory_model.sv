@@ -245,8 +245,8 @@ module l2c_memory_model (
   function automatic void accept_read();
     transaction_t entry;
     bit [29:0]    line = mem_req_addr[35:6];
-    if (!rst_n)
-      report("read request accepted while rst_n is asserted");
+    if (!reset_sync[1])
+      report("read request accepted after the slice took rst_n");
     if (mem_req_addr[5:0] != 0)
       report($sformatf("read address %h is not line aligned", mem_req_addr));
     if (!mem_req_last)
@@ -299,8 +299,8 @@ module l2c_memory_model (
     transaction_t entry;
     bit [29:0]    line = mem_req_addr[35:6];
     if (!burst_active) begin
-      if (!rst_n)
-        report("write-back burst started while rst_n is asserted");
+      if (!reset_sync[1])
+        report("write-back burst started after the slice took rst_n");
       if (mem_req_addr[5:0] != 0)
         report($sformatf("write-back address %h is not line aligned", mem_req_addr));
       if (mem_req_id[1:0] != 2'd3)
@@ -451,6 +451,12 @@ module l2c_memory_model (
 
   initial shown = -1;
 
+  // rst_n as the slice's two-flop synchroniser passes it: the slice is in reset while bit 1 is 0
+  bit [1:0] reset_sync = 2'b11;
+
+  always @(posedge clk)
+    reset_sync <= {reset_sync[0], rst_n};
+
   always @(posedge clk) begin
     int index;
     cycle++;
@@ -471,8 +477,8 @@ module l2c_memory_model (
       else
         accept_read();
     end
-    if (!rst_n && mem_req_valid === 1'b1 && !burst_active && !mem_req_write)
-      report("mem_req_valid raised for a read while rst_n is asserted");
+    if (!reset_sync[1] && mem_req_valid === 1'b1 && !burst_active && !mem_req_write)
+      report("mem_req_valid raised for a read after the slice took rst_n");
     if (burst_active && burst_limit != 0 && cycle > burst_limit) begin
       report($sformatf("write-back burst of %h stopped after %0d beats across a reset", {burst_line, 6'd0}, burst_beats));
       burst_limit = 0;

@@ -143,12 +143,24 @@ module l2c_ring_master (
     ring_out_ready = 0;
   end
 
+  // ring_rst_n as the slice's two-flop synchroniser passes it: the slice is in reset while bit 1
+  // is 0. ring_out holds an arbitrary state until the slice has first taken the reset, so no
+  // byte is taken before.
+  bit [1:0] reset_sync = 2'b11;
+  bit       powered;
+
+  always @(posedge ring_clk) begin
+    reset_sync <= {reset_sync[0], ring_rst_n};
+    if (!reset_sync[1])
+      powered <= 1;
+  end
+
   always @(posedge ring_clk) begin
     bit taken;
     cycle++;
 
     // output stream
-    if (ring_out_valid === 1'b1 && ring_out_ready) begin
+    if (ring_out_valid === 1'b1 && ring_out_ready && powered) begin
       if ($isunknown({ring_out_start, ring_out_data}))
         report("ring_out byte is unknown");
       if (ring_out_start && gathered.size() != 0 && allow_cut) begin
@@ -172,19 +184,19 @@ module l2c_ring_master (
         gathered.delete();
       end
     end
-    if (!ring_rst_n) begin
+    if (!reset_sync[1]) begin
       if (ring_in_ready !== 1'b0)
-        report("ring_in_ready is not 0 while ring_rst_n is asserted");
+        report("ring_in_ready is not 0 after the slice took ring_rst_n");
       if (ring_out_valid !== 1'b0)
-        report("ring_out_valid is not 0 while ring_rst_n is asserted");
+        report("ring_out_valid is not 0 after the slice took ring_rst_n");
     end
     ring_out_ready <= ($urandom_range(99) < ready_rate);
 
     // input stream
     taken = ring_in_valid && ring_in_ready === 1'b1;
     if (taken) begin
-      if (!ring_rst_n)
-        report("ring byte accepted while ring_rst_n is asserted");
+      if (!reset_sync[1])
+        report("ring byte accepted after the slice took ring_rst_n");
       if (ring_in_start) begin
         sent_packets++;
         start_cycles.push_back(cycle);

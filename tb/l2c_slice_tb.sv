@@ -292,7 +292,15 @@ module l2c_slice_tb;
   bit           holding [2];
   logic [171:0] held_memory;
   bit           holding_memory;
+  bit           memory_may_drop;
   int           release_edges;
+
+  // rst_n as the slice's two-flop synchroniser passes it. Outputs sampled while bit 1 is 0 come
+  // from the clk domain in reset, and 2'b10 marks the edge at which the slice takes the reset.
+  bit [1:0]     clk_reset_sync = 2'b11;
+
+  always @(posedge clk)
+    clk_reset_sync <= {clk_reset_sync[0], rst_n};
 
   function automatic void watch_port(int port, logic req_valid, logic req_ready, logic [35:0] req_addr, logic req_write,
                                      logic [127:0] req_wdata, logic [15:0] req_wstrb, logic [7:0] req_id,
@@ -301,11 +309,11 @@ module l2c_slice_tb;
     bit [29:0] line = req_addr[35:6];
     if (!powered)
       return;
-    if (!rst_n) begin
+    if (!clk_reset_sync[1]) begin
       if (req_ready !== 1'b0)
-        report($sformatf("p%0d_req_ready is %b while rst_n is asserted", port, req_ready));
+        report($sformatf("p%0d_req_ready is %b after the slice took rst_n", port, req_ready));
       if (rsp_valid !== 1'b0)
-        report($sformatf("p%0d_rsp_valid is %b while rst_n is asserted", port, rsp_valid));
+        report($sformatf("p%0d_rsp_valid is %b after the slice took rst_n", port, rsp_valid));
       holding[port] = 0;
       return;
     end
@@ -347,18 +355,24 @@ module l2c_slice_tb;
     if (!powered) begin
     end else if (!rst_n) begin
       release_edges = 0;
-      if (mem_rsp_ready !== 1'b0)
-        report($sformatf("mem_rsp_ready is %b while rst_n is asserted", mem_rsp_ready));
+      if (!clk_reset_sync[1] && mem_rsp_ready !== 1'b0)
+        report($sformatf("mem_rsp_ready is %b after the slice took rst_n", mem_rsp_ready));
+      if (clk_reset_sync[1] && opened && mem_rsp_ready !== 1'b1)
+        report($sformatf("mem_rsp_ready is %b before the slice took rst_n", mem_rsp_ready));
     end else begin
       release_edges++;
       if (release_edges > 3 && mem_rsp_ready !== 1'b1)
         report($sformatf("mem_rsp_ready is %b with rst_n released", mem_rsp_ready));
     end
-    if (powered && holding_memory && (mem_req_valid !== 1'b1 || held_memory !== {mem_req_addr, mem_req_write, mem_req_wdata, mem_req_last,
-                                                                       mem_req_poison, mem_req_id}))
+
+    // A request not taken by the edge at which the slice takes rst_n is dropped with the reset
+    if (powered && holding_memory && !(memory_may_drop && mem_req_valid === 1'b0)
+        && (mem_req_valid !== 1'b1 || held_memory !== {mem_req_addr, mem_req_write, mem_req_wdata, mem_req_last,
+                                                       mem_req_poison, mem_req_id}))
       report("memory request changed or fell before its transfer");
-    holding_memory = powered && mem_req_valid === 1'b1 && mem_req_ready !== 1'b1;
-    held_memory    = {mem_req_addr, mem_req_write, mem_req_wdata, mem_req_last, mem_req_poison, mem_req_id};
+    holding_memory  = powered && mem_req_valid === 1'b1 && mem_req_ready !== 1'b1;
+    held_memory     = {mem_req_addr, mem_req_write, mem_req_wdata, mem_req_last, mem_req_poison, mem_req_id};
+    memory_may_drop = clk_reset_sync == 2'b10;
 
     // faults
     if (powered && (opened || release_edges > 2)) begin
@@ -374,17 +388,19 @@ module l2c_slice_tb;
     flagged = {fault_corrected === 1'b1, fault_uncorrectable === 1'b1, fault_lockstep === 1'b1};
   end
 
-  // Outputs fall as soon as their reset is asserted
+  // Outputs fall after the second edge of their clock at which the reset is 0
   always @(negedge rst_n) begin
+    repeat (2) @(posedge clk);
     #0.05;
     if (!rst_n && {p0_req_ready, p1_req_ready, p0_rsp_valid, p1_rsp_valid, mem_rsp_ready} !== 5'b0)
-      report("core port ready or valid, or mem_rsp_ready, did not fall with rst_n");
+      report("core port ready or valid, or mem_rsp_ready, not 0 after the second clk edge with rst_n at 0");
   end
 
   always @(negedge ring_rst_n) begin
+    repeat (2) @(posedge ring_clk);
     #0.05;
     if (!ring_rst_n && {ring_in_ready, ring_out_valid} !== 2'b0)
-      report("ring_in_ready or ring_out_valid did not fall with ring_rst_n");
+      report("ring_in_ready or ring_out_valid not 0 after the second ring_clk edge with ring_rst_n at 0");
   end
 
   initial begin
@@ -415,10 +431,14 @@ module l2c_slice_tb;
     open_at = cycle;
   endtask
 
+  // rst_n falls mid-cycle, so the slice takes it at exactly the second edge after. Transfers up to
+  // that edge are made, and the requests accepted by then are dropped with the others.
   task automatic assert_clk_reset();
     @(posedge clk);
     #(period_ns * 0.3);
-    rst_n  = 0;
+    rst_n = 0;
+    repeat (2) @(posedge clk);
+    #0.1;
     opened = 0;
     memory.clk_reset();
     board.clk_reset();
@@ -444,16 +464,19 @@ module l2c_slice_tb;
     wait_open();
   endtask
 
-  // Both resets fall before the first clock edge, so that no check judges state that no reset has cleared
+  // Both resets fall before the first clock edge. The ports are judged once the slice has taken
+  // rst_n, because no reset has cleared their state before.
   task automatic power_up();
     void'($urandom(seed));
     #0.3;
     rst_n      = 0;
     ring_rst_n = 0;
-    powered    = 1;
     memory.full_reset();
     board.clk_reset();
-    repeat (8) @(posedge clk);
+    repeat (2) @(posedge clk);
+    #0.1;
+    powered = 1;
+    repeat (6) @(posedge clk);
     @(posedge ring_clk);
     #1.0;
     ring_rst_n = 1;
