@@ -111,13 +111,13 @@ module l2c_memory_model (
   // taken at its earlier value, as a register whose setup window the change fell into may take it
   localparam realtime SETUP_NS = 0.02;
 
-  wire  [2:0]   watched = {rst_n, mem_rsp_ready, mem_req_valid};
-  logic [2:0]   watched_now;
-  logic [2:0]   watched_before;
-  realtime      watched_moved [3] = '{-1.0, -1.0, -1.0};
+  wire  [1:0]   watched = {mem_rsp_ready, mem_req_valid};
+  logic [1:0]   watched_now;
+  logic [1:0]   watched_before;
+  realtime      watched_moved [2] = '{-1.0, -1.0};
 
   always @(watched) begin
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 2; k++)
       if (watched[k] !== watched_now[k]) begin
         watched_before[k] = watched_now[k];
         watched_moved[k]  = $realtime;
@@ -278,8 +278,8 @@ module l2c_memory_model (
   function automatic void accept_read();
     transaction_t entry;
     bit [29:0]    line = mem_req_addr[35:6];
-    if (!seen(2))
-      report("read request accepted while rst_n is asserted");
+    if (!reset_sync[1])
+      report("read request accepted after the slice took rst_n");
     if (mem_req_addr[5:0] != 0)
       report($sformatf("read address %h is not line aligned", mem_req_addr));
     if (!mem_req_last)
@@ -333,8 +333,8 @@ module l2c_memory_model (
     transaction_t entry;
     bit [29:0]    line = mem_req_addr[35:6];
     if (!burst_active) begin
-      if (!seen(2))
-        report("write-back burst started while rst_n is asserted");
+      if (!reset_sync[1])
+        report("write-back burst started after the slice took rst_n");
       if (mem_req_addr[5:0] != 0)
         report($sformatf("write-back address %h is not line aligned", mem_req_addr));
       if (mem_req_id[1:0] != 2'd3)
@@ -489,15 +489,19 @@ module l2c_memory_model (
 
   initial shown = -1;
 
+  // rst_n as the slice's two-flop synchroniser passes it: the slice is in reset while bit 1 is 0
+  bit [1:0] reset_sync = 2'b11;
+
+  always @(posedge clk)
+    reset_sync <= {reset_sync[0], rst_n};
+
   always @(posedge clk) begin
     int   index;
     logic valid_in;
     logic ready_in;
-    logic reset_in;
     cycle++;
     valid_in = seen(0);
     ready_in = seen(1);
-    reset_in = seen(2);
 
     // Before the first reset of both domains the slice's state is arbitrary: take no request and judge nothing
     if (!started) begin
@@ -515,8 +519,8 @@ module l2c_memory_model (
       else
         accept_read();
     end
-    if (!reset_in && valid_in === 1'b1 && !burst_active && !mem_req_write)
-      report("mem_req_valid raised for a read while rst_n is asserted");
+    if (!reset_sync[1] && valid_in === 1'b1 && !burst_active && !mem_req_write)
+      report("mem_req_valid raised for a read after the slice took rst_n");
     if (burst_active && burst_limit != 0 && cycle > burst_limit) begin
       report($sformatf("write-back burst of %h stopped after %0d beats across a reset", {burst_line, 6'd0}, burst_beats));
       burst_limit = 0;
