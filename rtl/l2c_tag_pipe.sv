@@ -407,6 +407,10 @@ module l2c_tag_pipe
   logic [2:0]  target_way;
   logic [24:0] target_payload;
   logic        rewrite;
+  logic        drop_dirty;
+
+  // A dropped line keeps its dirty bit, so a dirty one is left poisoned
+  assign drop_dirty = payload_q[result_lookup_q.way][24];
 
   always_comb begin
     target_valid = 1'b0;
@@ -433,7 +437,7 @@ module l2c_tag_pipe
       KIND_LINE_DROP: begin
         target_valid = result_tag_intent_q;
         target_way = result_lookup_q.way;
-        target_payload = {payload_q[result_lookup_q.way][24], 1'b0, result_lookup_q.tag};
+        target_payload = {drop_dirty, 1'b0, result_lookup_q.tag};
       end
       KIND_TAG_CHECK: begin
         target_valid = evict;
@@ -479,10 +483,12 @@ module l2c_tag_pipe
   assign tag_write = active & (target_valid | rewrite);
   assign tag_write_set = result_lookup_q.set;
 
-  // Writes of the lookup's own entry, for the injector; taken from registers only, so they
-  // stay off the victim choice (a victim's invalidation is not such a write)
+  // Writes of the lookup's own entry that leave it valid or dirty, for the injector; taken
+  // from registers only, so they stay off the victim choice. A victim's invalidation and the
+  // drop of a clean line are not such writes.
   assign tag_write_entry = active & result_tag_intent_q
-                         & ((kind == KIND_INSTALL) | (kind == KIND_LINE_DROP) | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
+                         & ((kind == KIND_INSTALL) | ((kind == KIND_LINE_DROP) & drop_dirty)
+                            | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
   assign tag_write_way = ((kind == KIND_INSTALL) || (kind == KIND_LINE_DROP)) ? result_lookup_q.way : hit_way_q;
   assign tag_write_line = {result_lookup_q.tag, result_lookup_q.set};
 
