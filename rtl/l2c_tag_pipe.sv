@@ -18,6 +18,7 @@ module l2c_tag_pipe
   input  logic                    writeback_busy,
   input  logic [29:0]             writeback_line,
   input  logic                    writeback_free,
+  input  logic                    drop_pending,
   input  logic [1:0]              flush,
   input  logic                    sweep_active,
   input  logic [6:0]              sweep_set,
@@ -170,8 +171,14 @@ module l2c_tag_pipe
   logic [6:0] update_set_q;
   logic       update_row_write_q;
 
+  // A failed write hit on a clean line has left its entry dirty, so every other lookup is
+  // replayed until the drop that clears the bit has passed
+  logic clearing_drop;
+
+  assign clearing_drop = (lookup.kind == KIND_LINE_DROP) & lookup.clear_dirty;
   assign conflict = (result_valid_q & result_tag_intent_q & (result_lookup_q.set == lookup.set))
-                  | (update_valid_q & update_intent_q & (update_set_q == lookup.set));
+                  | (update_valid_q & update_intent_q & (update_set_q == lookup.set))
+                  | (drop_pending & ~clearing_drop);
 
   always_comb begin
     outcome = OUTCOME_NONE;
@@ -407,6 +414,11 @@ module l2c_tag_pipe
   logic [2:0]  target_way;
   logic [24:0] target_payload;
   logic        rewrite;
+  logic        drop_dirty;
+
+  // A dropped line keeps its dirty bit, so a dirty one is left poisoned. A failed write hit
+  // set the bit of a clean line itself, and its drop clears it.
+  assign drop_dirty = payload_q[result_lookup_q.way][24] & ~result_lookup_q.clear_dirty;
 
   always_comb begin
     target_valid = 1'b0;
@@ -433,7 +445,7 @@ module l2c_tag_pipe
       KIND_LINE_DROP: begin
         target_valid = result_tag_intent_q;
         target_way = result_lookup_q.way;
-        target_payload = {payload_q[result_lookup_q.way][24], 1'b0, result_lookup_q.tag};
+        target_payload = {drop_dirty, 1'b0, result_lookup_q.tag};
       end
       KIND_TAG_CHECK: begin
         target_valid = evict;
@@ -479,10 +491,12 @@ module l2c_tag_pipe
   assign tag_write = active & (target_valid | rewrite);
   assign tag_write_set = result_lookup_q.set;
 
-  // Writes of the lookup's own entry, for the injector; taken from registers only, so they
-  // stay off the victim choice (a victim's invalidation is not such a write)
+  // Writes of the lookup's own entry that leave it valid or dirty, for the injector; taken
+  // from registers only, so they stay off the victim choice. A victim's invalidation and the
+  // drop of a clean line are not such writes.
   assign tag_write_entry = active & result_tag_intent_q
-                         & ((kind == KIND_INSTALL) | (kind == KIND_LINE_DROP) | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
+                         & ((kind == KIND_INSTALL) | ((kind == KIND_LINE_DROP) & drop_dirty)
+                            | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
   assign tag_write_way = ((kind == KIND_INSTALL) || (kind == KIND_LINE_DROP)) ? result_lookup_q.way : hit_way_q;
   assign tag_write_line = {result_lookup_q.tag, result_lookup_q.set};
 
