@@ -56,8 +56,8 @@ Port            Dir   Width  In reset  Description
 ``scan_out``    out   8      0         scan chain outputs, one per chain
 ==============  ====  =====  ========  =========================================
 
-Both resets are asserted asynchronously and released synchronously inside the
-slice. ``scan_in`` is read by no function logic, and ``scan_out`` is 0 in the
+Both resets may be asserted and released at any phase of their clocks, and
+the slice takes both edges in step with its own clocks (section 8). ``scan_in`` is read by no function logic, and ``scan_out`` is 0 in the
 RTL. Both are connected to the scan chains when the chains are stitched.
 
 2.2 Core ports

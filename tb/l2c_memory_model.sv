@@ -489,7 +489,8 @@ module l2c_memory_model (
 
   initial shown = -1;
 
-  // rst_n as the slice's two-flop synchroniser passes it: the slice is in reset while bit 1 is 0
+  // The assertion of rst_n as the slice's synchroniser passes it: the slice is in reset while bit
+  // 1 is 0, and leaves it one edge after bit 1 rises
   bit [1:0] reset_sync = 2'b11;
 
   always @(posedge clk)

@@ -143,9 +143,9 @@ module l2c_ring_master (
     ring_out_ready = 0;
   end
 
-  // ring_rst_n as the slice's two-flop synchroniser passes it: the slice is in reset while bit 1
-  // is 0. ring_out holds an arbitrary state until the slice has first taken the reset, so no
-  // byte is taken before.
+  // The assertion of ring_rst_n as the slice's synchroniser passes it: the slice is in reset
+  // while bit 1 is 0, and leaves it one edge after bit 1 rises. ring_out holds an arbitrary
+  // state until the slice has first taken the reset, so no byte is taken before.
   bit [1:0] reset_sync = 2'b11;
   bit       powered;
 

@@ -295,8 +295,9 @@ module l2c_slice_tb;
   bit           memory_may_drop;
   int           release_edges;
 
-  // rst_n as the slice's two-flop synchroniser passes it. Outputs sampled while bit 1 is 0 come
-  // from the clk domain in reset, and 2'b10 marks the edge at which the slice takes the reset.
+  // The assertion of rst_n as the slice's synchroniser passes it. Outputs sampled while bit 1 is
+  // 0 come from the clk domain in reset, and 2'b10 marks the edge at which the slice takes the
+  // reset. The release reaches the slice one edge after bit 1 rises.
   bit [1:0]     clk_reset_sync = 2'b11;
 
   always @(posedge clk)
@@ -556,20 +557,22 @@ module l2c_slice_tb;
     wait_open();
   endtask
 
-  // ring_in_ready rises at the second ring_clk edge after the release
+  // ring_in_ready rises at the third ring_clk edge after the release
   task automatic release_ring_reset();
     @(posedge ring_clk);
     #(ring_period_ns * 0.4);
     ring_rst_n       = 1;
     ring_released_at = ring.cycle;
-    @(posedge ring_clk);
-    #0.1;
-    if (ring_in_ready !== 1'b0)
-      report("ring_in_ready rose at the first ring_clk edge after the release");
+    repeat (2) begin
+      @(posedge ring_clk);
+      #0.1;
+      if (ring_in_ready !== 1'b0)
+        report("ring_in_ready rose before the third ring_clk edge after the release");
+    end
     @(posedge ring_clk);
     #0.1;
     if (ring_in_ready !== 1'b1)
-      report("ring_in_ready not 1 at the second ring_clk edge after the release");
+      report("ring_in_ready not 1 at the third ring_clk edge after the release");
   endtask
 
   task automatic ring_reset(int length = 4);
