@@ -429,7 +429,8 @@ module l2c_datapath
   assign data_fault_corrected = hit_corrected | evict_corrected | check_corrected;
   assign data_fault_uncorrectable = (hit_broken & execute_stage_q.line_dirty) | evict_broken | (check_broken & execute_stage_q.line_dirty);
 
-  // Lost lines are dropped by a maintenance request; corrected reads get their row rewritten
+  // Lost lines are dropped by a maintenance request; corrected reads get their row rewritten.
+  // A write hit on a clean line has already set the dirty bit in D, so its drop clears it.
   always_comb begin
     maintenance_lookup = '0;
     maintenance_lookup.valid = 1'b1;
@@ -442,6 +443,7 @@ module l2c_datapath
     maintenance_lookup.set = lookup.set;
     maintenance_lookup.half = lookup.half;
     maintenance_lookup.way = execute_stage_q.way;
+    maintenance_lookup.clear_dirty = (lookup.kind == KIND_WRITE) & ~execute_stage_q.line_dirty;
   end
 
   assign maintenance_push = line_lost | (hit_corrected & (lookup.kind == KIND_READ));

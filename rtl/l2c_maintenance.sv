@@ -23,7 +23,10 @@ module l2c_maintenance
   // Arbiter
   output logic           request,
   output lookup_t        head,
-  input  logic           grant
+  input  logic           grant,
+
+  // Drops that clear a dirty bit, from stage E to their grant
+  output logic           drop_pending
 );
 
   localparam int POINTER = $clog2(MAINTENANCE_DEPTH);
@@ -107,5 +110,27 @@ module l2c_maintenance
 
   assign request = head_q != tail_q;
   assign head = entry_q[head_q[POINTER-1:0]];
+
+  // ------------------------------------------------------------
+  //  Pending drops of failed write hits
+  // ------------------------------------------------------------
+
+  // Every other lookup is replayed until such a drop is granted, because the entry reads
+  // dirty until then. One that found the queue full is not counted.
+  logic             execute_clear;
+  logic [POINTER:0] clear_count_q;
+
+  assign execute_clear = execute_push_q & (execute_lookup_q.kind == KIND_LINE_DROP) & execute_lookup_q.clear_dirty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_count_q <= '0;
+    end else begin
+      clear_count_q <= clear_count_q + (POINTER+1)'(push & execute_clear)
+                     - (POINTER+1)'(grant & (head.kind == KIND_LINE_DROP) & head.clear_dirty);
+    end
+  end
+
+  assign drop_pending = execute_clear | (clear_count_q != '0);
 
 endmodule

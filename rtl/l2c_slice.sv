@@ -158,6 +158,7 @@ module l2c_slice
   logic         maintenance_request;
   lookup_t      maintenance_head;
   logic         maintenance_grant;
+  logic         drop_pending;
   logic         selftest_armed;
   logic         port_granted;
   lookup_t      lookup;
@@ -507,6 +508,7 @@ module l2c_slice
     .writeback_busy            (writeback_busy),
     .writeback_line            (writeback_line),
     .writeback_free            (writeback_free),
+    .drop_pending              (drop_pending),
     .flush                     (flush),
     .sweep_active              (sweep_active),
     .sweep_set                 (sweep_row[6:0]),
@@ -565,6 +567,7 @@ module l2c_slice
     .writeback_busy (writeback_busy),
     .writeback_line (writeback_line),
     .writeback_free (writeback_free),
+    .drop_pending   (drop_pending),
     .flush          (flush),
     .sweep_active   (sweep_active),
     .sweep_set      (sweep_row[6:0]),
@@ -723,7 +726,8 @@ module l2c_slice
     .scrub_taken    (scrub_taken),
     .request        (maintenance_request),
     .head           (maintenance_head),
-    .grant          (maintenance_grant)
+    .grant          (maintenance_grant),
+    .drop_pending   (drop_pending)
   );
 
   // ------------------------------------------------------------

@@ -18,6 +18,7 @@ module l2c_tag_checker
   input  logic                    writeback_busy,
   input  logic [29:0]             writeback_line,
   input  logic                    writeback_free,
+  input  logic                    drop_pending,
   input  logic [1:0]              flush,
   input  logic                    sweep_active,
   input  logic [6:0]              sweep_set,
@@ -42,6 +43,7 @@ module l2c_tag_checker
   logic                     writeback_busy_q [2];
   logic [29:0]              writeback_line_q [2];
   logic                     writeback_free_q [2];
+  logic                     drop_pending_q [2];
   logic [1:0]               flush_q [2];
 
   always_ff @(posedge clk) begin
@@ -56,6 +58,8 @@ module l2c_tag_checker
       writeback_busy_q[1] <= 1'b0;
       writeback_free_q[0] <= 1'b0;
       writeback_free_q[1] <= 1'b0;
+      drop_pending_q[0] <= 1'b0;
+      drop_pending_q[1] <= 1'b0;
       flush_q[0] <= '0;
       flush_q[1] <= '0;
     end else begin
@@ -69,6 +73,8 @@ module l2c_tag_checker
       writeback_busy_q[1] <= writeback_busy_q[0];
       writeback_free_q[0] <= writeback_free;
       writeback_free_q[1] <= writeback_free_q[0];
+      drop_pending_q[0] <= drop_pending;
+      drop_pending_q[1] <= drop_pending_q[0];
       flush_q[0] <= flush;
       flush_q[1] <= flush_q[0];
     end
@@ -115,6 +121,7 @@ module l2c_tag_checker
     .writeback_busy            (writeback_busy_q[1]),
     .writeback_line            (writeback_line_q[1]),
     .writeback_free            (writeback_free_q[1]),
+    .drop_pending              (drop_pending_q[1]),
     .flush                     (flush_q[1]),
     .sweep_active              (sweep_active),
     .sweep_set                 (sweep_set),

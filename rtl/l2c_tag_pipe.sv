@@ -18,6 +18,7 @@ module l2c_tag_pipe
   input  logic                    writeback_busy,
   input  logic [29:0]             writeback_line,
   input  logic                    writeback_free,
+  input  logic                    drop_pending,
   input  logic [1:0]              flush,
   input  logic                    sweep_active,
   input  logic [6:0]              sweep_set,
@@ -170,8 +171,14 @@ module l2c_tag_pipe
   logic [6:0] update_set_q;
   logic       update_row_write_q;
 
+  // A failed write hit on a clean line has left its entry dirty, so every other lookup is
+  // replayed until the drop that clears the bit has passed
+  logic clearing_drop;
+
+  assign clearing_drop = (lookup.kind == KIND_LINE_DROP) & lookup.clear_dirty;
   assign conflict = (result_valid_q & result_tag_intent_q & (result_lookup_q.set == lookup.set))
-                  | (update_valid_q & update_intent_q & (update_set_q == lookup.set));
+                  | (update_valid_q & update_intent_q & (update_set_q == lookup.set))
+                  | (drop_pending & ~clearing_drop);
 
   always_comb begin
     outcome = OUTCOME_NONE;
@@ -409,8 +416,9 @@ module l2c_tag_pipe
   logic        rewrite;
   logic        drop_dirty;
 
-  // A dropped line keeps its dirty bit, so a dirty one is left poisoned
-  assign drop_dirty = payload_q[result_lookup_q.way][24];
+  // A dropped line keeps its dirty bit, so a dirty one is left poisoned. A failed write hit
+  // set the bit of a clean line itself, and its drop clears it.
+  assign drop_dirty = payload_q[result_lookup_q.way][24] & ~result_lookup_q.clear_dirty;
 
   always_comb begin
     target_valid = 1'b0;

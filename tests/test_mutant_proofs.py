@@ -85,9 +85,9 @@ def test_proof_fails_on_a_decode_that_flags_clean_rows(tmp_path):
 # Bit 29 of a lookup is tag bit 11. The raw bit of each register that may hold
 # it differs by design, as do the hit registers of a lookup that holds it; the
 # observers stand in for them.
-SLICE_BLACKLIST = ["u_maintenance.entry_q[29]", "u_maintenance.entry_q[76]", "u_maintenance.entry_q[123]",
-                   "u_maintenance.entry_q[170]", "u_maintenance.execute_lookup_q[29]", "u_maintenance.tag_lookup_q[29]",
-                   "u_arbiter.lookup[29]", "u_tag_checker.lookup_q[29]", "u_tag_checker.lookup_q[76]",
+SLICE_BLACKLIST = ["u_maintenance.entry_q[29]", "u_maintenance.entry_q[77]", "u_maintenance.entry_q[125]",
+                   "u_maintenance.entry_q[173]", "u_maintenance.execute_lookup_q[29]", "u_maintenance.tag_lookup_q[29]",
+                   "u_arbiter.lookup[29]", "u_tag_checker.lookup_q[29]", "u_tag_checker.lookup_q[77]",
                    "u_datapath.read_stage_q[69]", "u_datapath.execute_stage_q[69]",
                    "u_error_log.data_log_address_q[19]", "u_error_log.tag_log_address_q[19]"]
 for pipe in ("u_tag_main", "u_tag_checker.u_tag_copy"):
