@@ -48,7 +48,12 @@ module l2c_core_port
 
   // Refill and write-back entries
   input  logic [3:0]           entry_busy,
-  input  logic [REFILLS-1:0]   entry_failed
+  input  logic [3:0]           entry_filling,
+  input  logic [REFILLS-1:0]   entry_failed,
+  input  logic [REFILLS-1:0]   entry_served,
+  input  logic [REFILLS-1:0]   entry_reserved,
+  output logic [REFILLS-1:0]   waiting,
+  output logic                 contending
 );
 
   localparam int POINTER = $clog2(REQUEST_DEPTH);
@@ -120,6 +125,7 @@ module l2c_core_port
   logic       flush_q;
   logic       release_park;
   logic       fail_park;
+  logic [3:0] entry_held;
 
   always_comb begin
     fail_park = 1'b0;
@@ -130,7 +136,17 @@ module l2c_core_port
     end
   end
 
-  assign release_park = parked_q & ((|(park_mask_q & ~entry_busy)) | fail_park);
+  // A request parked on its line is released once the line is installed. One that waits
+  // for a free refill entry is released when the entry ends, unless the entry served this
+  // port last and is kept for the other port's waiting miss.
+  always_comb begin
+    entry_held = '0;
+    for (int entry = 0; entry < REFILLS; entry++) begin
+      entry_held[entry] = entry_reserved[entry] & (entry_served[entry] == (SOURCE == SOURCE_PORT1));
+    end
+  end
+
+  assign release_park = parked_q & ((|(park_mask_q & ~(park_line_q ? entry_filling : (entry_busy | entry_held)))) | fail_park);
   assign flush = flush_q;
 
   // ------------------------------------------------------------
@@ -212,6 +228,33 @@ module l2c_core_port
       end
     end
   end
+
+  // ------------------------------------------------------------
+  //  Lookups owed to refill entries
+  // ------------------------------------------------------------
+
+  // A parked head owes a lookup to the refill of its line, or waits for a refill entry or
+  // the write-back buffer to take its miss. Both hold until its next commit or park, so a
+  // replay keeps them. A port whose responses are held back claims nothing, so it never
+  // holds up the other port.
+  logic [REFILLS-1:0] line_claim_q;
+  logic               miss_claim_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_claim_q <= '0;
+      miss_claim_q <= 1'b0;
+    end else if (event_valid && event_kind == EVENT_PARK) begin
+      line_claim_q <= event_park_line ? event_park[REFILLS-1:0] : '0;
+      miss_claim_q <= ~event_park_line;
+    end else if (commit) begin
+      line_claim_q <= '0;
+      miss_claim_q <= 1'b0;
+    end
+  end
+
+  assign waiting = line_claim_q & {REFILLS{credit}};
+  assign contending = miss_claim_q & credit;
 
   // ------------------------------------------------------------
   //  Response queue

@@ -16,11 +16,17 @@ module l2c_refill
   input  logic [2:0]              allocate_way,
   input  logic                    allocate_wait,
 
-  // State seen by the tag pipelines
+  // State seen by the tag pipelines and the ports
   output logic [REFILLS-1:0]      busy,
+  output logic [REFILLS-1:0]      filling,
   output logic [REFILLS*30-1:0]   line,
   output logic [REFILLS*3-1:0]    way,
   output logic [REFILLS-1:0]      failed,
+  output logic [REFILLS-1:0]      served,
+  output logic [REFILLS-1:0]      reserved,
+  input  logic [REFILLS-1:0]      port0_waiting,
+  input  logic [REFILLS-1:0]      port1_waiting,
+  input  logic [1:0]              contending,
 
   // Memory port
   output logic [REFILLS-1:0]      read_request,
@@ -57,7 +63,8 @@ module l2c_refill
     STATE_WAIT    = 3'd1,
     STATE_SEND    = 3'd2,
     STATE_FILL    = 3'd3,
-    STATE_INSTALL = 3'd4
+    STATE_INSTALL = 3'd4,
+    STATE_SETTLE  = 3'd5
   } state_t;
 
   state_t       state_q [REFILLS];
@@ -67,6 +74,8 @@ module l2c_refill
   logic         error_q [REFILLS];
   logic         half_q [REFILLS];
   logic         in_flight_q [REFILLS];
+  logic         served_q [REFILLS];
+  logic         reserved_q [REFILLS];
   logic [511:0] buffer_q [REFILLS];
 
   // ------------------------------------------------------------
@@ -116,6 +125,9 @@ module l2c_refill
 
     assign mine = beat_valid & (beat_entry == 2'(entry));
     assign busy[entry] = state_q[entry] != STATE_IDLE;
+    assign filling[entry] = busy[entry] & (state_q[entry] != STATE_SETTLE);
+    assign served[entry] = served_q[entry];
+    assign reserved[entry] = reserved_q[entry];
     assign line[30*entry +: 30] = line_q[entry];
     assign way[3*entry +: 3] = way_q[entry];
     assign read_request[entry] = state_q[entry] == STATE_SEND;
@@ -125,7 +137,11 @@ module l2c_refill
       if (!rst_n) begin
         state_q[entry] <= STATE_IDLE;
         in_flight_q[entry] <= 1'b0;
+        served_q[entry] <= 1'b0;
+        reserved_q[entry] <= 1'b0;
       end else begin
+        // The entry is kept for a waiting miss of the port that it did not serve last
+        reserved_q[entry] <= contending[~served_q[entry]];
         case (state_q[entry])
           STATE_IDLE: begin
             if (allocate && allocate_entry == 2'(entry)) begin
@@ -173,9 +189,19 @@ module l2c_refill
               if (!install_replayed) begin
                 half_q[entry] <= 1'b1;
                 if (install_half) begin
-                  state_q[entry] <= STATE_IDLE;
+                  state_q[entry] <= STATE_SETTLE;
                 end
               end
+            end
+          end
+          // The installed line stays out of victim choice, and no other miss takes the
+          // entry, until every request that waited for the line has looked it up
+          STATE_SETTLE: begin
+            if (port0_waiting[entry] != port1_waiting[entry]) begin
+              served_q[entry] <= port1_waiting[entry];
+            end
+            if (!port0_waiting[entry] && !port1_waiting[entry]) begin
+              state_q[entry] <= STATE_IDLE;
             end
           end
           default: begin

@@ -212,6 +212,9 @@ module l2c_slice
 
   // Refill and write-back state
   logic [REFILLS-1:0]    refill_busy;
+  logic [REFILLS-1:0]    refill_filling;
+  logic [REFILLS-1:0]    refill_served;
+  logic [REFILLS-1:0]    refill_reserved;
   logic [REFILLS*30-1:0] refill_line;
   logic [REFILLS*3-1:0]  refill_way;
   logic [REFILLS-1:0]    refill_failed;
@@ -220,6 +223,11 @@ module l2c_slice
   logic [29:0]           writeback_line;
   logic                  writeback_free;
   logic [3:0]            entry_busy;
+  logic [3:0]            entry_filling;
+  logic [REFILLS-1:0]    port0_waiting;
+  logic [REFILLS-1:0]    port1_waiting;
+  logic                  port0_contending;
+  logic                  port1_contending;
 
   // Data path
   logic [255:0] west_read_data;
@@ -326,6 +334,7 @@ module l2c_slice
   // ------------------------------------------------------------
 
   assign entry_busy = {writeback_busy, 3'(refill_busy)};
+  assign entry_filling = {writeback_busy, 3'(refill_filling)};
   assign flush = {port1_flush, port0_flush};
 
   l2c_core_port #(
@@ -362,7 +371,12 @@ module l2c_slice
     .event_error  (event_error),
     .flush        (port0_flush),
     .entry_busy   (entry_busy),
-    .entry_failed (refill_failed)
+    .entry_filling (entry_filling),
+    .entry_failed (refill_failed),
+    .entry_served (refill_served),
+    .entry_reserved (refill_reserved),
+    .waiting      (port0_waiting),
+    .contending   (port0_contending)
   );
 
   l2c_core_port #(
@@ -399,7 +413,12 @@ module l2c_slice
     .event_error  (event_error),
     .flush        (port1_flush),
     .entry_busy   (entry_busy),
-    .entry_failed (refill_failed)
+    .entry_filling (entry_filling),
+    .entry_failed (refill_failed),
+    .entry_served (refill_served),
+    .entry_reserved (refill_reserved),
+    .waiting      (port1_waiting),
+    .contending   (port1_contending)
   );
 
   // ------------------------------------------------------------
@@ -503,6 +522,9 @@ module l2c_slice
     .tag_read_data             (tag_rdata),
     .retire_mask               (retire_mask),
     .refill_busy               (refill_busy),
+    .refill_filling            (refill_filling),
+    .refill_served             (refill_served),
+    .refill_reserved           (refill_reserved),
     .refill_line               (refill_line),
     .refill_way                (refill_way),
     .writeback_busy            (writeback_busy),
@@ -562,6 +584,9 @@ module l2c_slice
     .tag_read_data  (tag_rdata),
     .retire_mask    (retire_mask),
     .refill_busy    (refill_busy),
+    .refill_filling (refill_filling),
+    .refill_served  (refill_served),
+    .refill_reserved (refill_reserved),
     .refill_line    (refill_line),
     .refill_way     (refill_way),
     .writeback_busy (writeback_busy),
@@ -744,9 +769,15 @@ module l2c_slice
     .allocate_way     (refill_allocate_way),
     .allocate_wait    (refill_allocate_wait),
     .busy             (refill_busy),
+    .filling          (refill_filling),
     .line             (refill_line),
     .way              (refill_way),
     .failed           (refill_failed),
+    .served           (refill_served),
+    .reserved         (refill_reserved),
+    .port0_waiting    (port0_waiting),
+    .port1_waiting    (port1_waiting),
+    .contending       ({port1_contending, port0_contending}),
     .read_request     (refill_read_request),
     .read_sent        (read_sent),
     .read_sent_entry  (read_sent_entry),

@@ -13,6 +13,9 @@ module l2c_tag_checker
   input  logic [255:0]            tag_read_data,
   input  logic [7:0]              retire_mask,
   input  logic [REFILLS-1:0]      refill_busy,
+  input  logic [REFILLS-1:0]      refill_filling,
+  input  logic [REFILLS-1:0]      refill_served,
+  input  logic [REFILLS-1:0]      refill_reserved,
   input  logic [REFILLS*30-1:0]   refill_line,
   input  logic [REFILLS*3-1:0]    refill_way,
   input  logic                    writeback_busy,
@@ -38,6 +41,9 @@ module l2c_tag_checker
   logic [255:0]             tag_read_data_q [2];
   logic [7:0]               retire_mask_q [2];
   logic [REFILLS-1:0]       refill_busy_q [2];
+  logic [REFILLS-1:0]       refill_filling_q [2];
+  logic [REFILLS-1:0]       refill_served_q [2];
+  logic [REFILLS-1:0]       refill_reserved_q [2];
   logic [REFILLS*30-1:0]    refill_line_q [2];
   logic [REFILLS*3-1:0]     refill_way_q [2];
   logic                     writeback_busy_q [2];
@@ -54,6 +60,12 @@ module l2c_tag_checker
       retire_mask_q[1] <= '0;
       refill_busy_q[0] <= '0;
       refill_busy_q[1] <= '0;
+      refill_filling_q[0] <= '0;
+      refill_filling_q[1] <= '0;
+      refill_served_q[0] <= '0;
+      refill_served_q[1] <= '0;
+      refill_reserved_q[0] <= '0;
+      refill_reserved_q[1] <= '0;
       writeback_busy_q[0] <= 1'b0;
       writeback_busy_q[1] <= 1'b0;
       writeback_free_q[0] <= 1'b0;
@@ -69,6 +81,12 @@ module l2c_tag_checker
       retire_mask_q[1] <= retire_mask_q[0];
       refill_busy_q[0] <= refill_busy;
       refill_busy_q[1] <= refill_busy_q[0];
+      refill_filling_q[0] <= refill_filling;
+      refill_filling_q[1] <= refill_filling_q[0];
+      refill_served_q[0] <= refill_served;
+      refill_served_q[1] <= refill_served_q[0];
+      refill_reserved_q[0] <= refill_reserved;
+      refill_reserved_q[1] <= refill_reserved_q[0];
       writeback_busy_q[0] <= writeback_busy;
       writeback_busy_q[1] <= writeback_busy_q[0];
       writeback_free_q[0] <= writeback_free;
@@ -116,6 +134,9 @@ module l2c_tag_checker
     .tag_read_data             (tag_read_data_q[1]),
     .retire_mask               (retire_mask_q[1]),
     .refill_busy               (refill_busy_q[1]),
+    .refill_filling            (refill_filling_q[1]),
+    .refill_served              (refill_served_q[1]),
+    .refill_reserved           (refill_reserved_q[1]),
     .refill_line               (refill_line_q[1]),
     .refill_way                (refill_way_q[1]),
     .writeback_busy            (writeback_busy_q[1]),

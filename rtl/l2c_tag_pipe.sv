@@ -13,6 +13,9 @@ module l2c_tag_pipe
   input  logic [255:0]            tag_read_data,
   input  logic [7:0]              retire_mask,
   input  logic [REFILLS-1:0]      refill_busy,
+  input  logic [REFILLS-1:0]      refill_filling,
+  input  logic [REFILLS-1:0]      refill_served,
+  input  logic [REFILLS-1:0]      refill_reserved,
   input  logic [REFILLS*30-1:0]   refill_line,
   input  logic [REFILLS*3-1:0]    refill_way,
   input  logic                    writeback_busy,
@@ -137,7 +140,7 @@ module l2c_tag_pipe
     buffer_match = '0;
     refill_target = '0;
     for (int entry = 0; entry < REFILLS; entry++) begin
-      buffer_match[entry] = refill_busy[entry] & (refill_line[30*entry +: 30] == line);
+      buffer_match[entry] = refill_filling[entry] & (refill_line[30*entry +: 30] == line);
       if (refill_busy[entry] && refill_line[30*entry +: 7] == lookup.set) begin
         refill_target[refill_way[3*entry +: 3]] = 1'b1;
       end
@@ -360,11 +363,12 @@ module l2c_tag_pipe
   assign victim_allowed = ~(&excluded_q);
   assign victim_dirty = payload_q[victim_way][24];
 
+  // An entry kept for the other port's waiting miss is not free to this one
   always_comb begin
     free_entry = '0;
     free_found = 1'b0;
     for (int entry = REFILLS - 1; entry >= 0; entry--) begin
-      if (!refill_busy[entry]) begin
+      if (!refill_busy[entry] && !(refill_reserved[entry] && refill_served[entry] == result_lookup_q.source[0])) begin
         free_entry = 2'(entry);
         free_found = 1'b1;
       end
