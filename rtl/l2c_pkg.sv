@@ -81,7 +81,6 @@ package l2c_pkg;
     logic        report;
     logic        force_error;
     logic        selftest;
-    logic        clear_dirty;
   } lookup_t;
 
   // Lookup leaving stage D with its outcome
