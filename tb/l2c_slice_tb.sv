@@ -13,7 +13,7 @@ module l2c_slice_tb;
   localparam int LOCKSTEP_EDGE  = 8;
   localparam int SWEEP_OPEN     = 264;
   localparam int SWEEP_CLOSED   = 250;
-  localparam int RING_OPEN_EDGE = 3;
+  localparam int RING_OPEN_EDGE = 4;
   localparam int SCRUB_PASS     = 32768;
 
   localparam bit [7:0] REG_ID          = 8'h00;
