@@ -226,6 +226,18 @@ refill and the install plus the hit latency, so it depends on the memory. The
 later requests of the same port wait behind it, because the port answers in
 order.
 
+The slice has one refill entry, which the two ports take in turn when both
+have misses waiting. A miss at the head of its port is therefore answered
+within three refills: the rest of the refill in flight, one refill of the
+other port, and its own. It takes four if its lookup is replayed just as the
+entry frees. One refill with a dirty victim takes about L + 40 cycles, where
+L is the memory's read latency in cycles, so the bound is about 4(L + 40)
+cycles (1,760 cycles at L = 400). A request behind k others of its port
+waits at most 4(k + 1) refills. The bound holds while both ports take their
+responses, and a memory whose write latency exceeds its read latency adds
+the difference once for each refill with a dirty victim. Drops, retirements
+and memory errors can add refills.
+
 The slice makes one lookup per cycle for both ports together. Read hits from
 both ports sustain one 128-bit response per cycle in total (12.8 GB/s), and a
 single port alone can take every cycle. A write hit, and every lookup that
@@ -821,7 +833,9 @@ given below, or the order is stated as free.
    * - A line whose refill is in flight
      - Requests to it wait and take no lookup slot. When the line is
        installed they look up again in order of acceptance per port and
-       hit, the waiting writes as ordinary write hits.
+       hit, the waiting writes as ordinary write hits. The installed line
+       is not chosen as a victim before the head request of each waiting
+       port has looked up again.
    * - A line whose write-back is in flight
      - Requests to it wait until the write response arrives, then miss and
        refill the line. A request that meets the write response at the edge

@@ -234,14 +234,20 @@ nor the target of a refill in flight in that set. A dirty victim is read into
 the write-back buffer (two row reads, one per half) and sent before the
 refill's read. The install writes the two rows of the line and the tag entry
 in slots of their own. The parked request then looks up again and hits, so a
-miss costs the refill, the install and the hit latency. A write miss is merged
+miss costs the refill, the install and the hit latency. After the install the
+entry settles: it stays busy, and its way is no victim, until the head
+request of each port that waited for the line has looked up again. A later
+miss therefore cannot evict the line before the requests that waited for it
+have hit, even with one way left in the set. A write miss is merged
 by that second lookup as an ordinary write hit. The victim is removed when the
 miss allocates its entry, so a refill that fails has still removed it.
 
 A miss that finds no free refill entry, or no way that may be a victim, waits
 until a refill entry ends, whether its line was installed or the refill
 failed. With one entry, a second miss always waits for the first refill to
-end. A dirty victim that finds the write-back buffer busy waits for the write
+end. The entry records the port that it served last. When it ends while the
+other port has a miss waiting, it is kept for that miss, so the two ports
+take the entry in turn. A port whose response queue is full takes no entry. A dirty victim that finds the write-back buffer busy waits for the write
 response of the write-back in flight. Neither takes lookup slots while it
 waits.
 
@@ -425,7 +431,11 @@ line stays resident as poisoned. Every later access to it returns
 ``mem_req_poison`` set, so the memory never serves its stale copy without an
 error. A write hit that finds an uncorrectable word anywhere in its row is
 handled in the same way, by the state of the line, and leaves the row as it
-was read. On a clean line the write is made again after the refill.
+was read. On a clean line the write is made again after the refill. The
+write hit has already set the dirty bit in stage D, so the drop of a clean
+line that a write found broken writes the entry with valid and dirty both 0.
+Until that drop is granted, every other lookup is replayed in T, so that
+none reads the dirty bit of the failed write.
 
 6.3 Uncorrectable tag entries
 -----------------------------
@@ -1440,6 +1450,33 @@ Change  What changed                                Reason
                                                     invalid; the next reads of the line were
                                                     served by the refetch and nothing was logged
                                                     as uncorrectable (log valid 0, cause 1)".
+5       The memory port ends a write-back burst at  Bench run ``hazards``, case
+        its last transfer also when a refill read   ``write_response``: "write response with the
+        starts at that edge.                        refill read, misses with dirty victims in set
+                                                    22: requests still waiting after 3000 cycles,
+                                                    port 0 4, port 1 4"; "no write-back sent for
+                                                    the dirty victims of misses in set 22".
+6       The drop queued by a write hit that finds   Bench run ``hazards``, case ``clean_write``:
+        an uncorrectable word in a clean line's     "fault_uncorrectable without an uncorrectable
+        row clears the dirty bit that the write     event"; "unexpected rsp_error"; "line
+        set in D, and other lookups are replayed    013600780 not read again from the memory".
+        until the drop is granted (section 6.2).
+7       After an install the refill entry settles   Bench run ``hazards``, case ``one_way``: "one
+        until the waiting head request of each      way left: request 4 of port 1, accepted at
+        port has looked up, its way is no victim    cycle 12424, waited 13632 cycles as the oldest
+        meanwhile, and the entry passes to the      of its port, bound 2760".
+        other port's waiting miss (section 4.6).
+8       The reset synchronisers of ``clk`` and      Bench run ``hazards``, case ``reset_phase``,
+        ``ring_clk`` clear only their first flop    the memory taking its inputs 20 ps before the
+        asynchronously, and their outputs change    edge: "mem_req_valid fell inside the
+        at clock edges (section 2).                 write-back burst of 013e00f00 after 1 beats";
+                                                    "p0_req_ready 1 to 0, ..., between clk edges";
+                                                    "ring_in_ready 1 to 0 at 58164.195 ns, between
+                                                    ring_clk edges".
+9       A line drop that leaves the entry invalid   Bench run ``hazards``, case ``tag_drop``:
+        and clean takes no tag-target injection.    "INJECT[0] reads 0 with the refetch of
+                                                    013c01180 held, so the drop's invalid entry
+                                                    took the flip".
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and

@@ -147,9 +147,9 @@ Each item stands in ``signoff/pending`` with its figure.
   retires between the two halves of one install lets the first half take
   an armed injection into rows of an invalid entry; the error log's held
   bits have no second copy outside the lockstep compare; under a permanent
-  stream to one way some rows of that way are not scrubbed; a line dropped
-  after an uncorrectable read of a clean line is a write of the injector's
-  tag target.
+  stream to one way some rows of that way are not scrubbed.
+- The RTL of this release has the five defects of section 7, which later
+  RTL mends.
 - The pipeline model leaves out what section 11.4 of the specification
   lists, among them sets and halves that differ and the scrubber.
 - Only the R0 orientation is allowed (integration notes, section 1.1).
@@ -183,3 +183,29 @@ ports of every interface, in both modes and at every corner
   SRAM views; no corner view of the memories exists in the kit.
 - The fakeram macros have no layout, so the GDS and the DRC and LVS
   groups treat them as their LEF pins.
+
+---------------------------------------------
+7. Defects of this release's RTL mended since
+---------------------------------------------
+
+The bench run ``hazards`` fails on the RTL of this release in each of the
+cases below. Changes 5 to 9 of section 17 of the *Gizycko-L2C Slice
+Specification* mend them, at commit 5fac80c and later. Their layout has
+not been signed off, so release 1.0 is still built from commit ec45fe3.
+
+=====================================================  ==============================================
+Case                                                   Effect in release 1.0
+=====================================================  ==============================================
+A write response taken with, or before, the refill     No write-back is sent again, and both ports
+read that follows a write-back                         stop being answered once a dirty victim is
+                                                       needed.
+A write hit on a clean line whose row holds an         The write gets ``rsp_error``,
+uncorrectable word                                     ``fault_uncorrectable`` is set, and the line
+                                                       is poisoned although memory holds it.
+Misses of both ports to one set with one way left      A port's requests can wait without bound.
+``rst_n`` or ``ring_rst_n`` falling close to a clock   The slice and the memory or the ring can
+edge                                                   disagree on a transfer; a burst can be cut or
+                                                       the drain can hang.
+A tag-target injection armed before the drop of a      The drop's invalid entry takes the injection.
+clean line
+=====================================================  ==============================================

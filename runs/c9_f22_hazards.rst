@@ -1,0 +1,87 @@
+==================================================
+Runs C9 and F22: Five RTL Defects and Their Layout
+==================================================
+
+C9 is the sign-off command's design, bench and coverage groups
+(``--only design,bench,coverage``, four threads) on commit 6216eeb, which
+holds changes 5 to 9 of plan section 17 and the bench run ``hazards``. F22
+is ``make signoff`` of commit 5fac80c, the same RTL and flow, in a clean
+clone with an empty build folder.
+
+-----------------------------
+1. The defects and the bench
+-----------------------------
+
+The run ``hazards`` holds one case for each defect, each with the input
+that reaches it (``+case=NAME`` runs one case alone). On the RTL of commit
+38de071, the RTL of every layout up to F21, each case fails:
+
+=================  ==========================================================================
+Case               Failing lines on the RTL of 38de071
+=================  ==========================================================================
+write_response     "write response with the refill read, misses with dirty victims in set 22:
+                   requests still waiting after 3000 cycles, port 0 4, port 1 4"; "no
+                   write-back sent for the dirty victims of misses in set 22"
+clean_write        "fault_uncorrectable without an uncorrectable event"; "unexpected
+                   rsp_error"; "line 013600780 not read again from the memory"
+one_way            "one way left: request 4 of port 1, accepted at cycle 12424, waited 13632
+                   cycles as the oldest of its port, bound 2760"
+reset_phase        "mem_req_valid fell inside the write-back burst of 013e00f00 after 1
+                   beats"; "p0_req_ready 1 to 0, ..., between clk edges"; "ring_in_ready 1 to
+                   0 at 58164.195 ns, between ring_clk edges"
+tag_drop           "INJECT[0] reads 0 with the refetch of 013c01180 held, so the drop's
+                   invalid entry took the flip"
+=================  ==========================================================================
+
+For ``reset_phase`` the memory model takes its handshake inputs as they were
+20 ps before the edge, as a register whose setup window the change fell
+into may, and ``rst_n`` falls 5 ps before the edge. A zero-delay
+simulation cannot make the ring registers see one reset on two sides of an
+edge, so the ring part of that case rests on the check that
+``ring_in_ready`` and ``ring_out_valid`` change only at ``ring_clk``
+edges. The memory-side disagreements in the other direction (the slice
+counting a beat that the memory did not take) were not produced.
+
+The bound of ``one_way``, 2,760 cycles, is six refill round trips of the
+memory's 400 cycles and 60 cycles of beats, install and lookup. Interface
+section 3.5 now states the bound of the mend, three refills or four with
+a replay, about 4(L + 40) cycles.
+
+The bench's reset checks follow interface section 8 as it now reads: a
+domain takes its reset at the second edge of its clock after the fall and
+leaves it at the third edge at which the reset is 1. The run
+``retired_lines`` runs its cases inside ``retirement``, because the
+sign-off command takes twelve runs at most, and still runs alone.
+
+------------
+2. C9 result
+------------
+
+::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 416 s
+            note: the runs took 78 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 418 s
+    case one_way: longest wait as the oldest request, port 0 887, port 1 891 cycles, bound 2760
+
+Coverage reads 99.8% of lines (1,282 of 1,284) and 98.5% of branches (520
+of 528); the lines not reached are two in ``rtl/l2c_refill.sv``. The
+refill entry's settle after each install (change 7) makes the runs with
+many misses 2% to 8% longer (misses 30,346 to 32,538 cycles, collisions
+32,213 to 34,944, workload 13,315 to 14,260); the throughput and latency
+figures are unchanged (128 bits per cycle, hit latency 6). The mutants
+group was not part of C9.
+
+------------------
+3. F22, the layout
+------------------
+
+F22 ran the whole flow from synthesis. Its tree stage inserted 8,906 hold
+buffers, against 4,316 in F17, and read -13.79 ps of setup at SS after the
+tree (F17: -2.78 ps). A trial of the flow through global routing on commit
+c3475d0 (changes 5 and 8 only) had inserted 9,449 and read -43.3 ps, with
+most of the buffers on the core ports' request registers and the refill
+buffer. The cause of the doubling against F17 has not been found. The
+session ended before F22 finished, at the stage given in the table of
+runs, so F22 has no sign-off figures.

@@ -10,8 +10,13 @@ its own placement region. The block is implemented flat as `l2c_slice` in
 ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
-and the outline is fixed from its synthesis. Four changes have been made
-since, each with its reason (`doc/plan.rst`, section 17). The latest layout
+and the outline is fixed from its synthesis. Nine changes have been made
+since, each with its reason (`doc/plan.rst`, section 17). Changes 5 to 9,
+the latest, mend five defects that the bench run `hazards` shows on the
+RTL of every layout up to F21 (`runs/c9_f22_hazards.rst`). Their layout,
+run F22 (`make signoff` of commit `5fac80c`), had not finished when this
+was written, so no layout of the present RTL has been signed off, and
+every layout figure below is F21's. The latest layout
 judged by a full sign-off run is F21 (`runs/f20_f21_rerouted_below_m6.rst`),
 `make signoff` of commit `29517d7`, which runs the repair stage on the
 finished layout before the sign-off. The sign-off command reads SIGNOFF
@@ -74,7 +79,7 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F21 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F21 (`scripts/hit_latency.py`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), 100% (20 of 20); both survivors proved to change no port | F21, C8, C8b |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.4% of branches | C7b, F21 (coverage group) |
+| Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C9 (coverage group, present RTL) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -17.3 ps over 45 endpoints, the memory port's write-data registers behind `mem_req_ready` (sign-off, extracted); +109.8 ps at TT, +175.7 ps at FF | F21 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
 | Hold at FF, 10 ps uncertainty | slack not negative | -5.1 ps on one endpoint, a scan input in port 1 (sign-off); +9.9 ps at TT | F21 |
@@ -101,12 +106,15 @@ Closed:
 - The protocol models (`make model`): two Murphi models, five checks, each
   under five minutes, with seven broken variants that they reject. The
   pipeline model writes at the RTL's edges (n+4 and n+6).
-- The RTL, frozen at `5af7020` with changes 1 to 4 of plan section 17, and
+- The RTL, frozen at `5af7020` with changes 1 to 9 of plan section 17, and
   the self-checking testbench with twelve runs, all of which pass. The
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
-  sign-off command's mutants group catches 28 of 30 mutants and its coverage
-  group measures 99.8% of lines and 98.4% of branches (run C7b). Yosys
+  run `hazards` holds one case for each defect that changes 5 to 9 mend,
+  and each case failed on the RTL before them (run C9). The sign-off
+  command's coverage group measures 99.8% of lines and 98.5% of branches
+  on the present RTL (run C9); its mutants group caught 28 of 30 mutants on
+  the RTL of change 4 (run C7b). Yosys
   proofs show that neither survivor changes a port (runs C8 and C8b).
 - Constraints of both modes, full scan in eight chains, swapped and
   stitched by the flow's own scripts, and the outline fixed from the frozen
@@ -218,10 +226,15 @@ Open (also in `signoff/pending`, with figures):
   next pass.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
-- By reading of the RTL, a line dropped after an uncorrectable read of a
-  clean line is a write of the injector's tag target although it leaves
-  the entry invalid, which section 8 of the specification excludes. No test
-  covers that case.
+- By reading of the RTL of change 6: when the maintenance queue is full,
+  the drop of a clean line that a write hit found broken is lost, and the
+  line ends poisoned; a scrubber or rewrite row check of that row between
+  the write and its drop reads the write's dirty bit and sets
+  `fault_uncorrectable`. No test covers either case.
+- Change 7 holds the refill entry for about 7 cycles after each install,
+  until the requests that waited for the line have looked up, and hands it
+  to the other port's waiting miss. Bench runs with many misses take 2% to
+  8% longer than before it (run C9).
 
 ## Tools
 
