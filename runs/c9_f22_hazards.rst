@@ -70,8 +70,24 @@ of 528); the lines not reached are two in ``rtl/l2c_refill.sv``. The
 refill entry's settle after each install (change 7) makes the runs with
 many misses 2% to 8% longer (misses 30,346 to 32,538 cycles, collisions
 32,213 to 34,944, workload 13,315 to 14,260); the throughput and latency
-figures are unchanged (128 bits per cycle, hit latency 6). The mutants
-group was not part of C9.
+figures are unchanged (128 bits per cycle, hit latency 6).
+
+C9b is ``.ci/run`` of the same commit in a clean clone with an empty
+``HOME``, whose function groups include the mutants group::
+
+    PASS  mutants      2 of 2 items passed, 625 s
+            note: survivor 14 (all): rtl/l2c_ecc_data_decode.sv:38: bit 0 of a constant inverted in
+              'syndrome[3:0] == 4'(value)', in the logic of u_scrubber.g_decode[3].u_decode.low_decode
+            note: survivor 97 (control): rtl/l2c_tag_checker.sv:74: 'drop_pending_q[1] <= 1'b0'
+              inverted, in the logic of u_tag_checker.drop_pending_q
+
+It catches 29 of 30 mutants (96.7%) and 19 of 20 in control logic (95%).
+Survivor 14 is the scrubber decode constant that run C8b proved to change
+no output of the scrubber. Survivor 97 is new: the reset value of the
+checker's delayed copy of the pending-drop flag of change 6. By reading,
+the flag takes its input at the first edge after the release, while the
+sweep runs and no lookup is made, so the mutant is likely to change no
+port, but neither a proof nor a test that kills it has been written.
 
 ------------------
 3. F22, the layout
