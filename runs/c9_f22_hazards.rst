@@ -98,6 +98,10 @@ buffers, against 4,316 in F17, and read -13.79 ps of setup at SS after the
 tree (F17: -2.78 ps). A trial of the flow through global routing on commit
 c3475d0 (changes 5 and 8 only) had inserted 9,449 and read -43.3 ps, with
 most of the buffers on the core ports' request registers and the refill
-buffer. The cause of the doubling against F17 has not been found. The
-session ended before F22 finished, at the stage given in the table of
-runs, so F22 has no sign-off figures.
+buffer. The cause of the doubling against F17 has not been found.
+
+Global routing left no overflow (M3 the fullest layer at 38.2%, 1,415,393
+um of wire) and, after the flow's repair, read -21.93 ps of setup at SS
+on global-route parasitics (F17: +0.02 ps). Detailed routing started at
+19:07 and had not finished when the session ended, so F22 has no
+sign-off figures and the layout of the present RTL is not judged.

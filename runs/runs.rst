@@ -82,7 +82,7 @@ F20    F17, reroute layer range    repair          \-       \-           \-     
 F21    F17, rerouted below M6      GDS, sign-off   -17.3    -0.35        -5.1      \-        48     39,283          `f20_f21_rerouted_below_m6.rst`_
 C9     changes 5 to 9, hazards     function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
 C9b    C9 in CI, mutants           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
-F22    changes 5 to 9              global route    -13.8    \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
+F22    changes 5 to 9              global route    -21.9    \-           \-        0         \-     \-              `c9_f22_hazards.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -130,8 +130,9 @@ with its DRC count the sign-off's routing faults (two opens and four
 minimum-area faults on trunk nets). F20 (commit f029a20) was stopped after its
 repair, whose guides it counted (no figure). F21, ``make signoff`` of 29517d7, is
 given as F19 is, with its DRC count the sign-off's routing faults (47 on
-M6 and one on M7, all beside trunk nets). F22's WNS is the tree stage's
-own figure after the tree, on placement parasitics.
+M6 and one on M7, all beside trunk nets). F22 is given after the flow's repair at
+global routing, on global-route parasitics; it was in detailed routing when
+the session ended.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
