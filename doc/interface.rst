@@ -800,12 +800,12 @@ injection that was armed but not made is cancelled.
 -------------------------
 
 When ``rst_n`` and ``ring_rst_n`` are both asserted, all state is cleared, the
-memory-port state included. This reset does not wait for a clock edge.
-``mem_req_valid`` falls at once, a write-back burst in progress is cut, old
-responses are not awaited, and the epoch returns to 0 (section 5.4). Any
-overlap of ``rst_n`` and ``ring_rst_n``, however short and in either order,
-is a reset of both, and the memory must be reset with the slice. A reset of one domain alone must not overlap a reset of the
-other.
+memory-port state included. The memory-port state is cleared without waiting
+for a clock edge: ``mem_req_valid`` falls at once, a write-back burst in
+progress is cut, old responses are not awaited, and the epoch returns to 0
+(section 5.4). Any overlap of ``rst_n`` and ``ring_rst_n``, however short and
+in either order, is a reset of both, and the memory must be reset with the
+slice. A reset of one domain alone must not overlap a reset of the other.
 
 -----------------------------------
 9. Requests that meet on a resource
