@@ -93,12 +93,18 @@ port, but neither a proof nor a test that kills it has been written.
 3. F22, the layout
 ------------------
 
-F22 ran the whole flow from synthesis. Its tree stage inserted 8,906 hold
-buffers, against 4,316 in F17, and read -13.79 ps of setup at SS after the
-tree (F17: -2.78 ps). A trial of the flow through global routing on commit
-c3475d0 (changes 5 and 8 only) had inserted 9,449 and read -43.3 ps, with
-most of the buffers on the core ports' request registers and the refill
-buffer. The cause of the doubling against F17 has not been found.
+F22 ran the whole flow from synthesis. Its tree stage read -13.79 ps of
+setup at SS after the tree (F17: -2.78 ps). The tree stage of commit
+38de071, run on the same machine as a control, repeated F17 exactly (4,316
+hold buffers reported by the repair, -2.78 ps), so the loss comes from the
+RTL changes. The repair's own count of inserted hold buffers (8,906 in
+F22) is not the number left: the tree-stage databases hold 7,883 cells
+named as hold buffers in F22 and 7,794 in the control, 84,053 cells in
+both. On placement parasitics at the tree stage, the worst ``clk`` path of
+F22 runs from the input ``mem_req_ready`` through the memory port's
+request-register enables to ``u_mem_port.mem_req_addr[21]`` (-15.9 ps),
+logic that change 5 rearranged. A trial through global routing on commit
+c3475d0 (changes 5 and 8 only) read -43.3 ps after the tree.
 
 Global routing left no overflow (M3 the fullest layer at 38.2%, 1,415,393
 um of wire) and, after the flow's repair, read -21.93 ps of setup at SS
