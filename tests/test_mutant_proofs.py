@@ -184,3 +184,107 @@ def test_proof_fails_on_the_tag_bit_of_line_drops(slice_proofs):
     assert base and counts, log[-3000:]
     assert code != 0 and int(counts[-1][1]) > 0, log[-3000:]
     assert any("entry_shown" in name for name in unproven), unproven
+
+
+# --------------------------------------------------------------
+#  Reset of the checker's delayed drop flag (sign-off mutant 97)
+# --------------------------------------------------------------
+
+CHECKER_SCRIPT = ROOT / "tests" / "proofs" / "checker_drop_reset.ys"
+CHECKER_TRACE = ROOT / "tests" / "proofs" / "checker_drop_reset_trace.ys"
+CHECKER_OBSERVERS = ROOT / "tests" / "proofs" / "checker_drop_reset_observers.sv"
+
+# The delayed flag differs only while the delayed lookup is invalid. The copy's
+# outcome, park mask and LRU bits loaded from that lookup differ too, and are
+# read only under their valid flags; the observers stand in for them.
+CHECKER_BLACKLIST = ["drop_pending_q[1]", "u_tag_copy.result_outcome_q", "u_tag_copy.result_park_q",
+                     "u_tag_copy.lru_write_bits_q"]
+
+DROP_RESET = "      drop_pending_q[1] <= 1'b0;\n"
+DROP_SHIFT = "      drop_pending_q[1] <= drop_pending_q[0];\n"
+DROP_SHOWN = "assign drop_pending_shown = drop_pending & lookup_q[1].valid;"
+
+
+# Mutant 97, and with held set, the same flag kept at 1 until the next reset
+def mutant_checker(held):
+    checker = (RTL / "l2c_tag_checker.sv").read_text()
+    checker = replace_once(checker, "module l2c_tag_checker", "module l2c_tag_checker_mutant")
+    checker = replace_once(checker, DROP_RESET, "      drop_pending_q[1] <= 1'b1;\n")
+    if held:
+        checker = replace_once(checker, DROP_SHIFT, "      drop_pending_q[1] <= drop_pending_q[0] | drop_pending_q[1];\n")
+    return checker
+
+
+def run_checker_script(work, script, checker, observers):
+    assert shutil.which("yosys"), "yosys not found"
+    work.mkdir(parents=True, exist_ok=True)
+    (work / "gate.sv").write_text(checker)
+    (work / "observers.sv").write_text(observers)
+    (work / "blacklist.txt").write_text("\n".join(CHECKER_BLACKLIST) + "\n")
+    (work / "run.ys").write_text(script.read_text().replace("RTL/", f"{RTL}/"))
+    result = subprocess.run(["yosys", "-q", "-l", "run.log", "run.ys"], cwd=work, capture_output=True, text=True,
+                            timeout=600)
+    log = (work / "run.log").read_text()
+    return result.returncode, log
+
+
+def proof_result(code, log):
+    base = "SAT proof finished - no model found: SUCCESS!" in log
+    counts = re.findall(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
+    unproven = re.findall(r"Unproven \$equiv \S+: (\S+)", log)
+    return code, base, counts, unproven, log
+
+
+# Steps of a SAT trace at which the two checkers drive fault_lockstep apart
+def fault_steps(log):
+    values = {}
+    for step, side, value in re.findall(r"^\s+(\d+) \\(gold|gate)_fault_lockstep\s+(\d+)", log, re.MULTILINE):
+        values.setdefault(int(step), {})[side] = value
+    return [step for step, pair in values.items() if pair.get("gold") != pair.get("gate")]
+
+
+# The four runs take under a minute each and run side by side
+@pytest.fixture(scope="module")
+def checker_proofs(tmp_path_factory):
+    work = tmp_path_factory.mktemp("checker")
+    observers = CHECKER_OBSERVERS.read_text()
+    flag_alone = replace_once(observers, DROP_SHOWN, "assign drop_pending_shown = drop_pending;")
+    runs = {"mutant_97": (CHECKER_SCRIPT, mutant_checker(False), observers),
+            "flag_alone": (CHECKER_SCRIPT, mutant_checker(False), flag_alone),
+            "held": (CHECKER_SCRIPT, mutant_checker(True), observers),
+            "held_trace": (CHECKER_TRACE, mutant_checker(True), observers)}
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        futures = {name: pool.submit(run_checker_script, work / name, *run) for name, run in runs.items()}
+        return {name: future.result() for name, future in futures.items()}
+
+
+# Sign-off mutant 97: the checker's delayed drop flag resets to 1. The delayed
+# lookup resets invalid in the same edge, so the flag's only reader, the copy's
+# replay decision, feeds registers that are read only for a valid lookup, and
+# fault_lockstep and every other register of the checker are unchanged.
+def test_drop_flag_reset_value_changes_no_output(checker_proofs):
+    code, base, counts, unproven, log = proof_result(*checker_proofs["mutant_97"])
+    assert base, log[-3000:]
+    assert "Proof for induction step holds" in log and counts, log[-3000:]
+    proven, left = (int(count) for count in counts[-1])
+    assert code == 0 and proven > 2000 and left == 0 and not unproven, log[-3000:]
+
+
+# An observer that shows the raw flag must be refuted by the base case, which
+# shows that the base case takes a reset edge
+def test_base_case_sees_the_reset_value(checker_proofs):
+    code, log = checker_proofs["flag_alone"]
+    assert code != 0 and "SAT proof finished - model found: FAIL!" in log, log[-3000:]
+    assert "Proving induction step" not in log, log[-3000:]
+
+
+# The flag held at 1 after a reset turns the copy's lookups into replays. A
+# trace must show fault_lockstep apart, and the proof must fail.
+def test_proof_fails_on_a_drop_flag_held_at_one(checker_proofs):
+    code, log = checker_proofs["held_trace"]
+    assert code == 0 and "SAT proof finished - model found: FAIL!" in log, log[-3000:]
+    assert fault_steps(log), log[-3000:]
+    code, base, counts, unproven, log = proof_result(*checker_proofs["held"])
+    assert base and counts, log[-3000:]
+    assert code != 0 and int(counts[-1][1]) > 0, log[-3000:]
+    assert any("drop_pending_shown" in name for name in unproven), unproven
