@@ -87,7 +87,29 @@ no output of the scrubber. Survivor 97 is new: the reset value of the
 checker's delayed copy of the pending-drop flag of change 6. By reading,
 the flag takes its input at the first edge after the release, while the
 sweep runs and no lookup is made, so the mutant is likely to change no
-port, but neither a proof nor a test that kills it has been written.
+port. Run C9c, below, proves it.
+
+C9c is ``python3 -m pytest tests/test_mutant_proofs.py`` on commit
+5201403. Its new proof (``tests/proofs/checker_drop_reset.ys``) compares
+``l2c_tag_checker`` with a copy whose ``drop_pending_q[1]`` resets to 1,
+matching only ports, registers and observers. Four registers are kept
+apart: the flag itself and, in the checker copy of the tag pipeline,
+``result_outcome_q``, ``result_park_q`` and ``lru_write_bits_q``, which
+a lookup loads whether or not it is valid. Observers bound into both
+copies show each of them only where it is read: the flag with the delayed
+lookup's valid bit, the outcome and park mask under ``result_valid_q``,
+and the LRU bits under ``lru_write_q``. The base case runs three cycles
+from zeros with ``rst_n`` low at the first edge, so that the mutated
+reset value is loaded; the induction leaves ``rst_n`` free. Result: 2,890
+matches proven over 1,214 cells, none unproven, so no output of the tag
+checker and therefore no port of the slice differs.
+
+Two twins must fail and do. A flag that resets to 1 and then holds until
+the next reset gives a trace in which ``fault_lockstep`` differs after
+nine cycles, and its proof leaves the flag's observer unproven. An
+observer that shows the raw flag is refuted by the three-cycle base case,
+which shows that the base case reaches the reset value (a one-cycle base
+case from zeros does not).
 
 ------------------
 3. F22, the layout

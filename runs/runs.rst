@@ -82,6 +82,7 @@ F20    F17, reroute layer range    repair          \-       \-           \-     
 F21    F17, rerouted below M6      GDS, sign-off   -17.3    -0.35        -5.1      \-        48     39,283          `f20_f21_rerouted_below_m6.rst`_
 C9     changes 5 to 9, hazards     function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
 C9b    C9 in CI, mutants           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
+C9c    survivor 97 proof           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
 F22    changes 5 to 9              global route    -21.9    \-           \-        0         \-     \-              `c9_f22_hazards.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 

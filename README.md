@@ -78,7 +78,7 @@ figures. Each figure names the run that gave it, from the table of runs in
 |---|---|---|---|
 | Read-hit throughput, both ports | at least 128 bits per cycle | 128 | F21 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F21 (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); survivor 14 proved to change no scrubber output, survivor 97 open | C9b, C8b |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); survivor 14 proved to change no scrubber output, survivor 97 to change no tag-checker output | C9b, C8b, C9c |
 | Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C9 (coverage group, present RTL) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -17.3 ps over 45 endpoints, the memory port's write-data registers behind `mem_req_ready` (sign-off, extracted); +109.8 ps at TT, +175.7 ps at FF | F21 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
@@ -115,7 +115,8 @@ Closed:
   command's coverage group measures 99.8% of lines and 98.5% of branches
   on the present RTL (run C9), and its mutants group catches 29 of 30
   mutants and 19 of 20 in control logic (run C9b). Yosys
-  proofs show that neither survivor changes a port (runs C8 and C8b).
+  proofs in `tests/test_mutant_proofs.py` show that neither survivor
+  changes a port (runs C8b and C9c).
 - Constraints of both modes, full scan in eight chains, swapped and
   stitched by the flow's own scripts, and the outline fixed from the frozen
   RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
@@ -198,16 +199,6 @@ Open (also in `signoff/pending`, with figures):
   `runs/f19_repair_in_signoff.rst`.
 - The synthesised size is 41% above the planned 50,000 cells, mostly in the
   two tag pipelines and the core-port queues.
-- Two mutants survive the sign-off command's mutants group on the present
-  RTL (run C9b). The scrubber decode constant changes no output or
-  register of the scrubber, by a Yosys proof in
-  `tests/test_mutant_proofs.py` (run C8b). The reset value of the tag
-  checker's delayed pending-drop flag (`drop_pending_q[1]`, change 6) is
-  taken over at the first edge after the release, while the sweep runs, so
-  by reading it changes no port, but no proof or test covers it. The proof
-  that the tag bit of queued maintenance requests changes no port (run C8)
-  stands in the tests, and that mutant is not among the survivors of run
-  C9b.
 - Weaknesses found by reading and written down in the run records, with no
   case that reaches them: a next check asked for by a scrubber check or a
   tag rewrite can still be dropped or replayed, and the scrubber clears the
