@@ -5,9 +5,8 @@
 # The stage reads the finished database and its extraction, which is the
 # sign-off's own (the same rules and via resistances; run F17's two SPEF
 # files differ only in their date and divider), into the slow, typical and
-# fast corners. It mends the clock slew at the typical corner, the signal
-# slew, setup at the slow corner by sizing only and hold at every corner,
-# moves only new and resized cells, routes again only the nets whose pins
+# fast corners. It mends the clock slew at the typical corner and hold at
+# every corner, moves only new and resized cells, routes again only the nets whose pins
 # changed and the nets of the router's last faults, extracts again and
 # compares every endpoint's slack with its slack before the stage.
 
@@ -278,16 +277,10 @@ dict for {driver_name pin_names} $by_driver {
 }
 utl::info FLW 813 "$clock_fixes clock drivers changed for the slew at the typical corner."
 
-log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-
-# Setup at the slow corner by sizing and pin swaps only: new buffers would
-# be judged on placement estimates, and on the database of run F3c such
-# buffers came out slower once routed (setup at SS from -316.8 to -540.0 ps).
-#
-# The margin is 10 ps: on run E4, with 5, rerouted neighbours made the
-# mem_req_wdata registers up to 2.9 ps worse with no cell of theirs changed.
-log_cmd repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
+# No slew or setup repair here. The nets that it changes are routed again
+# below M6, and on run F22 its slew buffers left long M4 and M5 wires
+# behind weak drivers: setup at SS fell from -32.6 to -212.6 ps
+# (u_datapath.payload_q[250], 721 ps of slew at an AO21x1 driving 45 fF).
 
 # Hold at every corner, with 10 ps for the rerouted wires and the new
 # buffers' own wiring.
