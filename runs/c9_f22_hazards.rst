@@ -130,6 +130,156 @@ c3475d0 (changes 5 and 8 only) read -43.3 ps after the tree.
 
 Global routing left no overflow (M3 the fullest layer at 38.2%, 1,415,393
 um of wire) and, after the flow's repair, read -21.93 ps of setup at SS
-on global-route parasitics (F17: +0.02 ps). Detailed routing started at
-19:07 and had not finished when the session ended, so F22 has no
-sign-off figures and the layout of the present RTL is not judged.
+on global-route parasitics (F17: +0.02 ps).
+
+The session that ran the detailed route ended during it, and the stage
+was started again by ``make signoff`` in the same clone, whose build
+folder had kept every earlier stage (their content stamps matched). Its
+rounds read::
+
+    39849 13511 12019 1680 513 235 144 102 76 52 50 48 48 17 17 17 10 21
+    19 18 17 17 4 4 4 4 4 2 2 1 1
+
+and it ended after its 30 rounds with one marker, an M3 spacing fault
+between VSS and ``u_tag_checker/net22017`` at (133.992, 27.557) um, of
+the kind that F15 and F17 left beside a supply stack. The round times
+were 16, 15 and 13 minutes for the first three and peak memory 20.2 GB.
+
+------------------------------
+4. F22, the repair stage
+------------------------------
+
+From the stage's log, before and after the repair (``7_1_eco.log``)::
+
+    [INFO FLW-0801] Before ECO, 6_final.spef, slow: worst setup -32.6 ps, worst hold 0.4 ps.
+    [INFO FLW-0801] Before ECO, 6_final.spef, typical: worst setup 147.7 ps, worst hold -14.4 ps.
+    [INFO FLW-0801] Before ECO, 6_final.spef, fast: worst setup 217.4 ps, worst hold -28.0 ps.
+    [INFO FLW-0802] Before ECO, 6_final.spef: 38 setup and 399 hold endpoints, 60 slew and 0 load pins over the limit.
+    [INFO FLW-0813] 0 clock drivers changed for the slew at the typical corner.
+    [INFO RSZ-0038] Inserted 287 buffers in 212 nets.
+    [INFO RSZ-0051] Resized 29 instances: 13 up, 0 up match, 0 down, 16 VT
+    [INFO FLW-0803] Repair added 1206 cells and resized 90, 84678 cells held.
+    [INFO FLW-0804] 2494 nets changed and are routed again, and 1 nets of the router's last faults.
+    [INFO FLW-0809] Nets routed again: 4670 guides of 347 nets moved from M6 and M7 to M4 and M5, 0 left on M6 and M7.
+    [INFO FLW-0801] After ECO, 7_eco.spef, slow: worst setup -212.6 ps, worst hold 30.2 ps.
+    [INFO FLW-0801] After ECO, 7_eco.spef, typical: worst setup 64.7 ps, worst hold 17.4 ps.
+    [INFO FLW-0801] After ECO, 7_eco.spef, fast: worst setup 145.7 ps, worst hold 6.0 ps.
+    [INFO FLW-0802] After ECO, 7_eco.spef: 122 setup and 0 hold endpoints, 164 slew and 0 load pins over the limit.
+    [INFO FLW-0806] 122 endpoints end the stage failing and worse than they began.
+    [INFO FLW-0807] Worse and failing: setup slow u_datapath.payload_q[250]$_DFF_P_/D, 20.00 ps before, -212.59 ps after.
+    [INFO FLW-0820] Beside the clock trunk: 211 wide shapes of 15 nets on M6, M7, 109 shapes of 29 other nets within 72 nm.
+
+Before the repair the worst setup endpoints at SS are the address inputs
+of the tag macros (``u_tag_ram1.u_macro/addr_in[5]``, -32.6 ps, 38
+endpoints), as in F17 before its repair (-24.0 ps), and not the memory
+port's request registers that led at the tree stage. The repair's detailed
+route stopped twice on scan-enable pins without an access point
+(``DRT-1231``, two pins each time); each time the stage removed those nets' wiring and ran again, and
+the third attempt routed, with no marker left after 21 rounds.
+
+The repair made setup at SS far worse. On the stage's database and
+extraction (``report_checks`` in a session of its own), the worst path runs
+from ``u_datapath.fill_entry[0]`` through the datapath's select logic to
+``u_datapath.payload_q[250]``: the gate ``_43592_`` (AO21x1) now drives
+44.9 fF at 721.5 ps of slew (279.2 ps of delay), and its wire to the slew
+repair's buffer ``wire32583`` adds 126.0 ps. The stage's ``repair_design``
+had split that net on placement estimates, and the stage then routed the
+changed net again below M6. The second path (``u_port1.candidate[4]`` to
+``u_tag_ram1.u_macro/addr_in[5]``, -103.3 ps) and the third
+(``mem_rsp_error`` to ``u_error_log.memory_log_address_q[19]``, -85.8 ps,
+104.3 ps of wire behind ``wire32625``) show the same pattern. The value
+20.00 ps in the stage's lines stands for an endpoint missing from the list
+taken before the stage, which holds only the endpoints near failing.
+
+The hold pass did what it was for (FF hold from -28.0 to +6.0 ps). The
+slew and setup passes were taken out of the stage (commit ec6fae7), and
+the stage ran again as F23 (section 5).
+
+F22's sign-off (``make signoff``, eight threads) was stopped after 31
+minutes, to free memory for F23's detailed route beside it, and wrote no
+``report.json``. By then 15 groups had passed (lock, size, placement,
+structure, grid, design, crossings, equiv, lvs, parasitics, corners, power,
+macros, ir, rtl) and these had failed::
+
+    FAIL  electrical   slew/func/SS: 160 pins over; worst wire32510/A 0.8472 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.21259 ns, u_datapath.fill_entry[0]$_SDFF_PN0_/QN to
+                       u_datapath.payload_q[250]$_DFF_P_/D; 122 of 32152 endpoints miss
+                       pending/hold/func/FF: nothing fails under the pending row
+    FAIL  bench        run/test=resets: first ring byte taken 4 edges after the ring reset, specified 3
+    FAIL  gatesim      synth/test=resets and final/test=resets, the same line
+
+The bench miss is the bench of commit 5fac80c, which still expected the
+first ring byte at the third edge after the release; commit 6216eeb set it
+to the fourth (interface section 8.2: ready at the third edge, a byte at
+the next), and C9 passed with it. The mutants and coverage groups could not
+start their runs for the same reason (their bench run without a mutant
+failed).
+
+
+-------------------------------------
+5. F23, the repair stage for hold only
+-------------------------------------
+
+F23 is ``make signoff THREADS=8`` of commit ec6fae7 in a clean clone, with
+its build folder a copy of F22's: every stage up to the final database
+was kept by its content stamps, and the repair stage ran first. At
+ec6fae7 the stage mends hold and clock slew only. Its log::
+
+    [INFO FLW-0801] Before ECO, 6_final.spef, slow: worst setup -32.6 ps, worst hold 0.4 ps.
+    [INFO FLW-0801] Before ECO, 6_final.spef, fast: worst setup 217.4 ps, worst hold -28.0 ps.
+    [INFO FLW-0803] Repair added 918 cells and resized 0, 84768 cells held.
+    [INFO FLW-0804] 1813 nets changed and are routed again, and 1 nets of the router's last faults.
+    [INFO FLW-0809] Nets routed again: 171 guides of 39 nets moved from M6 and M7 to M4 and M5, 0 left on M6 and M7.
+    [INFO FLW-0820] Beside the clock trunk: 211 wide shapes of 15 nets on M6, M7, 4 shapes of 2 other nets within 72 nm.
+    [INFO FLW-0801] After ECO, 7_eco.spef, slow: worst setup -34.0 ps, worst hold 29.9 ps.
+    [INFO FLW-0801] After ECO, 7_eco.spef, typical: worst setup 130.0 ps, worst hold 17.4 ps.
+    [INFO FLW-0801] After ECO, 7_eco.spef, fast: worst setup 205.0 ps, worst hold 7.1 ps.
+    [INFO FLW-0802] After ECO, 7_eco.spef: 51 setup and 0 hold endpoints, 58 slew and 0 load pins over the limit.
+
+The detailed route stopped on the same four scan-enable pins as F22's, two
+in each of its first two attempts, and the third routed to no marker in 8
+rounds (1996 377 330 47 29 27 27 0). Setup at SS moved by 1.4 ps or less
+at each endpoint that the stage made worse: the worst is still the address
+of tag macro ``u_tag_ram1`` behind port 1's arbitration candidate, the
+path that F17 missed by 24.0 ps. Only 4 wire shapes of 2 nets
+(``u_datapath.payload[16]`` and ``payload[48]``) came within 72 nm of a
+trunk wire, against F21's 121 of 29.
+
+F23's sign-off (``signoff run signoff/l2c_slice.toml -j 8 --record``,
+with F21's pending list) took 44 minutes::
+
+    SIGNOFF FAIL l2c_slice (not signed off): 25 passed; failed: routing, slack; open: electrical; ...
+    fail setup/func/SS: -0.033973 ns (at least 0), u_port1.candidate[4]$_SDFFE_PN0P_/QN to
+         u_tag_ram1.u_macro/addr_in[5]; 51 of 32152 endpoints miss, by 0.6253 ns in all
+    fail pending/hold/func/FF: nothing fails under the pending row l2c_slice:slack:hold/func/FF: remove the row
+    fail slew/func/SS: 58 pins over; worst place16152/A 0.4963 ns (at most 0.32)
+    fail slew/func/TT: 2 pins over; worst place16152/A 0.3412 ns (at most 0.32)
+    fail rules/Metal_Spacing/M6: 2 ... clk_top_6 and u_datapath.payload[16] at 195.003 173.808 um,
+         clk_top_6 and u_datapath.payload[48] at 193.312 174.256 um
+    fail pending/rules/Metal_Spacing/M7: nothing fails under the pending row
+
+The bench, coverage, mutants and gatesim groups pass on the present RTL
+(mutants: the same two survivors, both proved). The own checks pass but
+the clock report::
+
+    slow   insertion  370.0 ps (limit 350, at u_port1.address_q[145]$_DFF_P_/CLK)  skew  92.2 ps (limit 80)  hold buffers  5.7% (limit 10%)
+    fast   insertion  287.6 ps (limit 350, at u_port1.address_q[177]$_DFF_P_/CLK)  skew  90.7 ps (limit 80)  hold buffers  5.7% (limit 10%)
+
+=========================  ===================  ===================  ===================
+Figure                     F21                  F22 (stopped)        F23
+=========================  ===================  ===================  ===================
+setup at SS                -17.3 ps over 45     -212.6 ps over 122   -34.0 ps over 51
+hold, worst corner         -5.1 ps at FF        met                  +7.1 ps
+slew over 320 ps, SS / TT  63 / 3               160 / 88             58 / 2
+M6 and M7 spacing faults   48                   \-                   2
+insertion at SS            372.4 ps             \-                   370.0 ps
+skew at SS / FF            107.2 / 102.2 ps     \-                   92.2 / 90.7 ps
+static drop VDD / VSS      1.11% / 1.28%        \-                   1.10% / 1.27%
+=========================  ===================  ===================  ===================
+
+``signoff/pending`` now holds F23's misses; the rows for hold at FF and
+M7 spacing are removed. Two things went unchecked: the pending list was
+not run again against the routing group (a 43-minute group), and a setup
+pass by sizing alone, without the slew repair, was not tried on F22's
+layout. The first step on setup is that pass, or margin on the candidate
+to tag-macro paths before the tree.

@@ -83,7 +83,8 @@ F21    F17, rerouted below M6      GDS, sign-off   -17.3    -0.35        -5.1   
 C9     changes 5 to 9, hazards     function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
 C9b    C9 in CI, mutants           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
 C9c    survivor 97 proof           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
-F22    changes 5 to 9              global route    -21.9    \-           \-        0         \-     \-              `c9_f22_hazards.rst`_
+F22    changes 5 to 9              repair, part    -212.6   -6.27        6.0       0         \-     \-              `c9_f22_hazards.rst`_
+F23    F22, hold-only repair       GDS, sign-off   -34.0    -0.63        7.1       0         2      39,222          `c9_f22_hazards.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -131,9 +132,12 @@ with its DRC count the sign-off's routing faults (two opens and four
 minimum-area faults on trunk nets). F20 (commit f029a20) was stopped after its
 repair, whose guides it counted (no figure). F21, ``make signoff`` of 29517d7, is
 given as F19 is, with its DRC count the sign-off's routing faults (47 on
-M6 and one on M7, all beside trunk nets). F22 is given after the flow's repair at
-global routing, on global-route parasitics; it was in detailed routing when
-the session ended.
+M6 and one on M7, all beside trunk nets). F22, ``make signoff`` of 5fac80c, is given
+as the sign-off's slack group read it before the run was stopped (setup at
+SS and its total), with the repair stage's own hold figure at FF; its DRC
+group had not finished. F23, ``make signoff`` of ec6fae7 from a copy of
+F22's build (every stage before the repair stage kept by its stamps), is
+given as F21 is.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
