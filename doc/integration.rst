@@ -65,15 +65,15 @@ The pins are grouped by interface, one group to a stretch of one edge, and
 the flow puts each pin on the nearest routing track (``flow/pins.tcl``).
 Pins on the north and south edges are M5 rectangles of 0.024 x 0.4 um, and
 pins on the east edge M6 rectangles of 0.4 x 0.032 um, each touching the die
-edge. The west edge has no pins. The pin centres in the final DEF of run F8
-are listed below. North pins are centred at y = 237.4, south pins at y =
-0.2 and east pins at x = 308.572.
+edge. The west edge has no pins. The pin centres of run F23 are listed
+below. North pins are centred at y = 237.4, south pins at y = 0.2 and east
+pins at x = 308.572.
 
 ================================================  =====  ======  =================================
 Group                                             Pins   Edge    Place
 ================================================  =====  ======  =================================
-``p0_*``                                          331    north   x 46.380 to 96.444
-``p1_*``                                          331    north   x 212.316 to 262.380
+``p0_*``                                          331    north   x 46.380 to 96.540
+``p1_*``                                          331    north   x 212.220 to 262.380
 ``mem_*``                                         307    east    y 118.992 to 235.408
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``  4      south   x 2.604, 3.852, 5.148 and 6.396
 ``fault_*``                                       3      south   x 113.772 to 116.940
@@ -159,8 +159,8 @@ valid signals (*Gizycko-L2C Slice Interface Specification*, section 2).
 ``clk`` (800 MHz) and ``ring_clk`` (200 MHz) enter at the south-west corner,
 on the M5 pins at x = 2.604 and x = 5.148 of the south edge. The chip's
 clock spine must tap ``clk`` there. Inside the block the ``clk`` pin drives
-one load, the first ``BUFx24`` of the clock trunk, which stands about 36 um
-east of the pin in F8. The block's clock figures assume a
+one load, the first ``BUFx24`` of the clock trunk, which stands 35.7 um
+east of the pin in F23. The block's clock figures assume a
 ``BUFx4_ASAP7_75t_R`` driving the pin, as for every input, so a weaker or
 more distant driver at the chip adds to them.
 
@@ -171,35 +171,30 @@ The port budgets of section 2.1 count from the mean clock arrival at the
 block's registers, and the chip balances its spine against that mean. For
 the budgets to hold as written, a chip register that exchanges data with an
 instance must be clocked at the arrival at the instance's ``clk`` pin plus
-the block's mean. The means that the sign-off measured are listed below
-(midway between early and late arrival), each with the largest distance of a
-port register from it. The sign-off allows a port register 5% of the period
-from the mean, 62.5 ps in ``clk`` and 250 ps in ``ring_clk``.
+the block's mean. The means that the sign-off measured on run F23 are
+listed below (midway between early and late arrival), each with the largest
+distance of a port register from it. The sign-off allows a port register 5%
+of the period from the mean, 62.5 ps in ``clk`` and 250 ps in ``ring_clk``.
 
-============  ======  ===============  ====================  ========================
-Clock         Corner  Mean, F8s (ps)   Port registers, F8s   Mean and spread, F9s
-============  ======  ===============  ====================  ========================
-``clk``       SS      432.9            48.7 ps               302.1 ps, 68.0 ps
-``clk``       TT      341.2            53.5 ps               249.5 ps, 62.1 ps
-``clk``       FF      292.2            56.6 ps               223.6 ps, 59.8 ps
-``ring_clk``  SS      196.2            4.1 ps                193.0 ps, 3.3 ps
-``ring_clk``  TT      154.5            3.6 ps                151.7 ps, 2.9 ps
-``ring_clk``  FF      131.1            3.5 ps                128.4 ps, 2.8 ps
-============  ======  ===============  ====================  ========================
+============  ======  =========  ================================
+Clock         Corner  Mean (ps)  Port registers, largest distance
+============  ======  =========  ================================
+``clk``       SS      297.8      43.7 ps
+``clk``       TT      247.3      42.4 ps
+``clk``       FF      222.9      42.8 ps
+``ring_clk``  SS      179.9      5.5 ps
+``ring_clk``  TT      140.7      5.0 ps
+``ring_clk``  FF      118.9      4.9 ps
+============  ======  =========  ================================
 
-In F9 the insertion delay from the ``clk`` pin exceeds the specification's
-limit of 350 ps at SS (405.6 ps) and meets it at FF (307.1 ps), and the skew
+The insertion delay from the ``clk`` pin exceeds the specification's limit
+of 350 ps at SS (370.0 ps) and meets it at FF (287.6 ps), and the skew
 across flip-flops exceeds 80 ps at both corners (section 10). The chip must
-therefore balance against the measured figures, not against the limits. In
-F12 the mean at SS is 300.4 ps, and 7 port registers lie up to 64.6 ps from
-it, the memory port's write-data registers (sign-off, clocks group). In F17,
-the layout of release 1.0, the means are 297.0 ps at SS, 247.0 ps at TT and
-223.1 ps at FF, and no port register lies more than 45.2 ps from them
-(section 10). The mean moves by 73.9 ps from SS to FF in F17 (78.5 ps in
-F9, 140.7 ps in F8),
-and a spine balanced at one corner must cover the difference at the other in
-its own skew budget. The lead of the macro clock pins over the flip-flops is internal
-to the block and needs nothing of the chip.
+therefore balance against the measured figures, not against the limits. The
+mean moves by 74.9 ps from SS to FF, and a spine balanced at one
+corner must cover the difference at the other in its own skew budget. The
+lead of the macro clock pins over the flip-flops is internal to the block
+and needs nothing of the chip.
 
 3.3 Ring clock
 --------------
@@ -295,18 +290,19 @@ Each instance has eight scan chains, with ``scan_in[n]`` and ``scan_out[n]``
 for chain n. Every functional flip-flop is in a chain apart from the four
 flip-flops of the reset synchronisers that have an asynchronous reset. Chains 0 to 6 are clocked by
 ``clk`` and balanced in length, and chain 7 is clocked by ``ring_clk``. The
-chain lengths are listed below.
+chain lengths of run F23 are listed below.
 
-=====  ============  ===========  ==========================
-Chain  Clock         F8           F9
-=====  ============  ===========  ==========================
-0-6    ``clk``       2,030 each   2,030 each
-7      ``ring_clk``  188          188
-total                14,398       14,398
-=====  ============  ===========  ==========================
+=====  ============  ======
+Chain  Clock         Length
+=====  ============  ======
+0, 1   ``clk``       2,048
+2-6    ``clk``       2,047
+7      ``ring_clk``  190
+total                14,521
+=====  ============  ======
 
 A shift takes ``scan_en`` and ``test_mode`` at 1, both resets held at 1,
-and both clocks at 100 MHz, so a load of a ``clk`` chain of F8 takes 20.3 us.
+and both clocks at 100 MHz, so a load of a ``clk`` chain takes 20.48 us.
 No chain crosses between the clock domains, and the two clocks may shift at
 any phase to each other. Only the function and shift modes are signed off. A
 capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed by the
@@ -323,8 +319,8 @@ pin, and the last flip-flop drives ``scan_out`` through a ``BUFx2``.
 
 Every stage inverts, because the scan flip-flops have only an inverted
 output. A bit shifted in appears at ``scan_out`` after as many shifts as the
-chain is long, inverted once for each stage, which leaves it unchanged for
-the even lengths of F8. The flow writes the order of each chain to
+chain is long, inverted once for each stage, so it leaves chains 0, 1 and 7
+unchanged and chains 2 to 6 inverted. The flow writes the order of each chain to
 ``scan_chains.json`` beside the final database, with the clock, the ports,
 the length, the number of inversions and the flip-flops from ``scan_in`` to
 ``scan_out``. This file is not among the views of section 7, and the chip's
@@ -399,29 +395,17 @@ minimum delays, for example in OpenSTA:
 The two models are separate files, because with two timing groups on one
 arc OpenSTA took the first group for minimum and maximum delay alike.
 
-The insertion delays of ``clk`` in the function-mode models of run F8 are
-given below, in ps (rise, fall).
+The insertion delays of ``clk`` in the function-mode models of run F23
+are given below, in ps (rise, fall).
 
 ======  ==================  ==================
 Corner  Shortest            Longest
 ======  ==================  ==================
-SS      285.1, 308.9        511.8, 559.3
-TT      229.9, 246.1        425.1, 465.1
-FF      199.7, 211.8        379.1, 413.5
+SS      175.4, 191.2        334.3, 365.8
+TT      147.4, 159.5        287.9, 315.6
+FF      133.1, 143.2        266.5, 291.7
 ======  ==================  ==================
 
-In the function-mode models of F17, the layout of release 1.0, they are:
-
-======  ==================  ==================
-Corner  Shortest            Longest
-======  ==================  ==================
-SS      171.1, 186.0        336.0, 373.7
-TT      143.1, 154.3        290.5, 323.1
-FF      128.8, 137.9        270.4, 298.7
-======  ==================  ==================
-
-At FF the shortest rising path equals the earliest macro clock pin of the
-clock report (205.2 ps less the 76.2 ps lead, 129.0 ps) within 0.2 ps.
 The longest paths lie below the clock report's insertion (section 10),
 which, unlike the models, counts the 5% derate.
 
@@ -448,14 +432,14 @@ The SPEF views are the sign-off extraction as it stands. It takes ``|`` as
 its divider and leaves the slash in the names of the two tag pipelines plain
 (``u_tag_main/net17882``), where the netlist writes escaped names
 (``\u_tag_main/net17882``). Read as they stand with ``l2c_slice.v`` as the
-top, in OpenSTA or OpenROAD, the SPEF files leave the same 9 drivers
-unannotated as ``6_final.odb`` does (the eight unused inputs
-``p0_req_addr[3:0]`` and ``p1_req_addr[3:0]``, and the buffer ``place18354``,
-whose output has no loads).
+top, in OpenSTA or OpenROAD, the SPEF files of run F23 leave the same 8
+drivers unannotated as ``6_final.odb`` does, and every SPEF name is found.
+The block's eight unread inputs, ``p0_req_addr[3:0]`` and
+``p1_req_addr[3:0]``, drive nothing.
 
 The chip must not set OpenSTA's divider to the file's ``|`` before reading
-them. Read that way against the netlist, 34,237 of the 80,599 nets were not
-found, because the Verilog reader keeps the slash as an escaped character of
+them. Read that way against the netlist of run F8, 34,237 of the 80,599
+nets were not found, because the Verilog reader keeps the slash as an escaped character of
 the name, which the plain slash of the SPEF does not match. A copy with
 ``/`` as divider and the slashes escaped annotated the netlist alike, but
 against ``6_final.odb`` it left 24,318 drivers unannotated without a warning,
@@ -469,8 +453,8 @@ The views have these known limits:
 - The kit has no layout of the fakeram macros, so their cells in the GDS are
   empty. Sign-off treated them as black boxes, taken as their LEF pins.
 - A chip that reads only the late model takes the latest arrival for hold at
-  its registers behind the outputs, which is optimistic by up to 286.7 ps at
-  SS (``p0_req_ready``, function mode).
+  its registers behind the outputs, which was optimistic by up to 286.7 ps
+  at SS on the views of run F8 (``p0_req_ready``, function mode).
 - Read under an instance (``read_spef -path``), OpenSTA does not join a port
   net of the block to the chip's net at the block's pin, so the chip's loads
   lose the wire between the block's driver and its pin. In a wrapper around
@@ -515,20 +499,22 @@ bad input in ``tests/cases/views_*.sed``, where it must fail: a moved pin, an
 edited setup arc, an edited early arc, a netlist with one output buffer
 resized, and a SPEF view with names that the netlist does not have.
 
-The worst differences at the outputs on the views of run F8 in function mode
-are given below, before and after the arcs were measured again. The inputs
-agree within 0.01 ps, shift mode gives the same figures, and the netlist view
-agrees with the database to 0.00 ps in both modes.
+The worst differences between the models and the netlist view of run F23
+are given below, over both setup and hold at the sampled ports that
+have a path. The netlist view agrees with the database to 0.00 ps in both
+modes.
 
-======  =====================  ======================  =====================  ======================
-Corner  Setup, before          Hold, before            Setup, after           Hold, after
-======  =====================  ======================  =====================  ======================
-SS      27.6 ps                306.3 ps                0.24 ps                0.23 ps
-TT      18.0 ps                216.4 ps                0.12 ps                0.11 ps
-FF      12.7 ps                174.4 ps                0.13 ps                0.11 ps
-======  =====================  ======================  =====================  ======================
+======  ===================  ===================
+Corner  Function mode        Shift mode
+======  ===================  ===================
+SS      0.38 ps              0.38 ps
+TT      0.38 ps              0.38 ps
+FF      0.38 ps              0.38 ps
+======  ===================  ===================
 
-LEF, GDS and timing pass on these views (``VIEWS PASS``).
+The worst is the setup arc of ``mem_rsp_ready`` at every corner. LEF, GDS
+and timing pass on these views (``VIEWS PASS``), with the LEF's 1,018 pins,
+outline and obstructions as in the layout.
 
 --------
 8. Power
@@ -541,10 +527,7 @@ The block's grid is a mesh of horizontal M8 and vertical M9 straps, with no
 ring. Each rail has M9 straps of 1.7 um every 5.4 um, centred at x = 4.536
 + 5.4k for VSS and x = 7.236 + 5.4k for VDD, from the south to the north
 die edge. The abstract carries them as the VDD and VSS pins, with the M8
-straps. F8 and F9 were built with the earlier grid, whose M9 straps are 1.6
-um wide and centred at x = 4.428 + 5.4k (VSS) and x = 7.128 + 5.4k (VDD),
-without the macro M8 straps carried across the halos (*Gizycko-L2C Slice
-Specification*, section 14).
+straps (*Gizycko-L2C Slice Specification*, section 14).
 
 8.2 Bumps
 ---------
@@ -595,33 +578,22 @@ total static budget, and the rest belongs to the chip. The chip must count
 the block's full 2%, not its measured figure, because that figure rests on
 estimated macro power. The figures are listed below.
 
-==============================================  ========================  ========================  =========
-Figure                                          VDD                       VSS                       Run
-==============================================  ========================  ========================  =========
-limit                                           2% (14 mV)                2% (14 mV)                \-
-sign-off, F8's grid                             8.30% (58.1 mV)           8.14% (57.0 mV)           F8s
-sign-off, two-column stacks on F9's layout      12.09% (84.6 mV)          11.82% (82.7 mV)          F9s
-estimate, current grid on F8's placed design    0.89% (6.2 mV)            1.26% (8.8 mV)            I3
-sign-off, F12 (halo patterns matched no bank)   4.71% (33.0 mV)           4.46% (31.2 mV)           F12
-sign-off, current grid on F15's layout          1.05% (7.36 mV)           1.27% (8.92 mV)           F15
-sign-off, current grid on F17's layout          1.11% (7.74 mV)           1.28% (8.93 mV)           F17
-==============================================  ========================  ========================  =========
+=====================  ========================  ========================
+Figure                 VDD                       VSS
+=====================  ========================  ========================
+limit                  2% (14 mV)                2% (14 mV)
+sign-off, run F23      1.10% (7.67 mV)           1.27% (8.92 mV)
+=====================  ========================  ========================
 
-F8's worst nodes lie at the check macros of ways 1 (VDD) and 5 (VSS). The
-estimate of the current grid uses the kit's sheet resistances and the macro
-power of the typical-only SRAM views, and on F8's final database the same
-estimate gave the sign-off's own figures (run I2). Its worst nodes are the
-west check pair for VDD and tag macro ``u_tag_ram1`` for VSS. F12 was
-meant to carry this grid, but its halo patterns matched none of the kept
-banks' macros (run I4). F15 (commit 3c67cad) carries it: its sign-off
-reads 1.05% on VDD at ``clk_macro_tag_tap_buf`` and 1.27% on VSS at
-``u_tag_ram1.u_macro``, estimates on the typical-only macro views. F17,
-the layout of release 1.0, reads 1.11% and 1.28% at the same two nodes.
+The worst node is the clock buffer ``clk_macro_tag_tap_buf`` for VDD and
+the tag macro ``u_tag_ram1`` for VSS. Both figures rest on the macro power
+of the typical-only SRAM views, so they are estimates.
 
-In the sign-off's power analysis of F8 at the workload the block drew 135.9
-mW, 112.2 mW of it in the macros, whose power is an estimate. At 0.7 V that
-is 194 mA on each rail, on average 6.5 mA for a VDD bump and 8.1 mA for a
-VSS bump, and more for bumps over the banks.
+In the sign-off's power analysis of F23 at the workload (TT) the block
+drew 138 mW, an estimate because the macro power comes from the
+typical-only views. At 0.7 V that is 197 mA on each rail, on average 6.6
+mA for a VDD bump and 8.2 mA for a VSS bump, and more for bumps over the
+banks.
 
 ------------------
 9. Safety regions
@@ -630,8 +602,8 @@ VSS bump, and more for bumps over the banks.
 The main tag pipeline and its checker copy are placed in two exclusive
 placement regions, as the safety case requires against common-cause faults.
 A local defect or disturbance then cannot corrupt both copies alike, which
-the comparison of the two would not see. The regions of F8 are listed
-below. The floorplan script sizes each from the area of its cells, and
+the comparison of the two would not see. The regions of run F23 are
+listed below. The floorplan script sizes each from the area of its cells, and
 ``scripts/check_floorplan.py`` checks their place and membership.
 
 .. list-table::
@@ -642,29 +614,27 @@ below. The floorplan script sizes each from the area of its cells, and
      - Box (um)
      - Contents
    * - ``tag_main``
-     - (117.558, 178.200) to (191.214, 235.440), 73.7 x 57.2 um, north strip
+     - (117.666, 178.200) to (191.106, 235.440), 73.4 x 57.2 um, north strip
        between the tag macro columns
-     - main tag pipeline ``u_tag_main`` with its LRU state, 11,530 cells
+     - main tag pipeline ``u_tag_main`` with its LRU state, 11,757 cells
    * - ``tag_checker``
-     - (114.156, 2.160) to (166.428, 105.300), 52.3 x 103.1 um, south end
+     - (114.156, 2.160) to (166.428, 106.110), 52.3 x 104.0 um, south end
        of the spine, west of the ring block
      - ``u_tag_checker``, that is the two-stage delay registers of every input
        of the main pipeline, the checker pipeline with its own LRU state, the
-       comparator and the ``fault_lockstep`` register, 13,512 cells
+       comparator and the ``fault_lockstep`` register, 14,373 cells
 
-The nearest edges of the two boxes are 72.9 um apart, across y = 105.3 to
-178.2, and their centres 153.7 um. The spine with the data path lies
+The nearest edges of the two boxes are 72.1 um apart, across y = 106.11 to
+178.2, and their centres 153.3 um. The spine with the data path lies
 between them. The tag macros stand outside both regions, and the checker
 copy receives their read data only through its delay registers. The two
 copies share the ``clk`` tree above its leaves and the supply grid.
 
 No other cell may stand inside a region, apart from clock buffers that
 drive only the region's registers and the scan-out buffer behind a chain's
-last flip-flop in it. In F8 the clock tree and its repair left 3 and 8
-members outside ``tag_main`` and ``tag_checker`` and 524 and 554 other
-cells inside them, most of them leaf buffers of the tree. F9 keeps the
-regions after the tree (``flow/regions.tcl``), and its floorplan check
-passes on the final database.
+last flip-flop in it. The flow keeps the regions through the tree and the
+repair stages (``flow/regions.tcl``), and ``scripts/check_floorplan.py``
+passes on the final database of F23.
 
 The chip places nothing inside the block, whose abstract obstructs M1 to M7,
 so the regions ask nothing of it. They are given for the chip's safety
@@ -682,73 +652,25 @@ the mean flip-flop arrival less the arrival at a macro clock pin, both late
 at SS and both early at FF, as in the flow's tree stage. The clock slew is
 the largest at a register clock pin of ``clk``. Hold buffers are counted by
 their names and set against the standard-cell area without taps, fillers
-and decaps. The figures are listed below.
+and decaps. The figures of run F23 are listed below.
 
-==============================  ============  ==================  ==================  ========================  ========================
-Figure                          Limit         F8s, SS             F8s, FF             F9s, SS                   F9s, FF
-==============================  ============  ==================  ==================  ========================  ========================
-``clk`` flip-flops              \-            14,214              14,214              14,214                    14,214
-earliest flip-flop              \-            420.7 ps            279.1 ps            284.6 ps                  204.8 ps
-latest flip-flop (insertion)    350 ps        556.7 ps            406.0 ps            405.6 ps                  307.1 ps
-skew across flip-flops          80 ps         136.0 ps            126.8 ps            120.9 ps                  102.3 ps
-20 macro clock pins             350 ps        323.9 to 367.2 ps   221.5 to 261.2 ps   205.8 to 267.2 ps         148.8 to 207.7 ps
-macro lead                      45 ps at FF   93.4 to 136.7 ps    42.4 to 77.4 ps     59.2 to 120.5 ps          24.1 to 76.6 ps
-clock slew                      \-            196.0 ps            197.8 ps            82.0 ps                   67.7 ps
-190 ``ring_clk`` flip-flops     \-            206.0 to 215.7 ps   136.4 to 144.7 ps   203.1 to 209.9 ps         134.0 to 139.8 ps
-hold buffers                    10%           3,240, 2.01%        3,240, 2.01%        5,998, 3.62%              5,998, 3.62%
-==============================  ============  ==================  ==================  ========================  ========================
+==============================  ============  ====================  ====================
+Figure                          Limit         SS                    FF
+==============================  ============  ====================  ====================
+``clk`` flip-flops, latest       350 ps        370.0 ps              287.6 ps
+skew across flip-flops          80 ps         92.2 ps               90.7 ps
+macro lead                      45 ps at FF   42.9 to 112.0 ps      14.7 to 72.0 ps
+clock slew                      \-            61.8 ps               51.0 ps
+hold buffers                    10%           5.7%                  5.7%
+==============================  ============  ====================  ====================
 
-In F12 (commit 5b9283a, the same report on its sign-off extraction) the
-latest flip-flop is ``u_datapath.payload_q[183]`` at 404.4 ps at SS and
-311.7 ps at FF, the skew across flip-flops is 135.5 ps and 119.3 ps, the
-macro lead is 40.0 to 107.1 ps at SS and 9.3 to 67.2 ps at FF, least at
-the tag macro ``u_tag_ram2``, the largest clock slew is 65.3 ps and
-50.3 ps, and hold buffers take 4.9% of the standard-cell area. At TT the
-sign-off finds 35 clock pins over 60 ps, at most 89.2 ps.
-
-In F15 (commit 3c67cad, the same report on its sign-off extraction) the
-latest flip-flop is ``u_port1.g_request[0].wdata[37]`` at 376.0 ps at SS
-and ``u_port1.g_request[2].wdata[36]`` at 288.6 ps at FF, the skew across
-flip-flops is 107.2 ps and 96.0 ps, the macro lead is 46.6 to 93.9 ps at
-SS and 14.1 to 55.6 ps at FF, least at ``u_tag_ram2``, the largest clock
-slew of ``clk`` is 82.1 ps and 70.1 ps, and hold buffers take 5.0% of the
-standard-cell area. At TT the sign-off finds 40 clock pins over 60 ps, at
-most 237.5 ps at a ``ring_clk`` register. The mean ``clk`` arrival at SS
-is 295.3 ps, and no port register lies more than 51.2 ps from it.
-
-In F17 (the layout of release 1.0, built from the flow inputs of commit
-4b1e348; the same report on its sign-off extraction) the latest flip-flop
-is ``u_port1.address_q[155]``, behind a request's clock-gate copy, at
-371.8 ps at SS and 291.8 ps at FF, and the earliest at 265.2 ps and
-190.2 ps, so the skew across flip-flops is 106.6 ps and 101.6 ps. The
-macro lead is 54.9 to 115.6 ps at SS against a mean flip-flop arrival of
-321.0 ps, least at the data macro of the east bank's way 7, and 26.9 to
-76.2 ps at FF against 205.2 ps, least at ``u_tag_ram2``. The largest
-clock slew of ``clk`` is 75.0 ps at SS and 65.7 ps at FF, at the east
-bank's ``wdata_q[64]``, and hold buffers take 5.0% of the standard-cell
-area. At TT the sign-off finds 4 clock pins over 60 ps, at most 67.6 ps,
-and none of ``ring_clk``. The sign-off's mean ``clk`` arrival is 297.0 ps
-at SS, 247.0 ps at TT and 223.1 ps at FF, and no port register lies more
-than 45.2 ps from it (``u_port1.address_q[155]``); for ``ring_clk`` the
-means are 200.1, 155.7 and 131.6 ps, with at most 35.0 ps to a port
-register. The chip balances its spine against these means.
+The latest flip-flops are port 1's address registers behind a request's
+clock-gate copy (``u_port1.address_q[145]`` at SS, ``address_q[177]`` at
+FF). The macro lead counts against a mean flip-flop arrival of 321.7 ps at
+SS and 205.2 ps at FF, and is least at the tag macro ``u_tag_ram3``. The
+largest clock slew of ``clk`` is at the refill buffer's registers.
 
 The limits are the specification's, and the lead's is that of section 13.2
 of the *Gizycko-L2C Slice Specification*. The sign-off limits the clock
-slew to 60 ps at TT, the only corner at which it checks it, and found
-194.6 ps there on F8, with 685 of 14,404 clock pins over.
-
-The latest flip-flop of F8 is a write-data register of the east bank behind
-the bank's load gate (``u_bank_east.wdata_q``), and the least lead is at the
-data macro of way 7. The lead, slew and ``ring_clk`` lines were added to the
-report after F8's sign-off, and their figures come from the report run again
-on F8's final database and sign-off extraction. Its other lines matched the
-report of F8's own checks exactly.
-
-At F9's tree stage, on placement parasitics at the slow corner, the flow
-estimated the latest flip-flop at 391.3 ps with a spread of 75.5 ps across
-flip-flops (*Gizycko-L2C Slice Specification*, section 13.1). It estimated
-macro leads of 98 to 104 ps for the west bank and 52 to 62 ps for the east
-bank and the tag macros, 58 to 63 ps and 21 to 29 ps at the fast corner
-(section 13.2). These estimates took every clock wire at the resistance of
-M5, which read F8's trunk about 25% slower than the sign-off's extraction.
+slew to 60 ps at TT, the only corner at which it checks it, and finds
+53.1 ps at most (``u_refill.buffer_q[82]``), with no clock pin over, on F23.

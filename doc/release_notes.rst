@@ -190,8 +190,9 @@ ports of every interface, in both modes and at every corner
 
 The bench run ``hazards`` fails on the RTL of this release in each of the
 cases below. Changes 5 to 9 of section 17 of the *Gizycko-L2C Slice
-Specification* mend them, at commit 5fac80c and later. Their layout has
-not been signed off, so release 1.0 is still built from commit ec45fe3.
+Specification* mend them, at commit 5fac80c and later. Their layout is
+run F23 (README), which has not been released, so release 1.0 is still
+built from commit ec45fe3.
 
 =====================================================  ==============================================
 Case                                                   Effect in release 1.0

@@ -145,9 +145,9 @@ between VSS and ``u_tag_checker/net22017`` at (133.992, 27.557) um, of
 the kind that F15 and F17 left beside a supply stack. The round times
 were 16, 15 and 13 minutes for the first three and peak memory 20.2 GB.
 
-------------------------------
+------------------------
 4. F22, the repair stage
-------------------------------
+------------------------
 
 From the stage's log, before and after the repair (``7_1_eco.log``)::
 
@@ -216,9 +216,9 @@ start their runs for the same reason (their bench run without a mutant
 failed).
 
 
--------------------------------------
+--------------------------------------
 5. F23, the repair stage for hold only
--------------------------------------
+--------------------------------------
 
 F23 is ``make signoff THREADS=8`` of commit ec6fae7 in a clean clone, with
 its build folder a copy of F22's: every stage up to the final database
@@ -277,9 +277,16 @@ skew at SS / FF            107.2 / 102.2 ps     \-                   92.2 / 90.7
 static drop VDD / VSS      1.11% / 1.28%        \-                   1.10% / 1.27%
 =========================  ===================  ===================  ===================
 
+``make views-check`` in F23's clone then built the views and read
+``VIEWS PASS``: the LEF's 1,018 pins, outline and obstructions as in the
+layout, and the models within 0.38 ps of the netlist view at the 97
+sampled ports, in both modes and at every corner (worst the setup arc of
+``mem_rsp_ready``).
+
 ``signoff/pending`` now holds F23's misses; the rows for hold at FF and
-M7 spacing are removed. Two things went unchecked: the pending list was
-not run again against the routing group (a 43-minute group), and a setup
+M7 spacing are removed. Run again with it on F23's layout (``--only
+slack,electrical``), both groups read OPEN. Two things went unchecked: the
+new list was not run against the routing group (43 minutes), and a setup
 pass by sizing alone, without the slew repair, was not tried on F22's
 layout. The first step on setup is that pass, or margin on the candidate
 to tag-macro paths before the tree.
