@@ -77,13 +77,18 @@ module l2c_mem_port
 
   logic       transfer;
   logic       free;
-  logic       start_allowed;
+  logic       burst_next;
+  logic       start_ready;
+  logic       burst_wanted;
+  logic       read_wanted;
   logic       next_beat;
   logic       start_burst;
   logic       start_read;
   logic [1:0] read_pick;
   logic       read_found;
   logic       last_beat;
+  logic       data_send;
+  logic       data_load;
 
   always_comb begin
     read_pick = '0;
@@ -102,11 +107,21 @@ module l2c_mem_port
   assign last_beat = sending_q & (beat_q == 2'd3);
   assign free = ~out_valid_q | transfer;
 
-  assign start_allowed = rst_n & ~draining_q & free & ~(sending_q & ~last_beat);
-  assign next_beat = sending_q & ~last_beat & transfer;
-  assign start_burst = start_allowed & send_request & ~write_out_q & ~sending_q;
-  assign start_read = start_allowed & ~start_burst & read_found
-                    & ((reads_out_q + {1'b0, out_valid_q & ~out_write_q}) < 2'(REFILLS));
+  // Every choice but the last gate is made from registers and requests, so
+  // that mem_req_ready, an input late in the cycle, meets only the enables
+  assign burst_next = sending_q & ~last_beat;
+  assign start_ready = rst_n & ~draining_q & ~burst_next;
+  assign burst_wanted = start_ready & send_request & ~write_out_q & ~sending_q;
+  assign read_wanted = start_ready & ~burst_wanted & read_found
+                     & ((reads_out_q + {1'b0, out_valid_q & ~out_write_q}) < 2'(REFILLS));
+
+  assign next_beat = burst_next & transfer;
+  assign start_burst = free & burst_wanted;
+  assign start_read = free & read_wanted;
+
+  assign data_send = burst_next | burst_wanted;
+  assign data_load = (transfer & (burst_next | burst_wanted | read_wanted))
+                   | (~out_valid_q & (burst_wanted | read_wanted));
 
   assign send_beat = next_beat ? beat_q + 2'd1 : 2'd0;
   assign burst_active = sending_q | burst_q;
@@ -168,12 +183,9 @@ module l2c_mem_port
   end
 
   always_ff @(posedge clk) begin
-    if (next_beat || start_burst) begin
-      out_addr_q <= {send_line, 6'd0};
-      out_wdata_q <= send_data;
-    end else if (start_read) begin
-      out_addr_q <= {read_line[30*read_pick +: 30], 6'd0};
-      out_wdata_q <= 128'd0;
+    if (data_load) begin
+      out_addr_q <= data_send ? {send_line, 6'd0} : {read_line[30*read_pick +: 30], 6'd0};
+      out_wdata_q <= data_send ? send_data : 128'd0;
     end
   end
 
