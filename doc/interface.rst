@@ -35,8 +35,8 @@ clock where both valid and ready are 1. Cycle counts are counted in edges of
 --------
 
 Every port is listed below by interface, in the order of the module header.
-The column "In reset" gives the value that an output holds while the reset of
-its own domain is asserted.
+The column "In reset" gives the value that an output holds while its domain
+is in reset (section 8).
 
 2.1 Clocks, resets and test
 ---------------------------
@@ -752,8 +752,8 @@ after its release. The sections that follow give the details.
 8.1 Reset of clk alone
 ----------------------
 
-From the second edge of ``clk`` after ``rst_n`` falls until the release,
-``p0_req_ready``, ``p1_req_ready``, ``p0_rsp_valid``, ``p1_rsp_valid`` and
+From the second edge of ``clk`` after ``rst_n`` falls until the domain leaves
+reset, ``p0_req_ready``, ``p1_req_ready``, ``p0_rsp_valid``, ``p1_rsp_valid`` and
 ``mem_rsp_ready`` are 0. The fault outputs are 0 from the next edge of
 ``clk`` (section 2.4, note 2). Requests accepted before the reset get no
 response. The cache contents are lost, including dirty lines.
@@ -762,8 +762,8 @@ response. The cache contents are lost, including dirty lines.
 A write-back burst whose first beat has been sent is finished. The memory-port
 logic takes the reset only after the last beat, and ``mem_req_valid`` stays 1
 until then. A write-back that was loaded but had not sent its first beat is
-dropped with the other dirty lines. No new request is started while ``rst_n``
-is asserted.
+dropped with the other dirty lines. No new request is started while the domain
+is in reset.
 
 The memory-port logic keeps, through the reset, the count of reads
 outstanding and whether a write response is outstanding. After the release,
@@ -786,7 +786,8 @@ injection armed before or during the reset stays armed.
 ---------------------------
 
 From the second edge of ``ring_clk`` after ``ring_rst_n`` falls until the
-release, ``ring_in_ready`` and ``ring_out_valid`` are 0. A packet being received or sent is cut, and a command being served gets no
+domain leaves reset, ``ring_in_ready`` and ``ring_out_valid`` are 0. A packet
+being received or sent is cut, and a command being served gets no
 response. After the release the ring registers hold their reset values, and
 ``ring_in_ready`` rises at the third edge of ``ring_clk`` at which
 ``ring_rst_n`` is 1, and a byte can be accepted at the next edge.
