@@ -267,7 +267,8 @@ The queue takes one request per edge, in the order below.
 ========  =====================================================  =====================
 Order     Request                                                Not taken
 ========  =====================================================  =====================
-1         row rewrite or line drop from stage E                  dropped
+1         row rewrite or line drop from stage E, other than the  dropped
+          clearing drop of a failed write hit (section 6.2)
 2         tag rewrite or next tag check from stage D             dropped
 3         tag check of a threshold retirement (error log)        held by the error log
 4         row check of the scrubber                              held by the scrubber
@@ -434,8 +435,25 @@ handled in the same way, by the state of the line, and leaves the row as it
 was read. On a clean line the write is made again after the refill. The
 write hit has already set the dirty bit in stage D, so the drop of a clean
 line that a write found broken writes the entry with valid and dirty both 0.
-Until that drop is granted, every other lookup is replayed in T, so that
-none reads the dirty bit of the failed write.
+
+This clearing drop does not enter the maintenance queue. It is taken into a
+drop register of two entries at the edge after stage E, and the maintenance
+request presents it ahead of the queue's head, so a full queue cannot lose
+it. From that edge until the drop is granted, every lookup that uses the
+state of an entry is replayed in T, apart from clearing drops and row
+checks. A row check always writes its row and is never replayed, so it is
+held in A instead. The hold starts with the first grant that could read the
+write's dirty bit, before E has found the error, and ends two cycles after
+the grant of the last clearing drop, because the next slot is left empty
+for the drop's tag write. No lookup therefore reads the dirty bit of the
+failed write.
+
+At most two clearing drops are in flight at once, one for each core port. A
+failed write is replayed, which cancels every younger lookup of its port in
+flight. A write that reaches T once a clearing drop is pending is replayed
+there, and the slot three cycles behind a write is empty (section 4.1), so
+the failed writes whose drops are in flight together reached T within three
+cycles of one another and belong to different ports.
 
 6.3 Uncorrectable tag entries
 -----------------------------
@@ -1477,6 +1495,12 @@ Change  What changed                                Reason
         and clean takes no tag-target injection.    "INJECT[0] reads 0 with the refetch of
                                                     013c01180 held, so the drop's invalid entry
                                                     took the flip".
+10      The clearing drop of a failed write hit     Bench run ``hazards``, case
+        waits in a drop register of two entries,    ``queue_full_write``: "write hit to clean line
+        which the arbiter serves ahead of the       0cec403940 with a full maintenance queue
+        maintenance queue. Row checks are held in   answered with rsp_error and
+        A from the write until two cycles after     fault_uncorrectable; line not read again from
+        the drop's grant (section 6.2).             the memory".
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and
@@ -1506,3 +1530,13 @@ retires at the threshold of 1. Coverage (99.8% of lines, 98.4% of
 branches) and mutants (28 of 30, and 20 of 20 in control logic) pass in run
 C7b. The reference model makes the same injection at the refetch, with a
 directed test of its own, and ``make pytest`` and ``make model`` pass.
+
+With change 10 the twelve bench runs pass. The case ``queue_full_write``
+also passes, with the write accepted 2 to 6 edges after the burst's first
+requests and with the write just ahead of the scrubber's row check of its
+broken row. The Yosys proofs about the two surviving mutants pass. The proof
+of mutant 22 now also matches the drop register, which is loaded only from
+line drops of stage E, and its failing twin sets the tag bit of the row
+rewrites and line drops that stage E queues. The reference model and the
+protocol models hold no rule that the change alters, and are unchanged.
+Coverage and mutants have not been run on this change.

@@ -20,6 +20,9 @@ module l2c_maintenance
   input  lookup_t        scrub_lookup,
   output logic           scrub_taken,
 
+  // Write hit to a clean line in D
+  input  logic           clean_write_hit,
+
   // Arbiter
   output logic           request,
   output lookup_t        head,
@@ -70,11 +73,18 @@ module l2c_maintenance
     evict_lookup.set = evict_set;
   end
 
+  // The drop of a failed write hit on a clean line bypasses the queue, so it is never lost
+  logic execute_clear;
+  logic execute_queued;
+
+  assign execute_clear = execute_push_q & (execute_lookup_q.kind == KIND_LINE_DROP) & execute_lookup_q.clear_dirty;
+  assign execute_queued = execute_push_q & ~execute_clear;
+
   // One push per cycle. The eviction and scrubber requests are held until taken, and a
   // pipeline request that finds no room is found again later.
   always_comb begin
-    push = ~full & (execute_push_q | tag_push_q | evict_push | scrub_push);
-    if (execute_push_q) begin
+    push = ~full & (execute_queued | tag_push_q | evict_push | scrub_push);
+    if (execute_queued) begin
       pushed = execute_lookup_q;
     end else if (tag_push_q) begin
       pushed = tag_lookup_q;
@@ -85,8 +95,11 @@ module l2c_maintenance
     end
   end
 
-  assign evict_taken = push & ~execute_push_q & ~tag_push_q & evict_push;
-  assign scrub_taken = push & ~execute_push_q & ~tag_push_q & ~evict_push;
+  assign evict_taken = push & ~execute_queued & ~tag_push_q & evict_push;
+  assign scrub_taken = push & ~execute_queued & ~tag_push_q & ~evict_push;
+
+  logic    queue_grant;
+  lookup_t queue_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +109,7 @@ module l2c_maintenance
       if (push) begin
         tail_q <= tail_q + 1'b1;
       end
-      if (grant) begin
+      if (queue_grant) begin
         head_q <= head_q + 1'b1;
       end
     end
@@ -108,29 +121,116 @@ module l2c_maintenance
     end
   end
 
-  assign request = head_q != tail_q;
-  assign head = entry_q[head_q[POINTER-1:0]];
+  assign queue_head = entry_q[head_q[POINTER-1:0]];
 
   // ------------------------------------------------------------
-  //  Pending drops of failed write hits
+  //  Clearing drops
   // ------------------------------------------------------------
 
-  // Every other lookup is replayed until such a drop is granted, because the entry reads
-  // dirty until then. One that found the queue full is not counted.
-  logic             execute_clear;
-  logic [POINTER:0] clear_count_q;
+  // Two entries are enough, one for each core port. A failed write replays and cancels the
+  // younger lookups of its port, and a write that reaches T once a drop is pending is
+  // replayed there.
+  logic [1:0]  drop_valid_q;
+  logic [22:0] drop_tag_q [2];
+  logic [6:0]  drop_set_q [2];
+  logic        drop_half_q [2];
+  logic [2:0]  drop_way_q [2];
+  logic        drop_grant;
+  logic [1:0]  drop_valid_next;
+  logic        drop_slot;
 
-  assign execute_clear = execute_push_q & (execute_lookup_q.kind == KIND_LINE_DROP) & execute_lookup_q.clear_dirty;
+  assign drop_grant = grant & drop_valid_q[0];
+  assign queue_grant = grant & ~drop_valid_q[0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_count_q <= '0;
-    end else begin
-      clear_count_q <= clear_count_q + (POINTER+1)'(push & execute_clear)
-                     - (POINTER+1)'(grant & (head.kind == KIND_LINE_DROP) & head.clear_dirty);
+  always_comb begin
+    drop_valid_next = drop_grant ? {1'b0, drop_valid_q[1]} : drop_valid_q;
+    drop_slot = drop_valid_next[0];
+    if (execute_clear) begin
+      drop_valid_next[drop_slot] = 1'b1;
     end
   end
 
-  assign drop_pending = execute_clear | (clear_count_q != '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid_q <= '0;
+    end else begin
+      drop_valid_q <= drop_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_grant) begin
+      drop_tag_q[0] <= drop_tag_q[1];
+      drop_set_q[0] <= drop_set_q[1];
+      drop_half_q[0] <= drop_half_q[1];
+      drop_way_q[0] <= drop_way_q[1];
+    end
+    if (execute_clear) begin
+      drop_tag_q[drop_slot] <= execute_lookup_q.tag;
+      drop_set_q[drop_slot] <= execute_lookup_q.set;
+      drop_half_q[drop_slot] <= execute_lookup_q.half;
+      drop_way_q[drop_slot] <= execute_lookup_q.way;
+    end
+  end
+
+  assign drop_pending = execute_clear | drop_valid_q[0];
+
+  // ------------------------------------------------------------
+  //  Row check hold
+  // ------------------------------------------------------------
+
+  // Row checks are never replayed, so they wait in A instead. The hold starts with the first
+  // grant that could read the dirty bit of a write hit to a clean line, since its drop is
+  // known only after E, and ends two cycles after the last clearing drop's grant, when the
+  // slot left empty for that drop's tag write follows.
+  logic [1:0] clean_write_q;
+  logic       drop_pending_q;
+  logic       row_check_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clean_write_q <= '0;
+      drop_pending_q <= 1'b0;
+      row_check_hold_q <= 1'b0;
+    end else begin
+      clean_write_q <= {clean_write_q[0], clean_write_hit};
+      drop_pending_q <= drop_pending;
+      row_check_hold_q <= (|clean_write_q) | drop_pending | drop_pending_q;
+    end
+  end
+
+  // ------------------------------------------------------------
+  //  Arbiter request
+  // ------------------------------------------------------------
+
+  logic queue_request;
+
+  assign queue_request = (head_q != tail_q) & ~(row_check_hold_q & (queue_head.kind == KIND_ROW_CHECK));
+  assign request = drop_valid_q[0] | queue_request;
+
+  always_comb begin
+    head = queue_head;
+    if (drop_valid_q[0]) begin
+      head = '0;
+      head.clear_dirty = 1'b1;
+      head.valid = 1'b1;
+      head.source = SOURCE_MAINTENANCE;
+      head.kind = KIND_LINE_DROP;
+      head.tag = drop_tag_q[0];
+      head.set = drop_set_q[0];
+      head.half = drop_half_q[0];
+      head.way = drop_way_q[0];
+    end
+  end
+
+  // ------------------------------------------------------------
+  //  Invariants
+  // ------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      no_lost_drop: assert (!(execute_clear && drop_valid_q[1] && !drop_grant));
+    end
+  end
 
 endmodule

@@ -163,6 +163,7 @@ module l2c_slice
   lookup_t      maintenance_head;
   logic         maintenance_grant;
   logic         drop_pending;
+  logic         clean_write_hit;
   logic         selftest_armed;
   logic         port_granted;
   lookup_t      lookup;
@@ -740,6 +741,9 @@ module l2c_slice
     .tag_grant      (scrub_tag_grant)
   );
 
+  // Clean lines made dirty in D
+  assign clean_write_hit = stage.lookup.valid & (stage.lookup.kind == KIND_WRITE) & (stage.outcome == OUTCOME_HIT) & ~stage.line_dirty;
+
   l2c_maintenance u_maintenance (
     .clk            (clk),
     .rst_n          (reset_n),
@@ -753,6 +757,7 @@ module l2c_slice
     .scrub_push     (scrub_request),
     .scrub_lookup   (scrub_lookup),
     .scrub_taken    (scrub_taken),
+    .clean_write_hit (clean_write_hit),
     .request        (maintenance_request),
     .head           (maintenance_head),
     .grant          (maintenance_grant),

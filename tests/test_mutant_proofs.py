@@ -178,7 +178,7 @@ def test_queued_tag_bit_changes_no_port(slice_proofs):
     assert code == 0 and proven > 10000 and left == 0 and not unproven, log[-3000:]
 
 
-# The same bit set on the line drops of stage E, whose tags are compared, must not be proved
+# The same bit set on the line drops that stage E queues, whose tags are compared, must not be proved
 def test_proof_fails_on_the_tag_bit_of_line_drops(slice_proofs):
     code, base, counts, unproven, log = slice_proofs["execute_tag_bit"]
     assert base and counts, log[-3000:]

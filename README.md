@@ -10,10 +10,11 @@ its own placement region. The block is implemented flat as `l2c_slice` in
 ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
-and the outline is fixed from its synthesis. Nine changes have been made
+and the outline is fixed from its synthesis. Ten changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The present
 layout is run F23 (`runs/c9_f22_hazards.rst`), `make signoff` of commit
-`ec6fae7`, whose RTL and flow inputs the head still holds. It runs the
+`ec6fae7`, whose flow inputs the head still holds. Its RTL has changes 1
+to 9, and change 10 has not been laid out. It runs the
 repair stage on the finished layout, which mends hold and clock slew,
 before the sign-off. The sign-off
 command read SIGNOFF FAIL on F23 with the pending list of F21: 25 groups
@@ -71,7 +72,7 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Read-hit throughput, both ports | at least 128 bits per cycle | 128 | C9 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F23 (`scripts/hit_latency.py`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C9b, C8b, C9c |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C9 (coverage group, present RTL) |
+| Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C9 (coverage group, RTL of changes 1 to 9) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -34.0 ps over 51 endpoints, the address inputs of the tag macros behind port 1's arbitration candidate (sign-off, extracted) | F23 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
 | Hold at FF, 10 ps uncertainty | slack not negative | +7.1 ps, the worst at any corner (sign-off) | F23 |
@@ -98,14 +99,14 @@ Closed:
 - The protocol models (`make model`): two Murphi models, five checks, each
   under five minutes, with seven broken variants that they reject. The
   pipeline model writes at the RTL's edges (n+4 and n+6).
-- The RTL, frozen at `5af7020` with changes 1 to 9 of plan section 17, and
+- The RTL, frozen at `5af7020` with changes 1 to 10 of plan section 17, and
   the self-checking testbench with twelve runs, all of which pass. The
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
   run `hazards` holds one case for each defect that changes 5 to 9 mend,
   and each case failed on the RTL before them (run C9). The sign-off
   command's coverage group measures 99.8% of lines and 98.5% of branches
-  on the present RTL (run C9), and its mutants group catches 29 of 30
+  on the RTL of changes 1 to 9 (run C9), and its mutants group catches 29 of 30
   mutants and 19 of 20 in control logic (run C9b). Yosys
   proofs in `tests/test_mutant_proofs.py` show that neither survivor
   changes a port (runs C8b and C9c).
@@ -197,11 +198,11 @@ Open (also in `signoff/pending`, with figures):
   next pass.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
-- By reading of the RTL of change 6: when the maintenance queue is full,
-  the drop of a clean line that a write hit found broken is lost, and the
-  line ends poisoned; a scrubber or rewrite row check of that row between
-  the write and its drop reads the write's dirty bit and sets
-  `fault_uncorrectable`. No test covers either case.
+- By reading of the RTL: a write hit to a clean line that is cancelled
+  after stage D, behind an older lookup of its port that was replayed or
+  parked, leaves the dirty bit that it set without writing its row. If that
+  row holds an uncorrectable word, the next access finds a dirty line and
+  poisons it instead of refetching it. No test covers that case.
 - Change 7 holds the refill entry for about 7 cycles after each install,
   until the requests that waited for the line have looked up, and hands it
   to the other port's waiting miss. Bench runs with many misses take 2% to
