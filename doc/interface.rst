@@ -238,11 +238,15 @@ responses, and a memory whose write latency exceeds its read latency adds
 the difference once for each refill with a dirty victim. Drops, retirements
 and memory errors can add refills.
 
-The slice makes one lookup per cycle for both ports together. Read hits from
-both ports sustain one 128-bit response per cycle in total (12.8 GB/s), and a
-single port alone can take every cycle. A write hit, and every lookup that
-writes the tags, keeps the third slot behind it empty, so write hits alone
-sustain one write every two cycles. Requests that wait for a refill
+The slice makes one lookup per cycle for both ports together. With the
+scrubber disabled (``CONTROL[0]`` at 0), read hits from both ports sustain one
+128-bit response per cycle in total (12.8 GB/s), and a single port alone can
+take every cycle. The enabled scrubber takes one lookup slot for the tag check
+of each set in each pass, which is one slot in every 256 cycles. Read hits
+then sustain 255 responses in every 256 cycles (127.5 bits per cycle, 12.75
+GB/s), from both ports together or from one port alone. A write hit, and every
+lookup that writes the tags, keeps the third slot behind it empty, so write
+hits alone sustain one write every two cycles. Requests that wait for a refill
 or a write-back take no lookup slot, so the other port keeps its full rate of
 hits. Back-pressure on one port's responses never stalls the other port.
 
@@ -382,7 +386,10 @@ rows therefore takes 32,768 cycles when the slice is idle. A row whose way
 stays in use for the whole 16-cycle interval is passed over until the next
 pass, so a stream that keeps one way in use at every edge leaves rows of that
 way unread while the other ways are read at the normal rate. Before the first
-row of each set the scrubber checks the set's tag entries.
+row of each set the scrubber checks the set's tag entries. The check takes a
+lookup slot in the maintenance queue's turn, and the walk goes on to the row
+only once the check has been queued, so every set is checked once in every
+pass under any traffic.
 
 ------------------------
 5. Memory port protocol

@@ -258,9 +258,11 @@ Row rewrites after a correction, the scrubber's finds, tag checks and the
 clearing of retired ways are made by maintenance requests. These wait in a
 queue of four entries and enter the arbiter like a port, under every rule
 above. The arbiter turns in round-robin order among p0, p1, the refill unit
-(eviction and install slots) and the maintenance queue. The scrubber's tag
-checks take only slots that none of these wants. A maintenance request reads its row again in its own slot, so a write
-made since the scrubber's read is kept.
+(eviction and install slots) and the maintenance queue, so while no row
+write holds the request at the head of the queue, at most three other grants
+come before it. The scrubber's tag checks enter the queue like its row checks. A maintenance
+request reads its row again in its own slot, so a write made since the
+scrubber's read is kept.
 
 The queue takes one request per edge, in the order below.
 
@@ -270,7 +272,7 @@ Order     Request                                                Not taken
 1         row rewrite or line drop from stage E                  dropped
 2         tag rewrite or next tag check from stage D             dropped
 3         tag check of a threshold retirement (error log)        held by the error log
-4         row check of the scrubber                              held by the scrubber
+4         tag check or row check of the scrubber                 held by the scrubber
 ========  =====================================================  =====================
 
 The requests of stage E and stage D reach the queue through a register and
@@ -510,7 +512,7 @@ The scrubber walks every row of every way, row by row, with ways 0 to 7 for
 each row. It reads one row every 16 cycles, through its own way select in the
 bank channels and its own checker, which checks all four words of the row. A
 read is deferred while its way has a read, write or pending write at that
-edge, so the scrubber never takes a lookup slot. A full pass of 2,048 rows
+edge, so its reads never take a lookup slot. A full pass of 2,048 rows
 takes 2,048 x 16 = 32,768 cycles when the ways are idle. ``CONTROL[0]``
 enables it.
 
@@ -518,22 +520,32 @@ A row whose way stays in use for the whole 16-cycle interval is passed over
 until the next pass, so a stream that keeps one way in use at every edge
 leaves rows of that way unread while the other ways are read at the normal
 rate. The scrubber therefore reads at least one row in every 256 cycles,
-unless 15 rows in succession are passed over or one of its repairs waits that
-long for the maintenance queue. Only a stream that keeps every way in use in
-turn passes over 15 rows in succession.
+unless 15 rows in succession are passed over or one of its requests waits
+that long for the maintenance queue. Only a stream that keeps every way in
+use in turn passes over 15 rows in succession.
 
 Before the first row of each set in a pass, the scrubber checks the set's tag
-entries through a maintenance request. A tag check clears one line of a
-retired way at a time, written back first if dirty or poisoned, and queues
-itself again while more remain. A correctable or uncorrectable row takes an A
-slot as a maintenance request, which reads the row and its tag entry again,
-logs the find, and handles it as section 6 says, without a refetch. An
-uncorrectable row of an invalid line holds no data, so it is neither logged
-nor retired. A correctable row is repaired, logged and counted for its way
-whatever its tag entry holds, also when the line is invalid or poisoned. Its
-logged address takes the tag bits of the entry. An entry invalidated as a
-victim holds the tag of the miss that removed it, and an entry cleared from a
-retired way or dropped after an uncorrectable read keeps its own.
+entries through a maintenance request. The walk stays on way 0 of that row,
+and reads or passes over nothing, until the maintenance queue has taken the
+request. The queue is served in its own round-robin turn, so the check is
+made under any traffic, and every set is checked once in every pass. The
+request is normally queued while the walk waits for its next interval, so it
+does not lengthen the pass. While ``CONTROL[0]`` is 0 the walk stops at the
+first row of the next set, which after a reset of ``clk`` is row 0. Each
+check takes one lookup slot, so the 128 checks of a pass take one slot in
+every 256 cycles. A tag check clears one line of a retired way at a time,
+written back first if dirty or poisoned, and queues itself again while more
+remain.
+
+A correctable or uncorrectable row takes an A slot as a maintenance request,
+which reads the row and its tag entry again, logs the find, and handles it as
+section 6 says, without a refetch. An uncorrectable row of an invalid line
+holds no data, so it is neither logged nor retired. A correctable row is
+repaired, logged and counted for its way whatever its tag entry holds, also
+when the line is invalid or poisoned. Its logged address takes the tag bits of
+the entry. An entry invalidated as a victim holds the tag of the miss that
+removed it, and an entry cleared from a retired way or dropped after an
+uncorrectable read keeps its own.
 
 -----------
 8. Injector
@@ -1477,6 +1489,15 @@ Change  What changed                                Reason
         and clean takes no tag-target injection.    "INJECT[0] reads 0 with the refetch of
                                                     013c01180 held, so the drop's invalid entry
                                                     took the flip".
+11      The scrubber's tag check of each set        Bench run ``hazards``, case
+        enters the maintenance queue and takes its  ``scrub_tags_busy``: "tag entry of set S with
+        round-robin turn, instead of waiting for a  one flipped bit not logged 40,000 cycles after
+        slot that no requester wants. The walk      CONTROL = 0x0001 under read hits at every edge
+        stays on the first row of each set until    of both ports".
+        the check is queued, whether or not way 0
+        is in use, and the tag macro address no
+        longer selects a scrubber request
+        (sections 4.7 and 7).
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and
@@ -1506,3 +1527,17 @@ retires at the threshold of 1. Coverage (99.8% of lines, 98.4% of
 branches) and mutants (28 of 30, and 20 of 20 in control logic) pass in run
 C7b. The reference model makes the same injection at the refetch, with a
 directed test of its own, and ``make pytest`` and ``make model`` pass.
+
+With change 11 the arbiter has no request outside its round-robin turn, so
+the tag macro address is chosen from the granted candidate or a pending tag
+write alone. A tag check logs its tag errors with the tag bits of the address
+at 0, so a check's own tag bits reach no port. Nine of the twelve bench runs
+pass with change 11. The runs ``workload`` and ``misses`` fail on their
+throughput checks, which still ask for one hit response in every cycle with
+the scrubber enabled (``workload`` measures 127.49 bits per cycle, 2,987
+responses in 2,999 cycles). The run ``resets`` fails with "fault_corrected
+without a correction", which has not been traced. Coverage and mutants were
+not run on it. The Yosys proofs of ``tests/test_mutant_proofs.py`` pass, with
+every tag check of the maintenance source among the lookups whose tag bits
+the queued tag bit mutant may change. The reference model already checks each
+set's tags before its first row and is unchanged.

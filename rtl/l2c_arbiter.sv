@@ -26,9 +26,6 @@ module l2c_arbiter
   input  logic           maintenance_request,
   input  lookup_t        maintenance_candidate,
   output logic           maintenance_grant,
-  input  logic           background_request,
-  input  lookup_t        background_candidate,
-  output logic           background_grant,
 
   // Slot rules
   input  logic           stall,
@@ -96,10 +93,6 @@ module l2c_arbiter
   logic [3:0] grant;
   logic [1:0] granted;
   logic       any_grant;
-  logic       background_eligible;
-
-  // Scrubber tag checks fill slots that no other requester wants
-  assign background_eligible = background_request & ~held(background_candidate);
 
   always_comb begin
     grant = '0;
@@ -123,7 +116,6 @@ module l2c_arbiter
   assign writeback_grant = grant[2] & writeback_request;
   assign refill_grant = grant[2] & ~writeback_request;
   assign maintenance_grant = grant[3];
-  assign background_grant = open & ~stall & ~write_q & ~any_grant & background_eligible;
   assign port_granted = grant[0] | grant[1];
 
   // ------------------------------------------------------------
@@ -135,13 +127,11 @@ module l2c_arbiter
       priority_q <= '0;
       lookup <= '0;
     end else begin
-      lookup.valid <= any_grant | background_grant;
+      lookup.valid <= any_grant;
       if (any_grant) begin
         priority_q <= granted + 2'd1;
         lookup <= candidate[granted];
         lookup.selftest <= selftest_armed & (grant[0] | grant[1]);
-      end else if (background_grant) begin
-        lookup <= background_candidate;
       end
     end
   end
@@ -182,9 +172,9 @@ module l2c_arbiter
     end
   end
 
-  assign tag_ce = write_q | any_grant | background_grant;
+  assign tag_ce = write_q | any_grant;
   assign tag_we = write_q;
-  assign tag_addr = write_q ? write_set_q : (any_grant ? candidate[granted].set : background_candidate.set);
+  assign tag_addr = write_q ? write_set_q : candidate[granted].set;
   assign tag_wdata = write_data_q;
 
   // ------------------------------------------------------------
@@ -194,7 +184,7 @@ module l2c_arbiter
   always @(posedge clk) begin
     if (rst_n) begin
       one_grant: assert ((grant & (grant - 4'd1)) == 4'd0);
-      no_read_on_tag_write: assert (!(write_q && (any_grant || background_grant)));
+      no_read_on_tag_write: assert (!(write_q && any_grant));
     end
   end
 

@@ -21,15 +21,10 @@ module l2c_scrubber
   input  logic [255:0]   east_data,
   input  logic [31:0]    east_check,
 
-  // Row repairs, through the maintenance queue
+  // Tag checks and row repairs, through the maintenance queue
   output logic           request,
   output lookup_t        request_lookup,
-  input  logic           request_taken,
-
-  // Tag checks, granted only in slots that nothing else wants
-  output logic           tag_request,
-  output lookup_t        tag_lookup,
-  input  logic           tag_grant
+  input  logic           request_taken
 );
 
   localparam int INTERVAL_BITS = $clog2(SCRUB_INTERVAL);
@@ -43,26 +38,26 @@ module l2c_scrubber
   logic                     due_q;
   logic                     request_q;
   lookup_t                  request_lookup_q;
-  logic                     tag_request_q;
-  logic [6:0]               tag_set_q;
+  logic                     tag_queued_q;
 
   logic       proposed_q;
   logic [2:0] way;
   logic [7:0] row;
   logic       propose;
   logic       taken;
-  logic       tag_due;
+  logic       tag_waiting;
 
   assign way = position_q[2:0];
   assign row = position_q[10:3];
 
-  // A proposal is answered by the banks one cycle later, so proposals alternate with answers
-  assign propose = enable & due_q & ~request_q & ~proposed_q;
-  assign taken = proposed_q & issued;
+  // The walk stays on the first row of a set until the set's tag check has been queued, so
+  // every set is checked once a pass whether or not way 0 is in use. A disabled walk stops
+  // there.
+  assign tag_waiting = (way == 3'd0) & ~row[0] & ~tag_queued_q;
 
-  // One tag check per set, asked for with the set's first row; a set whose check finds the
-  // previous one still waiting is left for the next pass
-  assign tag_due = taken & (way == 3'd0) & ~row[0] & ~tag_request_q;
+  // A proposal is answered by the banks one cycle later, so proposals alternate with answers
+  assign propose = enable & due_q & ~request_q & ~proposed_q & ~tag_waiting;
+  assign taken = proposed_q & issued;
 
   assign scrub_way = propose ? 8'(1 << way) : 8'h00;
   assign scrub_row = row;
@@ -121,6 +116,11 @@ module l2c_scrubber
   //  Sequencing
   // ------------------------------------------------------------
 
+  logic tag_due;
+
+  // The tag check waits for the last read's answer, whose repair shares the request register
+  assign tag_due = enable & tag_waiting & ~request_q & ~select_valid_q & ~check_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_q <= '0;
@@ -128,8 +128,7 @@ module l2c_scrubber
       due_q <= 1'b0;
       proposed_q <= 1'b0;
       request_q <= 1'b0;
-      tag_request_q <= 1'b0;
-      tag_set_q <= '0;
+      tag_queued_q <= 1'b0;
       request_lookup_q <= '0;
       select_valid_q <= 1'b0;
       select_way_q <= '0;
@@ -145,8 +144,9 @@ module l2c_scrubber
       // A way that stayed busy for a whole interval is passed over until the next pass
       if (interval_q == '1) begin
         due_q <= 1'b1;
-        if (due_q && !taken && !request_q) begin
+        if (due_q && !taken && !request_q && !tag_waiting) begin
           position_q <= position_q + 11'd1;
+          tag_queued_q <= 1'b0;
         end
       end
 
@@ -160,18 +160,15 @@ module l2c_scrubber
       if (taken) begin
         due_q <= 1'b0;
         position_q <= position_q + 11'd1;
-      end
-
-      if (tag_due) begin
-        tag_request_q <= 1'b1;
-        tag_set_q <= row[7:1];
-      end else if (tag_grant) begin
-        tag_request_q <= 1'b0;
+        tag_queued_q <= 1'b0;
       end
 
       if (request_q) begin
         if (request_taken) begin
           request_q <= 1'b0;
+          if (request_lookup_q.kind == KIND_TAG_CHECK) begin
+            tag_queued_q <= 1'b1;
+          end
         end
       end else if (check_valid_q && ((|corrected) || (|broken))) begin
         request_q <= 1'b1;
@@ -183,21 +180,19 @@ module l2c_scrubber
         request_lookup_q.half <= check_row_q[0];
         request_lookup_q.way <= check_way_q;
         request_lookup_q.report <= 1'b1;
+      end else if (tag_due) begin
+        request_q <= 1'b1;
+        request_lookup_q <= '0;
+        request_lookup_q.valid <= 1'b1;
+        request_lookup_q.source <= SOURCE_MAINTENANCE;
+        request_lookup_q.kind <= KIND_TAG_CHECK;
+        request_lookup_q.set <= row[7:1];
+        request_lookup_q.report <= 1'b1;
       end
     end
   end
 
   assign request = request_q;
   assign request_lookup = request_lookup_q;
-  assign tag_request = tag_request_q & enable;
-
-  always_comb begin
-    tag_lookup = '0;
-    tag_lookup.valid = 1'b1;
-    tag_lookup.source = SOURCE_MAINTENANCE;
-    tag_lookup.kind = KIND_TAG_CHECK;
-    tag_lookup.set = tag_set_q;
-    tag_lookup.report = 1'b1;
-  end
 
 endmodule

@@ -290,9 +290,6 @@ module l2c_slice
   logic         scrub_request;
   lookup_t      scrub_lookup;
   logic         scrub_taken;
-  logic         scrub_tag_request;
-  lookup_t      scrub_tag_lookup;
-  logic         scrub_tag_grant;
   logic         evict_request;
   logic [6:0]   evict_set;
   logic         evict_taken;
@@ -457,9 +454,6 @@ module l2c_slice
     .maintenance_request   (maintenance_request),
     .maintenance_candidate (maintenance_head),
     .maintenance_grant     (maintenance_grant),
-    .background_request    (scrub_tag_request),
-    .background_candidate  (scrub_tag_lookup),
-    .background_grant      (scrub_tag_grant),
     .stall                 (stall),
     .row_write_in_d        (row_write_in_d),
     .row_in_d              (row_in_d),
@@ -734,10 +728,7 @@ module l2c_slice
     .east_check     (east_scrub_check),
     .request        (scrub_request),
     .request_lookup (scrub_lookup),
-    .request_taken  (scrub_taken),
-    .tag_request    (scrub_tag_request),
-    .tag_lookup     (scrub_tag_lookup),
-    .tag_grant      (scrub_tag_grant)
+    .request_taken  (scrub_taken)
   );
 
   l2c_maintenance u_maintenance (

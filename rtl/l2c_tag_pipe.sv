@@ -627,7 +627,9 @@ module l2c_tag_pipe
   assign tag_log_cause = any_broken ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
   assign tag_log_way = any_broken ? broken_way : corrected_way;
   assign tag_log_syndrome = error_syndrome;
-  assign tag_log_address = {result_lookup_q.tag, result_lookup_q.set, result_lookup_q.half};
+  // Only the set of a tag error's address is defined, and a check's tag bits are whatever its
+  // requester left there, so a check logs tag bits 0
+  assign tag_log_address = {is_port(result_lookup_q.source) ? result_lookup_q.tag : 23'd0, result_lookup_q.set, result_lookup_q.half};
   assign tag_count = reporting & any_corrected;
   assign tag_count_way = corrected_way;
   assign tag_retire = reporting & any_broken;

@@ -168,8 +168,9 @@ def slice_proofs(tmp_path_factory):
 
 
 # Sign-off mutant 22: tag bit 11 of every request that the queue takes from the tag pipeline,
-# the error log or the scrubber is set. Those are unreported tag checks and row checks, which
-# read their tags from the tag entries, so no port of the slice and no macro pin differs.
+# the error log or the scrubber is set. Those are tag checks and row checks, which read their
+# tags from the tag entries and log tag errors with tag bits 0, so no port of the slice and no
+# macro pin differs.
 def test_queued_tag_bit_changes_no_port(slice_proofs):
     code, base, counts, unproven, log = slice_proofs["mutant_22"]
     assert base, log[-3000:]

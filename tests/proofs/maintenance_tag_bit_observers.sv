@@ -4,8 +4,8 @@
 
 // Each observer is bound into both copies of the slice and reads only. It
 // shows a register with tag bit 11 of its lookup cleared where the lookup is
-// a row check or an unreported tag check of the maintenance source, the two
-// kinds whose tag the mutant may set. The equivalence check matches the
+// a row check or a tag check of the maintenance source, the two kinds whose
+// tag the mutant may set. The equivalence check matches the
 // observers of the two copies, so the induction knows that the copies differ
 // in that bit and nowhere else.
 
@@ -15,7 +15,7 @@ package tag_bit_proof_pkg;
 
   function automatic logic tag_unread(lookup_t entry);
     return entry.source == SOURCE_MAINTENANCE
-        && (entry.kind == KIND_ROW_CHECK || (entry.kind == KIND_TAG_CHECK && !entry.report));
+        && (entry.kind == KIND_ROW_CHECK || entry.kind == KIND_TAG_CHECK);
   endfunction
 
   function automatic lookup_t tag_shown(lookup_t entry);

@@ -10,10 +10,12 @@ its own placement region. The block is implemented flat as `l2c_slice` in
 ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
-and the outline is fixed from its synthesis. Nine changes have been made
-since, each with its reason (`doc/plan.rst`, section 17). The present
+and the outline is fixed from its synthesis. The changes made since are
+listed with their reasons in `doc/plan.rst`, section 17. The present
 layout is run F23 (`runs/c9_f22_hazards.rst`), `make signoff` of commit
-`ec6fae7`, whose RTL and flow inputs the head still holds. It runs the
+`ec6fae7`, whose flow inputs the head still holds. Its RTL holds changes 1
+to 9. Change 11, which sends the scrubber's tag checks through the
+maintenance queue, came later and has not been laid out. It runs the
 repair stage on the finished layout, which mends hold and clock slew,
 before the sign-off. The sign-off
 command read SIGNOFF FAIL on F23 with the pending list of F21: 25 groups
@@ -68,7 +70,7 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 128 | C9 (bench group), workload |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles (128 before change 11) | bench group, workload, on change 11 |
 | Hit latency, request to first data | at most 7 cycles | 6 | F23 (`scripts/hit_latency.py`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C9b, C8b, C9c |
 | Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C9 (coverage group, present RTL) |
@@ -98,8 +100,9 @@ Closed:
 - The protocol models (`make model`): two Murphi models, five checks, each
   under five minutes, with seven broken variants that they reject. The
   pipeline model writes at the RTL's edges (n+4 and n+6).
-- The RTL, frozen at `5af7020` with changes 1 to 9 of plan section 17, and
-  the self-checking testbench with twelve runs, all of which pass. The
+- The RTL, frozen at `5af7020` with changes 1 to 9 and 11 of plan section
+  17, and the self-checking testbench with twelve runs, all of which pass on
+  changes 1 to 9 (three fail on change 11, as listed below). The
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
   run `hazards` holds one case for each defect that changes 5 to 9 mend,
@@ -188,13 +191,13 @@ Open (also in `signoff/pending`, with figures):
 - The scrubber passes over a row whose way stays busy for a whole interval
   and reads it on the next pass. A stream that keeps one way in use at every
   edge leaves rows of that way unread while the other ways are read at the
-  normal rate, so a read in every 256 cycles holds. By reading of the RTL,
-  the walk starts the tag check of a set only when it reads way 0 of the
-  set's first row, so a stream that keeps way 0 in use stops the
-  scrubber's tag checks, which interface section 4 and plan section 7
-  place before the first row of each set. No test covers that case. After a
-  reset of `clk` the rows that the sweep covers are passed over until the
-  next pass.
+  normal rate, so a read in every 256 cycles holds.
+- The scrubber's tag checks take one lookup slot in every 256 cycles, so
+  with the scrubber enabled read hits sustain 127.5 bits per cycle (change
+  11). The bench's throughput checks still ask for one response in every
+  cycle with the scrubber enabled, and the runs `workload` and `misses`
+  fail on them. The run `resets` fails on change 11 with an unexpected
+  `fault_corrected`, which has not been traced.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
 - By reading of the RTL of change 6: when the maintenance queue is full,
