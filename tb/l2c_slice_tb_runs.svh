@@ -2822,6 +2822,247 @@
     read_back('{line});
   endtask
 
+  // A write hit on a clean line with a two-bit error in the other beat of its row, while
+  // corrected reads of ten other rows keep the maintenance queue full. The write's offset is
+  // counted in edges from the first requests of the burst, which both ports make at one edge.
+  localparam int QUEUE_ROWS = 10;
+
+  task automatic queue_full_write(int offset);
+    bit [35:0]  line = at(24'h676201 + offset, 101);
+    bit [35:0]  target = line | 36'h20;
+    bit [127:0] data = random_data();
+    bit [15:0]  strobe = 16'h3cc3;
+    bit [35:0]  rows[$];
+    bit [35:0]  requests [2][$];
+    int         tickets [2][$];
+    int         write_ticket;
+    string      what = $sformatf("write hit on a broken clean row with the maintenance queue full, offset %0d", offset);
+    bit [127:0] value;
+    bit [31:0]  where;
+    bit [31:0]  info;
+    bit [31:0]  count;
+    bit         error;
+    bit [7:0]   mask;
+    bit [7:0]   after;
+    longint     first;
+    longint     accepted;
+    int         corrections = 0;
+    int         reads;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    allow_corrected = 1;
+
+    // one-bit flips in word 0 of ten rows
+    for (int k = 0; k < QUEUE_ROWS; k++) begin
+      bit [35:0] row = at(24'h6780 + k, 102 + k);
+      rows.push_back(row);
+      arm_injection(row, TARGET_DATA, 0, 17, 0);
+      expect_normal(k % 2, row | 36'h20, what);
+      expect_injected(what);
+    end
+
+    // two-bit flip in word 3 of the line's half 1
+    arm_injection(target, TARGET_DATA, 1, 200, 230);
+    expect_normal(0, line, what);
+    expect_injected(what);
+    empty_log();
+    retire_mask(mask);
+    reads = memory.reads_seen;
+
+    // burst
+    foreach (rows[k]) begin
+      requests[0].push_back(rows[k]);
+      requests[1].push_back(rows[QUEUE_ROWS - 1 - k]);
+    end
+    foreach (requests[0][k])
+      tickets[0].push_back(push(0, requests[0][k]));
+    foreach (requests[1][k]) begin
+      if (k == offset)
+        write_ticket = push(1, target, 1, data, strobe);
+      tickets[1].push_back(push(1, requests[1][k]));
+    end
+
+    result(1, write_ticket, value, error);
+    first    = port0.accepted_at(tickets[0][0]) < port1.accepted_at(tickets[1][0])
+             ? port0.accepted_at(tickets[0][0]) : port1.accepted_at(tickets[1][0]);
+    accepted = port1.accepted_at(write_ticket);
+    if (error !== 1'b0)
+      report($sformatf("%s: write of %h accepted at edge %0d, %0d edges after the burst's first requests, answered at edge %0d with rsp_error; the line was clean",
+                       what, target, accepted, accepted - first, port1.results[write_ticket].answered));
+    drain();
+    settle(20);
+    expect_fault(1, 0, what);
+
+    // events of the burst
+    retire_mask(after);
+    if (ones(after) != ones(mask) + 1 || (after & mask) != mask)
+      report($sformatf("%s: retire mask %h, was %h; expected the way of %h retired", what, after, mask, line));
+    if (memory.reads_seen == reads || memory.last_read_line != line[35:6])
+      report($sformatf("%s: line %h not read again from the memory (%0d reads since the burst)", what, line,
+                       memory.reads_seen - reads));
+
+    // The log keeps the first correction, so the write's row is one more error lost than the
+    // corrections counted
+    for (int way = 0; way < 8; way++) begin
+      register_read(REG_CORR_COUNT + 8'(way), count);
+      corrections += count[7:0];
+    end
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    if (!where[31] || info[23:16] != corrections)
+      report($sformatf("%s: log valid %0d with %0d errors lost after %0d counted corrections; expected the corrections and one uncorrectable row, all but the first lost",
+                       what, where[31], info[23:16], corrections));
+    empty_log();
+
+    // the write made on the refetched line
+    read(0, target, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, target, error, value, data, strobe));
+    read_back('{line});
+    settle(20);
+    $display("case queue_full_write: offset %0d, write accepted %0d edges after the first requests, %0d corrections",
+             offset, accepted - first, corrections);
+  endtask
+
+  // A write hit on a clean line whose broken row the scrubber has just found, so that the
+  // scrubber's row check reads the entry between the write's dirty bit and the drop that
+  // clears it. Row {set, 1} of way 0 is read in interval (2 set + 1) 8 of the walk, which
+  // starts with the sweep, about 240 cycles before the ports open. The lead is counted back
+  // from that interval as reckoned from the opening.
+  task automatic scrub_check_at_write(int lead);
+    int         set;
+    bit [35:0]  line;
+    bit [35:0]  target;
+    bit [127:0] data = random_data();
+    bit [15:0]  strobe = 16'hff00;
+    string      what = $sformatf("write hit %0d cycles ahead of the scrubber's row check of its broken clean row", lead);
+    bit [127:0] value;
+    bit         error;
+    bit [7:0]   mask;
+    bit [7:0]   after;
+    longint     due;
+    int         way;
+    int         reads;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    set    = scrub_ahead(8);
+    line   = at(24'h6790 + lead, set);
+    target = line | 36'h20;
+    arm_injection(target, TARGET_DATA, 1, 200, 230);
+    expect_normal(0, line, what);
+    expect_injected(what);
+    empty_log();
+    retire_mask(mask);
+    reads = memory.reads_seen;
+    register_write(REG_CONTROL, 32'h0000_0001);
+
+    due = open_at + 16 * (2 * set + 1) * 8 - lead;
+    if (cycle >= due)
+      report($sformatf("%s: set-up ended at cycle %0d, after the write was due at %0d", what, cycle, due));
+    while (cycle < due)
+      next_edge();
+    write(1, target, data, strobe, error);
+    if (error !== 1'b0)
+      report($sformatf("%s: write of %h got rsp_error; the line was clean", what, target));
+    settle(20);
+    expect_fault(1, 0, what);
+    register_write(REG_CONTROL, 32'h0000_0000);
+
+    expect_log(target, CAUSE_DATA_UNCORRECTABLE, 1, way, what);
+    retire_mask(after);
+    if (after != (mask | (8'h1 << way)))
+      report($sformatf("%s: retire mask %h, was %h, error logged in way %0d", what, after, mask, way));
+    if (memory.reads_seen == reads)
+      report($sformatf("%s: line %h not read again from the memory", what, line));
+    read(0, target, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, target, error, value, data, strobe));
+    read_back('{line});
+    settle(20);
+  endtask
+
+  // The scrubber's tag check of a set must come within one pass while read hits of both ports
+  // take every lookup slot. The twelve lines sit in one way. The first line of a fresh set goes
+  // to way 0 and the second to way 4.
+  localparam int SCRUB_BOUND = 36000;
+  localparam int BUSY_LINES  = 12;
+
+  task automatic scrub_tags_busy(int way);
+    bit [35:0]  lines[$];
+    bit [35:0]  fillers[$];
+    bit [35:0]  marked;
+    string      what = $sformatf("scrubber tag check under read hits in way %0d", way);
+    bit [31:0]  data;
+    bit         error;
+    bit         streaming;
+    bit         seen;
+    int         set;
+    int         found;
+    int         logged_way;
+    longint     enabled_at;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    for (int k = 0; k < BUSY_LINES; k++) begin
+      lines.push_back(at(24'h5c00 + k, 10 + k));
+      fillers.push_back(at(24'h5c80 + k, 10 + k));
+    end
+    if (way == 4)
+      load(fillers);
+    load(lines);
+
+    // one-bit flip in the entry, made by the write's dirty bit
+    set = scrub_ahead(6);
+    while (set >= 10 && set < 10 + BUSY_LINES)
+      set = (set + 1) % 128;
+    marked = at(24'h5d00, set);
+    expect_normal(0, marked, what);
+    arm_injection(marked, TARGET_TAG, 0, 9, 0);
+    write(1, marked | 36'h10, random_data(), 16'h0ff0, error);
+    expect_injected(what);
+    register_read(REG_ERR_ADDR, data);
+    if (data[31])
+      report($sformatf("%s: log not empty before the scrubber is enabled", what));
+
+    // hits in every slot, then the scrubber on
+    allow_corrected = 1;
+    streaming       = 1;
+    fork
+      while (streaming) begin
+        next_edge();
+        for (int port = 0; port < 2; port++)
+          while (queued(port) < 4)
+            void'(push(port, lines[$urandom_range(BUSY_LINES - 1)] | (36'($urandom_range(3)) << 4)));
+      end
+      begin
+        register_write(REG_CONTROL, 32'h0000_0001);
+        enabled_at = cycle;
+        while (fault_corrected !== 1'b1 && cycle - enabled_at < SCRUB_BOUND)
+          next_edge();
+        seen      = fault_corrected === 1'b1;
+        found     = int'(cycle - enabled_at);
+        streaming = 0;
+      end
+    join
+    drain();
+    settle(20);
+
+    if (!seen) begin
+      report($sformatf("%s: one-bit flip in the tag entry of %h (set %0d) not found within %0d cycles of CONTROL[0] set; fault_corrected is 0",
+                       what, marked, set, SCRUB_BOUND));
+    end else begin
+      expect_log(marked, CAUSE_TAG_CORRECTED, 2, logged_way, what);
+      expect_register(REG_CORR_COUNT + 8'(logged_way), 1, 32'hff, {what, ", count of the entry's way"});
+    end
+    empty_log();
+    $display("case scrub_tags_busy: lines in way %0d, entry of set %0d found %0d cycles after CONTROL[0] set",
+             way, set, found);
+  endtask
+
   task automatic run_hazards();
     string scenario = "all";
 
@@ -2842,4 +3083,14 @@
     end
     if (scenario inside {"all", "tag_drop"})
       tag_flip_at_drop();
+    if (scenario inside {"all", "queue_full_write"}) begin
+      for (int offset = 2; offset <= 6; offset++)
+        queue_full_write(offset);
+      scrub_check_at_write(224);
+      scrub_check_at_write(240);
+    end
+    if (scenario inside {"all", "scrub_tags_busy"}) begin
+      scrub_tags_busy(4);
+      scrub_tags_busy(0);
+    end
   endtask
