@@ -1508,20 +1508,30 @@ Change  What changed                                Reason
                                                     013c01180 held, so the drop's invalid entry
                                                     took the flip".
 10      The clearing drop of a failed write hit     Bench run ``hazards``, case
-        waits in a drop register of two entries,    ``queue_full_write``: "write hit to clean line
-        which the arbiter serves ahead of the       0cec403940 with a full maintenance queue
-        maintenance queue. Row checks are held in   answered with rsp_error and
-        A from the write until two cycles after     fault_uncorrectable; line not read again from
-        the drop's grant (section 6.2).             the memory".
+        waits in a drop register of two entries,    ``queue_full_write``: "write hit on a broken
+        which the arbiter serves ahead of the       clean row with the maintenance queue full,
+        maintenance queue. Row checks are held in   offset 3: write of cec409960 accepted at edge
+        A from the write until two cycles after     46472, 3 edges after the burst's first
+        the drop's grant (section 6.2).             requests, answered at edge 46488 with
+                                                    rsp_error; the line was clean"; "line
+                                                    cec409940 not read again from the memory";
+                                                    "write hit 240 cycles ahead of the
+                                                    scrubber's row check of its broken clean
+                                                    row: fault_uncorrectable is 1, expected 0".
 11      The scrubber's tag check of each set        Bench run ``hazards``, case
-        enters the maintenance queue and takes its  ``scrub_tags_busy``: "tag entry of set S with
-        round-robin turn, instead of waiting for a  one flipped bit not logged 40,000 cycles after
-        slot that no requester wants. The walk      CONTROL = 0x0001 under read hits at every edge
-        stays on the first row of each set until    of both ports".
-        the check is queued, whether or not way 0
+        enters the maintenance queue and takes its  ``scrub_tags_busy``: "scrubber tag check
+        round-robin turn, instead of waiting for a  under read hits in way 4: one-bit flip in the
+        slot that no requester wants. The walk      tag entry of 00ba00580 (set 22) not found
+        stays on the first row of each set until    within 36000 cycles of CONTROL[0] set;
+        the check is queued, whether or not way 0   fault_corrected is 0", and the same in way 0.
         is in use, and the tag macro address no
         longer selects a scrubber request
         (sections 4.7 and 7).
+12      The memory port chooses its next request    Sign-off extraction of run F23, timed at
+        and the data to load from registers and     SS: ``mem_req_ready`` reached
+        requests alone, and ``mem_req_ready``       ``u_mem_port.mem_req_addr[21]`` through nine
+        joins only the last gate of the request     cells, slack -10.0 ps, after change 5 had
+        register's enable.                          rearranged the enable logic.
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and
