@@ -5,10 +5,12 @@
 # The stage reads the finished database and its extraction, which is the
 # sign-off's own (the same rules and via resistances; run F17's two SPEF
 # files differ only in their date and divider), into the slow, typical and
-# fast corners. It mends the clock slew at the typical corner and hold at
-# every corner, moves only new and resized cells, routes again only the nets whose pins
-# changed and the nets of the router's last faults, extracts again and
-# compares every endpoint's slack with its slack before the stage.
+# fast corners. It mends the clock slew at the typical corner, delays the
+# clock of tag macros that miss setup at their inputs, swaps threshold
+# voltages for setup at the slow corner and mends hold at every corner. It moves only new and
+# resized cells, routes again only the nets whose pins changed and the
+# nets of the router's last faults, extracts again and compares every
+# endpoint's slack with its slack before the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
@@ -30,8 +32,15 @@ proc report_figures {state} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Pins of every signal net, each with the master, location and orientation
-# of its instance
+# A master's name without its threshold-voltage flavour. The flavours of a
+# cell share outline and pins, so a swap between them keeps the routing.
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
+  return $name
+}
+
+# Pins of every signal net, each with the footprint, location and
+# orientation of its instance
 proc net_pins {block} {
   set pins_of {}
   foreach net [$block getNets] {
@@ -41,7 +50,7 @@ proc net_pins {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] \
                       {*}[$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
@@ -170,7 +179,7 @@ report_figures "Repair constraints (inputs 10 ps later for setup, 8 ps earlier f
 
 set masters_before {}
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [footprint [$inst getMaster]]
 }
 
 # --------------------------------------------------------------
@@ -277,10 +286,79 @@ dict for {driver_name pin_names} $by_driver {
 }
 utl::info FLW 813 "$clock_fixes clock drivers changed for the slew at the typical corner."
 
-# No slew or setup repair here. The nets that it changes are routed again
-# below M6, and on run F22 its slew buffers left long M4 and M5 wires
-# behind weak drivers: setup at SS fell from -32.6 to -212.6 ps
-# (u_datapath.payload_q[250], 721 ps of slew at an AO21x1 driving 45 fF).
+# --------------------------------------------------------------
+#  Tag macro clock
+# --------------------------------------------------------------
+
+# The tag macros' read paths have over 200 ps of setup slack at the slow
+# corner, while their address inputs miss it (run F23: -34.0 ps from
+# u_port1.candidate[4] to u_tag_ram1 addr_in[5], with the macro clocked
+# 104 ps ahead of the mean register arrival and its read paths at
+# +224 ps). The tree stage sets the macros' lead on placement estimates,
+# which on F23 put all four at 67 ps. Here, on the extraction, a tag macro
+# whose inputs miss setup gets a buffer at its clock pin, one a round,
+# while its read paths keep 80 ps and its address and enable inputs keep
+# 20 ps of hold at the fast corner, so that no hold buffer lands on the
+# address paths. The write data inputs come straight from registers with
+# ample setup slack, and the hold pass below mends them. The buffers go
+# between the macro's own clock buffer and its pin, so that the long group
+# net keeps its wiring: on trial E5 they went ahead of that buffer, the
+# group net was routed again below M6, and the fast corner came out 8 ps
+# later than this session's estimate, which left write data hold at
+# -15.5 ps.
+proc worst_pin_slack {pins property} {
+  # Pin properties are in ps, a path's slack in seconds
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc read_path_slack {macro} {
+  set paths [find_timing_paths -from [get_pins $macro/clk] -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} { return 1e9 }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tag_delays 0
+foreach macro {u_tag_ram0.u_macro u_tag_ram1.u_macro u_tag_ram2.u_macro u_tag_ram3.u_macro} {
+  set inputs [get_pins -quiet "$macro/addr_in* $macro/wd_in* $macro/ce_in $macro/we_in $macro/w_mask_in*"]
+  set controls [get_pins -quiet "$macro/addr_in* $macro/ce_in $macro/we_in"]
+  set clock_pin [sta::sta_to_db_pin [get_pins $macro/clk]]
+  set box [$clock_pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  for {set round 0} {$round < 5} {incr round} {
+    set setup [worst_pin_slack $inputs slack_max]
+    set hold [worst_pin_slack $controls slack_min]
+    set read [read_path_slack $macro]
+    utl::info FLW 816 [format "%s: inputs %.1f ps of setup, address %.1f ps of hold, read paths %.1f ps of setup." \
+      $macro $setup $hold $read]
+    if {$setup >= 5.0 || $read < 80.0 || $hold < 20.0} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins $macro/clk] -location $location \
+      -buffer_name clock_tag_delay_buf -net_name clock_tag_delay
+    incr tag_delays
+  }
+}
+utl::info FLW 817 "$tag_delays delay buffers at the tag macros' clock pins."
+
+# --------------------------------------------------------------
+#  Setup
+# --------------------------------------------------------------
+
+# Setup at the slow corner by threshold-voltage swaps alone. A swap keeps
+# the cell's outline and pins, so its nets keep their wiring. Sizing and
+# new buffers change pins, and the nets that they change are routed again
+# below M6: on trial E5 an inverter sized up on the worst path took its
+# input net from 4.5 to 10.9 fF once rerouted (+33 ps at u_port1.candidate[4]),
+# and on run F22 the slew buffers left long M4 and M5 wires behind weak
+# drivers (setup at SS from -32.6 to -212.6 ps). The margin of 10 ps covers
+# the neighbours of rerouted nets (run E4: up to 2.9 ps).
+log_cmd repair_timing -setup -setup_margin 10 -sequence vt_swap -verbose
 
 # Hold at every corner, with 10 ps for the rerouted wires and the new
 # buffers' own wiring.
@@ -290,8 +368,9 @@ log_cmd repair_timing -hold -hold_margin 10 -verbose
 #  Legalisation
 # --------------------------------------------------------------
 
-# Cells that the repair left as they were are locked, so that only new and
-# resized cells move and the routing of the rest stays valid.
+# Cells that the repair left as they were, or swapped to another flavour
+# only, are locked, so that only new and resized cells move and the
+# routing of the rest stays valid.
 set held {}
 set added 0
 set resized 0
@@ -299,7 +378,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $masters_before $name] ne [footprint [$inst getMaster]]} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
