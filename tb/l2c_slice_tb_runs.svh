@@ -35,6 +35,11 @@
     end
   endtask
 
+  // Lookup slots that the scrubber's tag checks can take in a window, one in every 256 cycles
+  function automatic int check_slots(int window);
+    return (window + 255) / 256;
+  endfunction
+
   // Reads every beat of the port's outstanding line count at a steady rate and counts the other port's responses
   task automatic stream_hits(int port, bit [35:0] lines[$], int duration, int skip, output int counted, output int window);
     int     earlier;
@@ -183,11 +188,14 @@
       report($sformatf("hit latency %0d above the bound of %0d", worst, LATENCY_BOUND));
     $display("FIGURE hit_latency_cycles %0d", worst);
 
-    // both ports streaming read hits
-    begin
+    // both ports streaming read hits, scrubber enabled, then disabled
+    for (int scrub = 1; scrub >= 0; scrub--) begin
       int earlier;
       int skip = 300;
       int duration = 3300;
+      int bound;
+      if (scrub == 0)
+        register_write(REG_CONTROL, CONTROL_RESET & ~32'h1);
       for (int k = 0; k < duration; k++) begin
         @(posedge clk);
         #0.1;
@@ -199,18 +207,29 @@
       end
       counted = responses[0] + responses[1] - earlier;
       window  = duration - 1 - skip;
-      bits    = 128.0 * counted / window;
-      $display("read hits: %0d responses in %0d cycles", counted, window);
-      $display("FIGURE read_hit_bits_per_cycle %0.2f", bits);
-      if (counted < window)
-        report($sformatf("read hits gave %0d responses in %0d cycles, specified one per cycle", counted, window));
+      bound   = window - scrub * check_slots(window);
+      if (scrub == 1) begin
+        bits = 128.0 * counted / window;
+        $display("read hits: %0d responses in %0d cycles", counted, window);
+        $display("FIGURE read_hit_bits_per_cycle %0.2f", bits);
+      end else begin
+        $display("read hits, scrubber disabled: %0d responses in %0d cycles", counted, window);
+      end
+      if (counted < bound)
+        report($sformatf("read hits gave %0d responses in %0d cycles with the scrubber %s, specified at least %0d",
+                         counted, window, scrub ? "enabled" : "disabled", bound));
+      drain();
     end
-    drain();
+    register_write(REG_CONTROL, CONTROL_RESET);
 
     // both ports streaming write hits, never to the row just written
-    begin
+    // A write needs two slots, so a scrubber check that falls between them costs a whole write.
+    for (int scrub = 1; scrub >= 0; scrub--) begin
       int earlier;
+      int bound;
       int next [2] = '{0, 0};
+      if (scrub == 0)
+        register_write(REG_CONTROL, CONTROL_RESET & ~32'h1);
       for (int k = 0; k < 600; k++) begin
         @(posedge clk);
         #0.1;
@@ -223,11 +242,14 @@
           earlier = responses[0] + responses[1];
       end
       counted = responses[0] + responses[1] - earlier;
-      $display("write hits: %0d responses in 499 cycles", counted);
-      if (2 * counted < 499 - 1)
-        report($sformatf("write hits gave %0d responses in 499 cycles, specified one every two cycles", counted));
+      bound   = (499 - 1) / 2 - scrub * check_slots(499);
+      $display("write hits, scrubber %s: %0d responses in 499 cycles", scrub ? "enabled" : "disabled", counted);
+      if (counted < bound)
+        report($sformatf("write hits gave %0d responses in 499 cycles with the scrubber %s, specified at least %0d",
+                         counted, scrub ? "enabled" : "disabled", bound));
+      drain();
     end
-    drain();
+    register_write(REG_CONTROL, CONTROL_RESET);
 
     // steady mixed traffic with back-pressure
     set_rates(85, 85);
@@ -527,8 +549,16 @@
     stream_hits(1, hot, 500, 100, counted, window);
     $display("hits under a miss: %0d responses in %0d cycles", counted, window);
     $display("FIGURE hit_under_miss_bits_per_cycle %0.2f", 128.0 * counted / window);
+    if (counted < window - check_slots(window))
+      report($sformatf("port 1 gave %0d hit responses in %0d cycles while port 0 waited on a refill, specified at least %0d",
+                       counted, window, window - check_slots(window)));
+    register_write(REG_CONTROL, CONTROL_RESET & ~32'h1);
+    stream_hits(1, hot, 500, 100, counted, window);
+    $display("hits under a miss, scrubber disabled: %0d responses in %0d cycles", counted, window);
     if (counted < window)
-      report($sformatf("port 1 gave %0d hit responses in %0d cycles while port 0 waited on a refill", counted, window));
+      report($sformatf("port 1 gave %0d hit responses in %0d cycles while port 0 waited on a refill with the scrubber disabled",
+                       counted, window));
+    register_write(REG_CONTROL, CONTROL_RESET);
     memory.hold_reads = 0;
     drain();
 
@@ -538,8 +568,9 @@
     void'(push(0, at(24'h8902, 92)));
     wait_cycles(30);
     stream_hits(1, hot, 400, 50, counted, window);
-    if (counted < window)
-      report($sformatf("port 1 gave %0d hit responses in %0d cycles while mem_req_ready was 0", counted, window));
+    if (counted < window - check_slots(window))
+      report($sformatf("port 1 gave %0d hit responses in %0d cycles while mem_req_ready was 0, specified at least %0d",
+                       counted, window, window - check_slots(window)));
     memory.req_ready_rate = 100;
     drain();
 
@@ -549,8 +580,9 @@
       void'(push(0, hot[k]));
     wait_cycles(40);
     stream_hits(1, hot, 400, 50, counted, window);
-    if (counted < window)
-      report($sformatf("port 1 gave %0d hit responses in %0d cycles while port 0 held rsp_ready low", counted, window));
+    if (counted < window - check_slots(window))
+      report($sformatf("port 1 gave %0d hit responses in %0d cycles while port 0 held rsp_ready low, specified at least %0d",
+                       counted, window, window - check_slots(window)));
     port0.ready_rate = 100;
     drain();
 
