@@ -1409,8 +1409,12 @@
             expect_injected("one-bit error left in a row before a reset of clk");
             marked.push_back(line);
           end
+      // The scrubber is enabled again only inside the reset. A walk that stopped at the first
+      // row of set 2 or 3 would otherwise read the marked rows before the sweep.
+      assert_clk_reset();
       register_write(REG_CONTROL, CONTROL_RESET);
-      clk_reset();
+      release_clk_reset();
+      wait_open();
       allow_corrected = 1;
       arm_injection(probe | 36'h20, TARGET_DATA, 0, 200, 0);
       expect_normal(0, probe, "read beside the row marked after the sweep");
