@@ -189,10 +189,11 @@ ports of every interface, in both modes and at every corner
 ---------------------------------------------
 
 The bench run ``hazards`` fails on the RTL of this release in each of the
-cases below. Changes 5 to 9 of section 17 of the *Gizycko-L2C Slice
-Specification* mend them, at commit 5fac80c and later. Their layout is
-run F23 (README), which has not been released, so release 1.0 is still
-built from commit ec45fe3.
+cases below. Changes 5 to 11 of section 17 of the *Gizycko-L2C Slice
+Specification* mend them, changes 5 to 9 at commit 5fac80c and later and
+changes 10 and 11 at commit 94e2a7d and later. Their layout is run F24
+(README), which has not been released, so release 1.0 is still built from
+commit ec45fe3.
 
 =====================================================  ==============================================
 Case                                                   Effect in release 1.0
@@ -209,4 +210,9 @@ edge                                                   disagree on a transfer; a
                                                        the drain can hang.
 A tag-target injection armed before the drop of a      The drop's invalid entry takes the injection.
 clean line
+A write hit on a clean line whose row holds an         As the second row, also with changes 5 to 9.
+uncorrectable word, while the maintenance queue is
+full
+A tag entry with a flipped bit in a set that no        The scrubber never checks the entry, so it is
+request reads, under read hits at every edge           not corrected or logged.
 =====================================================  ==============================================

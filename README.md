@@ -69,10 +69,10 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles (128 before change 11) | bench group, workload, on change 11 |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles; 128 with it disabled | C10 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F23 (`scripts/hit_latency.py`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C9b, C8b, C9c |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C9 (coverage group, RTL of changes 1 to 9) |
+| Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C10 (coverage group) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -34.0 ps over 51 endpoints, the address inputs of the tag macros behind port 1's arbitration candidate (sign-off, extracted) | F23 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
 | Hold at FF, 10 ps uncertainty | slack not negative | +7.1 ps, the worst at any corner (sign-off) | F23 |
@@ -190,12 +190,29 @@ Open (also in `signoff/pending`, with figures):
   and reads it on the next pass. A stream that keeps one way in use at every
   edge leaves rows of that way unread while the other ways are read at the
   normal rate, so a read in every 256 cycles holds.
-- The scrubber's tag checks take one lookup slot in every 256 cycles, so
-  with the scrubber enabled read hits sustain 127.5 bits per cycle (change
-  11). The bench's throughput checks still ask for one response in every
-  cycle with the scrubber enabled, and the runs `workload` and `misses`
-  fail on them. The run `resets` fails on change 11 with an unexpected
-  `fault_corrected`, which has not been traced.
+- Read hits sustain 127.49 bits per cycle in the workload, against the
+  specification's 128 (run C10). The scrubber's tag check of each set takes
+  one lookup slot in every 256 cycles (change 11), because the requirements
+  also give the scrubber at least one slot in every 256 cycles and, under
+  read hits at every edge, a set that no request reads can only be checked
+  in a slot taken from them. The bench checks 255 responses in every 256
+  cycles with the scrubber enabled and one in every cycle with it disabled
+  (interface section 3.5). The limit is listed in `signoff/pending` as one
+  that the requirements themselves rule out.
+- The bench case for a scrubber row check that meets the pending drop of a
+  failed write hit is timed from the walk of the RTL before change 11. The
+  walk now waits at each set's first row for its tag check, so the case no
+  longer reaches that race, and the row-check hold of change 10 has no
+  case that fails without it.
+- By reading of the RTL of changes 10 and 11: row checks are held after
+  every write hit to a clean line, also one that succeeds, so a long run of
+  such writes delays the maintenance queue; only port 1 writes in the bench
+  cases, so the second entry of the drop register is not known to be
+  exercised; a scrubber tag check that is replayed logs but neither
+  rewrites nor clears its set until the next pass; and the scrubber's input
+  to the maintenance queue has the lowest priority, so with the correction
+  threshold at 0 a hard fault read at full rate can keep the queue full and
+  hold the walk.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
 - By reading of the RTL: a write hit to a clean line that is cancelled
