@@ -3099,6 +3099,52 @@
              way, set, found);
   endtask
 
+  // Port 0's miss waits for the refill entry behind port 1's refill. Port 1's write hit on a
+  // clean line of the same set replays port 0's lookup as the entry ends, and port 1's next miss
+  // follows a few hits later. The entry is kept for the miss that waited, so port 0 answers first.
+  task automatic handover_after_replay(int variant, int ahead, int gap);
+    bit [35:0] hot[$];
+    bit [35:0] first  = at(24'h6a00 + variant, 10 + 3 * variant);
+    bit [35:0] waited = at(24'h6a40 + variant, 11 + 3 * variant);
+    bit [35:0] clean  = at(24'h6a80 + variant, 11 + 3 * variant);
+    bit [35:0] later  = at(24'h6ac0 + variant, 12 + 3 * variant);
+    string     what = $sformatf("refill entry handed over after a replay, %0d hits ahead of the write and %0d behind", ahead, gap);
+    int        reads;
+    int        waited_ticket;
+    int        later_ticket;
+
+    for (int k = 0; k < 4; k++)
+      hot.push_back(at(24'h6b00, 124 + k));
+    load(hot);
+    load('{clean});
+    settle(20);
+    reads = memory.reads_seen;
+    void'(push(1, first));
+    wait_until_reads(reads + 1, 200, what);
+    waited_ticket = push(0, waited);
+    for (int k = 0; k < ahead; k++)
+      void'(push(1, hot[k % 4]));
+    void'(push(1, clean | 36'h20, 1, random_data(), 16'hffff));
+    for (int k = 0; k < gap; k++)
+      void'(push(1, hot[(k + 1) % 4] | 36'h10));
+    later_ticket = push(1, later);
+    drain();
+    if (port0.results[waited_ticket].answered > port1.results[later_ticket].answered)
+      report($sformatf("%s: port 0's miss of %h, waiting when the entry ended, answered at edge %0d after port 1's later miss of %h at edge %0d",
+                       what, waited, port0.results[waited_ticket].answered, later, port1.results[later_ticket].answered));
+  endtask
+
+  task automatic handover_cases();
+    restart();
+    register_write(REG_CONTROL, CONTROL_RESET & ~32'h1);
+    set_memory(8, 8, 100, 100, 0);
+    handover_after_replay(0, 4, 3);
+    handover_after_replay(1, 4, 4);
+    handover_after_replay(2, 5, 2);
+    handover_after_replay(3, 5, 3);
+    register_write(REG_CONTROL, CONTROL_RESET);
+  endtask
+
   task automatic run_hazards();
     string scenario = "all";
 
@@ -3125,6 +3171,8 @@
       scrub_check_at_write(224);
       scrub_check_at_write(240);
     end
+    if (scenario inside {"all", "handover"})
+      handover_cases();
     if (scenario inside {"all", "scrub_tags_busy"}) begin
       scrub_tags_busy(4);
       scrub_tags_busy(0);
