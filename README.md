@@ -71,7 +71,7 @@ figures. Each figure names the run that gave it, from the table of runs in
 |---|---|---|---|
 | Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles; 128 with it disabled | C10 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F23 (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C9b, C8b, C9c |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C10b, C8b, C9c |
 | Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C10 (coverage group) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -34.0 ps over 51 endpoints, the address inputs of the tag macros behind port 1's arbitration candidate (sign-off, extracted) | F23 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
