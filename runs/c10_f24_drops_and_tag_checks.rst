@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 Runs C10, E5, E6 and F24: Clearing Drops, Tag Checks, Setup
-=========================================================
+===========================================================
 
 C10 is the sign-off command's function groups on commit 94e2a7d, which
 holds changes 10 to 12 of plan section 17 and two new cases of the bench
@@ -63,9 +63,9 @@ Three other runs follow the changes:
   The failing lookup was not traced in a waveform. The diagnosis rests on
   reading the walk and on the run passing with the change.
 
-------------
+-------------
 2. C10 result
-------------
+-------------
 
 C10 is two runs of the sign-off command on commit 94e2a7d, eight and six
 threads::
@@ -131,15 +131,15 @@ all four macros.
 E5 and E6 are ``make eco`` on a copy of F23's build folder, with the
 repair stage of the present flow and one earlier form:
 
-===  ======================================================  ========  ========  =======
-Run  Repair stage                                            Setup SS  Hold FF  Slew SS
-===  ======================================================  ========  ========  =======
-F23  hold and clock slew                                     -34.0     +7.1     58
-E5   delay buffers ahead of each macro's own clock buffer,   -23.8     -15.5    57
+===  =======================================================  ========  =======  =======
+Run  Repair stage                                             Setup SS  Hold FF  Slew SS
+===  =======================================================  ========  =======  =======
+F23  hold and clock slew                                      -34.0     +7.1     58
+E5   delay buffers ahead of each macro's own clock buffer,    -23.8     -15.5    57
      sizing and pin swaps for setup
-E6   delay buffers at each macro's clock pin, threshold-      -7.3     +5.1     56
+E6   delay buffers at each macro's clock pin, threshold-      -7.3      +5.1     56
      voltage swaps for setup
-===  ======================================================  ========  ========  =======
+===  =======================================================  ========  =======  =======
 
 F23's figures are the sign-off's. E5's and E6's are the stage's own, on
 its extraction after the detailed route, which before the stage read F23's
@@ -153,3 +153,102 @@ went from 4.5 to 10.9 fF: the flop's clock-to-output rose from 89.5 to
 on each other macro) and swapped 16 cells' threshold voltage, which keeps
 their routing. Its worst setup endpoints are ``u_mem_port.mem_req_addr``,
 which change 12 shortens.
+
+The sign-off's slack and electrical groups on E6's database
+(``--only slack,electrical``, four threads) read setup at SS -8.4 ps over
+29 endpoints (-0.13 ns), worst from ``mem_req_ready`` to
+``u_mem_port.mem_req_addr[21]``, hold +5.1 ps, and 56 pins over the slew
+limit at SS and 2 at TT, worst 501.4 ps at ``place16152/A``.
+
+--------------
+4. F24 layout
+--------------
+
+F24 is ``make eco THREADS=8`` of commit 3a258c4 in a clean clone with an
+empty build folder, then ``make signoff THREADS=8`` of commit 3dca5e1,
+which adds bench cases and documents only. The stages took 2.5 minutes for
+synthesis, 8.2 for global placement, 11.9 for the tree, 27.4 for global
+routing with no overflow, and 78 for detailed routing, which ended with 2
+markers. The repair stage took about 70 minutes, most of it in two
+detailed routes of the changed nets (the first stopped on two scan-enable
+pins without access, ``DRT-1231``, and the second routed to 1 marker).
+
+The flow's own figures at SS (plain SDC) before and after the repair
+stage::
+
+    [INFO FLW-0801] Before ECO, 6_final.spef, slow: worst setup -67.5 ps, worst hold 17.8 ps.
+    [INFO FLW-0801] Before ECO, 6_final.spef, fast: worst setup 196.8 ps, worst hold -31.7 ps.
+    [INFO FLW-0802] Before ECO, 6_final.spef: 26 setup and 63 hold endpoints, 88 slew and 0 load pins over the limit.
+    [INFO FLW-0817] 10 delay buffers at the tag macros' clock pins.
+    [INFO RSZ-0032] Inserted 256 hold buffers.
+    [INFO FLW-0801] After ECO, 7_eco.spef, slow: worst setup -27.0 ps, worst hold 30.2 ps.
+    [INFO FLW-0801] After ECO, 7_eco.spef, fast: worst setup 203.6 ps, worst hold -3.8 ps.
+    [INFO FLW-0802] After ECO, 7_eco.spef: 2 setup and 4 hold endpoints, 89 slew and 0 load pins over the limit.
+
+Before the stage the tag macros' address inputs missed by up to 67.5 ps
+(``u_tag_ram1``). The stage put four buffers at the clock pin of
+``u_tag_ram0``, five (its most) at ``u_tag_ram1``, none at ``u_tag_ram2``,
+whose address inputs had only 16.7 ps of hold at FF, and one at
+``u_tag_ram3``, and every tag macro input then met setup. The two endpoints
+left, ``u_mem_port.mem_req_wdata[14]`` and ``[114]`` (-27.0 and -8.9 ps),
+had over 20 ps before the stage. Each path now runs from ``mem_req_ready``
+through four of the stage's hold buffers (``hold33043`` on both, then
+``hold32323`` to ``hold32325`` and ``hold32150`` to ``hold32152``), which
+the hold pass put on the input's own short paths into those registers at
+FF, and the estimate on which it judged setup was 20 ps or more short of
+the extraction after routing. Change 12 shortened the input's paths at
+both ends of the window, so the same input now needs hold buffers that its
+setup cannot spare. The hold
+misses left are four write-data inputs of ``u_tag_ram1`` and ``u_tag_ram3``
+(-3.8 ps), behind the clock buffers of the same stage.
+
+The sign-off (``make signoff THREADS=8``, 46 minutes) read::
+
+    FAIL  routing      5 of 7 items passed, 2438 s
+            fail rules/Metal_Spacing/M3: 1 ... VSS and _27346_ at 193.345 181.980 um
+            fail rules/Metal_Spacing/M6: 18 ... _00097_ and clk_top_4 at 179.732 123.696 um,
+                 _02622_ and clk_top_6 at 193.856 176.816 um, clk_top_5 and net16458 at
+                 209.484 176.112 um and 15 more
+    FAIL  electrical   7 of 13 items passed, 419 s
+            fail slew/func/FF: 2 pins over; worst rebuffer22443/A 0.3283 ns (at most 0.32)
+            fail slew/func/SS: 89 pins over; worst place15725/A 0.479 ns (at most 0.32)
+            fail slew/func/TT: 3 pins over; worst u_bank_east/place18535/A 0.328 ns (at most 0.32)
+    FAIL  slack        39 of 42 items passed, 422 s
+            fail hold/func/FF: -0.003767 ns (at least 0), u_arbiter.tag_wdata[99]$_SDFF_PP0_/QN
+                 to u_tag_ram1.u_macro/wd_in[35]; 4 of 32285 endpoints miss, by 0.008093 ns in all
+            fail setup/func/SS: -0.027056 ns (at least 0), mem_req_ready to
+                 u_mem_port.mem_req_wdata[14]$_SDFFCE_PN0P_/D; 2 of 32291 endpoints miss,
+                 by 0.03605 ns in all
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail bench_read_hit_bits_per_cycle: 127.49 (at least 128)
+    SIGNOFF FAIL l2c_slice (not signed off): 24 passed; failed: routing, slack, electrical;
+      open: goals
+
+The shift-mode lines repeat the function-mode ones. The pending list in
+force was the one written for F23 with the goal's row of C10, so the new
+misses (hold at FF, slew at FF, M3) and the larger counts read FAIL; the
+list now holds F24's figures. Bench 16 of 16, gatesim 24 of 24, coverage
+3 of 3 and mutants 2 of 2 pass on the layout's RTL and netlists, with the
+mutants' survivors 14 and 98 alone. The static drop is 1.00% on VDD and
+1.39% on VSS (estimates), and the power at the workload 139.2 mW.
+
+================  ===============  ===============  ===============
+Figure            F21              F23              F24
+================  ===============  ===============  ===============
+Setup at SS       -17.3 ps, 45     -34.0 ps, 51     -27.1 ps, 2
+Setup TNS         -0.35 ns         -0.63 ns         -0.036 ns
+Hold at FF        -5.1 ps          +7.1 ps          -3.8 ps, 4
+Slew pins SS/TT   63 / 3           58 / 2           89 / 3 (2 at FF)
+Spacing faults    47 M6, 1 M7      2 M6             18 M6, 1 M3
+Drop VDD / VSS    \-               1.10% / 1.27%    1.00% / 1.39%
+================  ===============  ===============  ===============
+
+Three figures are worse than before the changes: setup's worst path
+against F21, hold, which F23 met, and the slew and spacing counts. The
+setup and hold misses come from the repair stage's judgment on estimates
+of the nets it changes, the slew count from the placement of the new
+netlist (88 pins before the stage), and the spacing faults from its
+route beside the trunk. The next steps are a second round of the repair
+stage on F24's database that times its hold buffers on the extraction,
+and keeping the rerouted nets of the trunk corridor off M6. Neither was
+run.

@@ -85,6 +85,11 @@ C9b    C9 in CI, mutants           function only   \-       \-           \-     
 C9c    survivor 97 proof           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
 F22    changes 5 to 9              repair, part    -212.6   -6.27        6.0       0         \-     \-              `c9_f22_hazards.rst`_
 F23    F22, hold-only repair       GDS, sign-off   -34.0    -0.63        7.1       0         2      39,222          `c9_f22_hazards.rst`_
+C10    changes 10 to 12            function only   \-       \-           \-        \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
+C10b   C10, survivor 110 case      function only   \-       \-           \-        \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
+E5     F23, macro clock, sizing    repair          -23.8    \-           -15.5     \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
+E6     F23, pin delays, Vt swaps   repair, slack   -8.4     -0.13        5.1       \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
+F24    changes 10 to 12, repair    GDS, sign-off   -27.1    -0.04        -3.8      0         19     39,244          `c10_f24_drops_and_tag_checks.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -137,7 +142,10 @@ as the sign-off's slack group read it before the run was stopped (setup at
 SS and its total), with the repair stage's own hold figure at FF; its DRC
 group had not finished. F23, ``make signoff`` of ec6fae7 from a copy of
 F22's build (every stage before the repair stage kept by its stamps), is
-given as F21 is.
+given as F21 is. E5 is given by the repair stage's own figures on its
+extraction after routing, setup at SS and hold at FF. E6 is given as the
+sign-off's slack group read it (``--only slack,electrical``). F24 is given
+as F21 is.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
@@ -180,3 +188,4 @@ given as F21 is.
 .. _t3_port_hold_margin.rst: t3_port_hold_margin.rst
 .. _f18_release.rst: f18_release.rst
 .. _e3_e4_eco_stage.rst: e3_e4_eco_stage.rst
+.. _c10_f24_drops_and_tag_checks.rst: c10_f24_drops_and_tag_checks.rst

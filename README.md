@@ -12,24 +12,23 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
 and the outline is fixed from its synthesis. Twelve changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The present
-layout is run F23 (`runs/c9_f22_hazards.rst`), `make signoff` of commit
-`ec6fae7`, whose flow inputs the head still holds. Its RTL has changes 1
-to 9, and changes 10 to 12 have not been laid out. It runs the
-repair stage on the finished layout, which mends hold and clock slew,
-before the sign-off. The sign-off
-command read SIGNOFF FAIL on F23 with the pending list of F21: 25 groups
-pass, electrical is open on its rows, and slack and routing failed also
-because F21's rows for hold at FF and M7 spacing matched nothing there
-(those rows are removed). F23 misses on setup at SS (-34.0 ps over 51
-endpoints), signal slew on 58 pins at SS and 2 at TT, and two M6 spacing
-faults beside the clock trunk. Hold passes at every corner. The project's
-clock report misses on insertion at SS (370.0 ps) and on skew (92.2 and
-90.7 ps). Every miss stands in `signoff/pending`.
+layout is run F24 (`runs/c10_f24_drops_and_tag_checks.rst`), `make signoff`
+of commit `3dca5e1`, whose flow inputs and RTL the head still holds. It
+runs the repair stage on the finished layout before the sign-off, which
+mends clock slew, puts delay buffers at the clock pins of tag macros whose
+inputs miss setup, swaps threshold voltages for setup and mends hold. The
+sign-off command read SIGNOFF FAIL on F24. F24 misses on setup at SS
+(-27.1 ps over 2 endpoints), hold at FF (-3.8 ps over 4 endpoints),
+signal slew on 89 pins at SS, 3 at TT and 2 at FF, 18 M6 spacing faults
+beside the clock trunk and one on M3, and the
+read-hit throughput goal (127.49 against 128 bits per cycle). The project's
+clock report misses on insertion at SS (372.8 ps) and on skew (102.5 and
+95.5 ps). Every miss stands in `signoff/pending`.
 
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
-has the five defects that changes 5 to 9 mend (release notes, section 7),
-so F23 replaces it as the layout of this repository; F23 has not been
+has the seven defects that changes 5 to 11 mend (release notes, section
+7), so F24 replaces it as the layout of this repository; F24 has not been
 released. `make views` builds the hand-off views from the signed database
 (the repair stage's `eco` flow variant) and the sign-off extraction into
 `build/views/`: GDS, LEF abstract, the gate-level netlist, the SPEF of each
@@ -39,9 +38,9 @@ compares them with the final database; on F23 it passes, with the timing
 models within 0.38 ps of the block at the 97 sampled ports. The release
 notes of 1.0 are `doc/release_notes.rst`.
 
-<img src="runs/images/f23_final.png" alt="Routed l2c_slice, run F23" width="480">
+<img src="runs/images/f24_final.png" alt="Routed l2c_slice, run F24" width="480">
 
-The picture shows the final database of run F23 (the repair stage's): data
+The picture shows the final database of run F24 (the repair stage's): data
 macros in blue, check macros in green, tag macros in violet, and the
 placement regions (the main tag pipeline at the north edge, the checker
 copy at the south end of the spine, the datapath's execute stage between
@@ -50,16 +49,16 @@ framed in red and orange in turn, with their members in the frame's
 colour. It was drawn by `flow/layout_image.py`.
 
 The clock tree and the static drop of the same run lie beside it in
-`runs/images` (`f23_clock_tree.png`, `f23_drop_map.png`), drawn by the two
-scripts of `make images` from F23's final database and its sign-off folder.
+`runs/images` (`f24_clock_tree.png`, `f24_drop_map.png`), drawn by the two
+scripts of `make images` from F24's final database and its sign-off folder.
 `scripts/clock_tree_image.py` draws each level of the `clk` tree in its own
 colour along its routed wires, from the trunk to the leaf buffers and
 clock-gate copies, with the registers they clock. `scripts/drop_map_image.py`
 draws the worst node of each 2 um bin of both supply nets from the sign-off's
-node voltages, in % of 0.7 V, and marks the worst node of each net. In F23
-the worst node is the clock buffer `clk_macro_tag_tap_buf` on VDD (1.10%)
-and the tag macro `u_tag_ram1` on VSS (1.27%). These figures rest on the
-macro power of the typical-only views, so they are estimates.
+node voltages, in % of 0.7 V, and marks the worst node of each net. In F24
+the worst node is the tag macro clock buffer `clock_tag_delay_buf32093` on
+VDD (1.00%) and the buffer `place16190` on VSS (1.39%). These figures rest
+on the macro power of the typical-only views, so they are estimates.
 
 ## Targets and results
 
@@ -70,23 +69,23 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles; 128 with it disabled | C10 (bench group), workload |
-| Hit latency, request to first data | at most 7 cycles | 6 | F23 (`scripts/hit_latency.py`) |
+| Hit latency, request to first data | at most 7 cycles | 6 | F24 (`scripts/hit_latency.py`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C10b, C8b, C9c |
 | Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C10 (coverage group) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -34.0 ps over 51 endpoints, the address inputs of the tag macros behind port 1's arbitration candidate (sign-off, extracted) | F23 |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -27.1 ps over 2 endpoints (-0.036 ns), `mem_req_ready` to two `mem_req_wdata` registers through the repair stage's hold buffers (sign-off, extracted) | F24 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
-| Hold at FF, 10 ps uncertainty | slack not negative | +7.1 ps, the worst at any corner (sign-off) | F23 |
-| Insertion delay from the corner pin | at most 350 ps | 370.0 ps at SS, 287.6 ps at FF (sign-off extraction) | F23 (`scripts/clock_report.tcl`) |
-| Skew across flip-flops | at most 80 ps | 92.2 ps at SS, 90.7 ps at FF (sign-off extraction) | F23 (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 5.7% | F23 (`scripts/clock_report.tcl`) |
-| Static IR drop per rail | at most 2% | 1.10% on VDD, 1.27% on VSS (sign-off, estimate: macro power from the typical-only views) | F23 |
-| SLVT cells | at most 25% | 11.4% of 85,686 cells | F23 (`scripts/slvt_share.py`) |
+| Hold at FF, 10 ps uncertainty | slack not negative | -3.8 ps over 4 endpoints, write-data inputs of two tag macros (sign-off) | F24 |
+| Insertion delay from the corner pin | at most 350 ps | 372.8 ps at SS, 287.5 ps at FF (sign-off extraction) | F24 (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 102.5 ps at SS, 95.5 ps at FF (sign-off extraction) | F24 (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 5.6% | F24 (`scripts/clock_report.tcl`) |
+| Static IR drop per rail | at most 2% | 1.00% on VDD, 1.39% on VSS (sign-off, estimate: macro power from the typical-only views) | F24 |
+| SLVT cells | at most 25% | 13.0% of 85,765 cells | F24 (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.9% at global placement | F3, CI |
-| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F23 (goals group) |
-| Planned size | about 50,000 cells | 70,608 synthesised cells | F23 (size group) |
+| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F24 (goals group) |
+| Planned size | about 50,000 cells | 70,872 synthesised cells | F24 (size group) |
 | Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C3, lockstep |
 | Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C3, errors |
-| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F23 |
+| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F24 |
 
 ## Status
 
@@ -100,30 +99,28 @@ Closed:
   under five minutes, with seven broken variants that they reject. The
   pipeline model writes at the RTL's edges (n+4 and n+6).
 - The RTL, frozen at `5af7020` with changes 1 to 12 of plan section 17, and
-  the self-checking testbench with twelve runs. The
+  the self-checking testbench with twelve runs, all of which pass. The
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
-  run `hazards` holds one case for each defect that changes 5 to 9 mend,
-  and each case failed on the RTL before them (run C9). The sign-off
-  command's coverage group measures 99.8% of lines and 98.5% of branches
-  on the RTL of changes 1 to 9 (run C9), and its mutants group catches 29 of 30
-  mutants and 19 of 20 in control logic (run C9b). Yosys
-  proofs in `tests/test_mutant_proofs.py` show that neither survivor
-  changes a port (runs C8b and C9c).
+  run `hazards` holds one case for each defect that changes 5 to 11 mend,
+  and each case failed on the RTL before its change (runs C9 and C10). The
+  sign-off command's coverage group measures 99.8% of lines and 98.5% of
+  branches (run C10), and its mutants group catches 29 of 30 mutants and
+  19 of 20 in control logic (runs C10b and F24). Yosys proofs in
+  `tests/test_mutant_proofs.py` show that neither survivor changes a port
+  (runs C8b and C9c).
 - Constraints of both modes, full scan in eight chains, swapped and
   stitched by the flow's own scripts, and the outline fixed from the frozen
   RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
 - Routing to GDS with the repair stage on the finished layout
-  (`flow/eco.tcl`, `flow/eco_route.tcl`) as a step of `make signoff`. The
-  stage mends hold and clock slew only (run F23). On F23 the sign-off
-  command's groups lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
-  drc, lvs, parasitics, corners, clocks, sdc, constrained, exceptions and
-  goals pass (clock-pin slew at TT 53.1 ps, port skew 43.7 ps at SS), hold
-  passes at every corner, and `runs/signoff.csv` holds F23's figures. The
-  scan shift simulation, the four-state check, the SLVT share (11.4%),
-  the hit-latency bound and the floorplan check pass on F23's final
-  database; the clock report fails (below).
+  (`flow/eco.tcl`, `flow/eco_route.tcl`) as a step of `make signoff`. On
+  F24 the sign-off command's groups lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+  power, ir, drc, lvs, parasitics, corners, clocks, sdc, constrained and
+  exceptions pass, and `runs/signoff.csv` holds F24's figures. The scan
+  shift simulation, the four-state check, the SLVT share (13.0%), the
+  hit-latency bound and the floorplan check pass on F24's final database;
+  the clock report fails (below).
 - The clock tree is built by `flow/cts.tcl` in four levels under the tap,
   with each clock gate copied to its register clusters, and the macros on
   taps of their own.
@@ -136,46 +133,49 @@ Closed:
   after the tree (run F12).
 - The tag regions keep their members and no other cell through the flow
   (`flow/regions.tcl`), the repair stage on the finished layout too, and
-  `scripts/check_floorplan.py` passes on F23's final database.
+  `scripts/check_floorplan.py` passes on F24's final database.
 - The hand-off views (`make views`): GDS, LEF abstract with the M8 and M9
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
   an early timing model for each mode and corner, in `build/views/`.
   `make views-check` compares them with the final database and passes on
   F23's, with the models within 0.38 ps of the block at the 97 sampled
   ports (integration notes, section 7).
-- Static drop within 2% per rail: 1.10% on VDD and 1.27% on VSS in F23
+- Static drop within 2% per rail: 1.00% on VDD and 1.39% on VSS in F24
   (estimate on the typical-only macro views); the DRC deck finds no
-  judged marker on F23.
+  judged marker on F24.
 - `flow/post_cts.tcl` moves the `ring_clk` leaf buffers that stand across
   the west bank's inner column from their registers to those registers.
 
 Open (also in `signoff/pending`, with figures):
-- Setup at SS misses by 34.0 ps over 51 endpoints in F23 (-0.63 ns in
-  all), at the address inputs of the tag macros behind port 1's
-  arbitration candidate, the path that F17 missed by 24.0 ps. In F21 the
-  repair stage's setup pass had sized these paths; in F23 the stage mends
-  hold only, because on F22 its slew and setup passes took setup at SS
-  from -32.6 to -212.6 ps through long rerouted nets
-  (`runs/c9_f22_hazards.rst`, section 4). A setup pass by sizing alone,
-  without the slew repair, has not been tried on this layout. The tree
-  stage of changes 5 to 9 reads 11 ps worse than that of the RTL before
-  them (control run on 38de071), so part of the loss is in the RTL.
-- 58 pins exceed the slew limit at SS and 2 at TT in F23, worst 496.3 ps
-  at `place16152/A`, on nets of buffers that the flow inserted at
-  placement (F21: 63 and 3, worst 519.7 ps).
-- The sign-off finds two M6 spacing faults in F23 between the trunk net
-  `clk_top_6` and the nets `u_datapath.payload[16]` and `payload[48]`,
-  which the repair stage routed again, 32 nm apart where the technology
-  LEF asks 72 nm beside a wire wider than 33 nm (F21: 47 on M6 and one on
-  M7). The detailed router does not report them.
-- Insertion at SS is 370.0 ps against 350 ps, and skew 92.2 ps at SS and
-  90.7 ps at FF against 80 ps (F23; F21: 372.4, 107.2 and 102.2 ps). The
+- Setup at SS misses by 27.1 ps over 2 endpoints in F24 (-0.036 ns in
+  all), from `mem_req_ready` to `u_mem_port.mem_req_wdata[14]` and `[114]`
+  (F23: -34.0 ps over 51 endpoints, F21: -17.3 ps over 45). Before the
+  repair stage the tag macros' address inputs missed by up to 67.5 ps; the
+  stage's clock buffers at the tag macros met every one of them. The two
+  paths left each run through four hold buffers that the same stage put on
+  the input's short paths at FF, and the stage judged their setup on an
+  estimate 20 ps or more short of the extraction after routing. The
+  specification's setup figure is therefore worse than F21's in its worst
+  path, though not in its total.
+- Hold at FF misses by 3.8 ps at four write-data inputs of `u_tag_ram1` and
+  `u_tag_ram3` in F24, which the stage's clock buffers at those macros
+  delayed more than its estimate showed (F23: met).
+- 89 pins exceed the slew limit at SS, 3 at TT and 2 at FF in F24, worst
+  479.0 ps at `place15725/A`, mostly on nets of buffers that the flow
+  inserted at placement (F23: 58 and 2, worst 496.3 ps).
+- The sign-off finds 18 M6 spacing faults in F24 between the trunk nets
+  `clk_top_4` to `clk_top_7` and signal nets beside them, 32 nm apart where
+  the technology LEF asks 72 nm beside a wire wider than 33 nm, and one M3
+  spacing fault against VSS (F23: two on M6). The repair stage's route
+  left 48 more wire shapes within 72 nm of a trunk wire than it found. The
+  detailed router does not report them.
+- Insertion at SS is 372.8 ps against 350 ps, and skew 102.5 ps at SS and
+  95.5 ps at FF against 80 ps (F24; F23: 370.0, 92.2 and 90.7 ps). The
   trunk and the tap take about 150 ps of the insertion from the corner
   pin. The tree built by script (F9), the relieved corridor (F12), the
   grid of F15 and the gate-copy load of T2 (F17) have all missed both
-  targets. The latest flip-flops are port 1's address registers behind a
-  request's clock-gate copy.
-- The synthesised size is 41% above the planned 50,000 cells, mostly
+  targets. The latest flip-flop in F24 is `u_refill.buffer_q[83]`.
+- The synthesised size is 42% above the planned 50,000 cells, mostly
   in the two tag pipelines and the core-port queues.
 - Weaknesses found by reading and written down in the run records, with no
   case that reaches them: a next check asked for by a scrubber check or a
