@@ -65,7 +65,7 @@ The pins are grouped by interface, one group to a stretch of one edge, and
 the flow puts each pin on the nearest routing track (``flow/pins.tcl``).
 Pins on the north and south edges are M5 rectangles of 0.024 x 0.4 um, and
 pins on the east edge M6 rectangles of 0.4 x 0.032 um, each touching the die
-edge. The west edge has no pins. The pin centres of run F23 are listed
+edge. The west edge has no pins. The pin centres of run F24 are listed
 below. North pins are centred at y = 237.4, south pins at y = 0.2 and east
 pins at x = 308.572.
 
@@ -160,7 +160,7 @@ valid signals (*Gizycko-L2C Slice Interface Specification*, section 2).
 on the M5 pins at x = 2.604 and x = 5.148 of the south edge. The chip's
 clock spine must tap ``clk`` there. Inside the block the ``clk`` pin drives
 one load, the first ``BUFx24`` of the clock trunk, which stands 35.7 um
-east of the pin in F23. The block's clock figures assume a
+east of the pin in F24. The block's clock figures assume a
 ``BUFx4_ASAP7_75t_R`` driving the pin, as for every input, so a weaker or
 more distant driver at the chip adds to them.
 
@@ -171,7 +171,7 @@ The port budgets of section 2.1 count from the mean clock arrival at the
 block's registers, and the chip balances its spine against that mean. For
 the budgets to hold as written, a chip register that exchanges data with an
 instance must be clocked at the arrival at the instance's ``clk`` pin plus
-the block's mean. The means that the sign-off measured on run F23 are
+the block's mean. The means that the sign-off measured on run F24 are
 listed below (midway between early and late arrival), each with the largest
 distance of a port register from it. The sign-off allows a port register 5%
 of the period from the mean, 62.5 ps in ``clk`` and 250 ps in ``ring_clk``.
@@ -179,19 +179,19 @@ of the period from the mean, 62.5 ps in ``clk`` and 250 ps in ``ring_clk``.
 ============  ======  =========  ================================
 Clock         Corner  Mean (ps)  Port registers, largest distance
 ============  ======  =========  ================================
-``clk``       SS      297.8      43.7 ps
-``clk``       TT      247.3      42.4 ps
-``clk``       FF      222.9      42.8 ps
-``ring_clk``  SS      179.9      5.5 ps
-``ring_clk``  TT      140.7      5.0 ps
-``ring_clk``  FF      118.9      4.9 ps
+``clk``       SS      292.4      51.9 ps
+``clk``       TT      242.0      48.6 ps
+``clk``       FF      217.6      48.4 ps
+``ring_clk``  SS      180.6      3.3 ps
+``ring_clk``  TT      141.4      3.1 ps
+``ring_clk``  FF      119.6      3.2 ps
 ============  ======  =========  ================================
 
 The insertion delay from the ``clk`` pin exceeds the specification's limit
-of 350 ps at SS (370.0 ps) and meets it at FF (287.6 ps), and the skew
+of 350 ps at SS (372.8 ps) and meets it at FF (287.5 ps), and the skew
 across flip-flops exceeds 80 ps at both corners (section 10). The chip must
 therefore balance against the measured figures, not against the limits. The
-mean moves by 74.9 ps from SS to FF, and a spine balanced at one
+mean moves by 74.8 ps from SS to FF, and a spine balanced at one
 corner must cover the difference at the other in its own skew budget. The
 lead of the macro clock pins over the flip-flops is internal to the block
 and needs nothing of the chip.
@@ -290,19 +290,19 @@ Each instance has eight scan chains, with ``scan_in[n]`` and ``scan_out[n]``
 for chain n. Every functional flip-flop is in a chain apart from the four
 flip-flops of the reset synchronisers that have an asynchronous reset. Chains 0 to 6 are clocked by
 ``clk`` and balanced in length, and chain 7 is clocked by ``ring_clk``. The
-chain lengths of run F23 are listed below.
+chain lengths of run F24 are listed below.
 
 =====  ============  ======
 Chain  Clock         Length
 =====  ============  ======
-0, 1   ``clk``       2,048
-2-6    ``clk``       2,047
+0-3    ``clk``       2,057
+4-6    ``clk``       2,056
 7      ``ring_clk``  190
-total                14,521
+total                14,586
 =====  ============  ======
 
 A shift takes ``scan_en`` and ``test_mode`` at 1, both resets held at 1,
-and both clocks at 100 MHz, so a load of a ``clk`` chain takes 20.48 us.
+and both clocks at 100 MHz, so a load of a ``clk`` chain takes 20.57 us.
 No chain crosses between the clock domains, and the two clocks may shift at
 any phase to each other. Only the function and shift modes are signed off. A
 capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed by the
@@ -319,8 +319,8 @@ pin, and the last flip-flop drives ``scan_out`` through a ``BUFx2``.
 
 Every stage inverts, because the scan flip-flops have only an inverted
 output. A bit shifted in appears at ``scan_out`` after as many shifts as the
-chain is long, inverted once for each stage, so it leaves chains 0, 1 and 7
-unchanged and chains 2 to 6 inverted. The flow writes the order of each chain to
+chain is long, inverted once for each stage, so it leaves chains 4 to 7
+unchanged and chains 0 to 3 inverted. The flow writes the order of each chain to
 ``scan_chains.json`` beside the final database, with the clock, the ports,
 the length, the number of inversions and the flip-flops from ``scan_in`` to
 ``scan_out``. This file is not among the views of section 7, and the chip's
@@ -377,7 +377,7 @@ is the outline's, 73,364.227 um2.
 The clock-to-output arcs are measured again on the block, because the writer
 keeps only the latest arrival of each arc and its tables count the port net's
 load twice. Each output is timed at every load of its table axis (1.44 to
-92.16 fF, up to 737.28 fF for the strongest drivers), applied as external
+92.16 fF, up to 1,474.56 fF for the strongest drivers), applied as external
 load, and the arrival and transition at the port are kept. The late model
 holds the latest arrival and the slowest transition, the early model the
 earliest arrival and the fastest transition, and the two files differ in
@@ -395,18 +395,18 @@ minimum delays, for example in OpenSTA:
 The two models are separate files, because with two timing groups on one
 arc OpenSTA took the first group for minimum and maximum delay alike.
 
-The insertion delays of ``clk`` in the function-mode models of run F23
+The insertion delays of ``clk`` in the function-mode models of run F24
 are given below, in ps (rise, fall).
 
 ======  ==================  ==================
 Corner  Shortest            Longest
 ======  ==================  ==================
-SS      175.4, 191.2        334.3, 365.8
-TT      147.4, 159.5        287.9, 315.6
-FF      133.1, 143.2        266.5, 291.7
+SS      198.6, 218.3        336.9, 367.9
+TT      169.6, 186.2        288.6, 316.5
+FF      154.6, 169.0        266.4, 291.8
 ======  ==================  ==================
 
-The longest paths lie below the clock report's insertion (section 10),
+The longest rising paths lie below the clock report's insertion (section 10),
 which, unlike the models, counts the 5% derate.
 
 The port budgets of the SDC count from the mean clock arrival at the block's
@@ -432,7 +432,7 @@ The SPEF views are the sign-off extraction as it stands. It takes ``|`` as
 its divider and leaves the slash in the names of the two tag pipelines plain
 (``u_tag_main/net17882``), where the netlist writes escaped names
 (``\u_tag_main/net17882``). Read as they stand with ``l2c_slice.v`` as the
-top, in OpenSTA or OpenROAD, the SPEF files of run F23 leave the same 8
+top, in OpenSTA or OpenROAD, the SPEF files of run F24 leave the same 8
 drivers unannotated as ``6_final.odb`` does, and every SPEF name is found.
 The block's eight unread inputs, ``p0_req_addr[3:0]`` and
 ``p1_req_addr[3:0]``, drive nothing.
@@ -499,7 +499,7 @@ bad input in ``tests/cases/views_*.sed``, where it must fail: a moved pin, an
 edited setup arc, an edited early arc, a netlist with one output buffer
 resized, and a SPEF view with names that the netlist does not have.
 
-The worst differences between the models and the netlist view of run F23
+The worst differences between the models and the netlist view of run F24
 are given below, over both setup and hold at the sampled ports that
 have a path. The netlist view agrees with the database to 0.00 ps in both
 modes.
@@ -507,12 +507,13 @@ modes.
 ======  ===================  ===================
 Corner  Function mode        Shift mode
 ======  ===================  ===================
-SS      0.38 ps              0.38 ps
-TT      0.38 ps              0.38 ps
-FF      0.38 ps              0.38 ps
+SS      0.25 ps              0.25 ps
+TT      0.17 ps              0.17 ps
+FF      0.13 ps              0.13 ps
 ======  ===================  ===================
 
-The worst is the setup arc of ``mem_rsp_ready`` at every corner. LEF, GDS
+The worst are the hold arc of ``fault_lockstep``, the setup arc of
+``mem_req_write`` and the hold arc of ``p0_rsp_error``. LEF, GDS
 and timing pass on these views (``VIEWS PASS``), with the LEF's 1,018 pins,
 outline and obstructions as in the layout.
 
@@ -582,17 +583,17 @@ estimated macro power. The figures are listed below.
 Figure                 VDD                       VSS
 =====================  ========================  ========================
 limit                  2% (14 mV)                2% (14 mV)
-sign-off, run F23      1.10% (7.67 mV)           1.27% (8.92 mV)
+sign-off, run F24      1.00% (6.98 mV)           1.39% (9.73 mV)
 =====================  ========================  ========================
 
 The worst node is the clock buffer ``clk_macro_tag_tap_buf`` for VDD and
 the tag macro ``u_tag_ram1`` for VSS. Both figures rest on the macro power
 of the typical-only SRAM views, so they are estimates.
 
-In the sign-off's power analysis of F23 at the workload (TT) the block
-drew 138 mW, an estimate because the macro power comes from the
-typical-only views. At 0.7 V that is 197 mA on each rail, on average 6.6
-mA for a VDD bump and 8.2 mA for a VSS bump, and more for bumps over the
+In the sign-off's power analysis of F24 at the workload (TT) the block
+drew 139 mW, an estimate because the macro power comes from the
+typical-only views. At 0.7 V that is 199 mA on each rail, on average 6.6
+mA for a VDD bump and 8.3 mA for a VSS bump, and more for bumps over the
 banks.
 
 ------------------
@@ -602,7 +603,7 @@ banks.
 The main tag pipeline and its checker copy are placed in two exclusive
 placement regions, as the safety case requires against common-cause faults.
 A local defect or disturbance then cannot corrupt both copies alike, which
-the comparison of the two would not see. The regions of run F23 are
+the comparison of the two would not see. The regions of run F24 are
 listed below. The floorplan script sizes each from the area of its cells, and
 ``scripts/check_floorplan.py`` checks their place and membership.
 
@@ -616,16 +617,16 @@ listed below. The floorplan script sizes each from the area of its cells, and
    * - ``tag_main``
      - (117.666, 178.200) to (191.106, 235.440), 73.4 x 57.2 um, north strip
        between the tag macro columns
-     - main tag pipeline ``u_tag_main`` with its LRU state, 11,757 cells
+     - main tag pipeline ``u_tag_main`` with its LRU state, 11,771 cells
    * - ``tag_checker``
-     - (114.156, 2.160) to (166.428, 106.110), 52.3 x 104.0 um, south end
+     - (114.156, 2.160) to (166.428, 105.300), 52.3 x 103.1 um, south end
        of the spine, west of the ring block
      - ``u_tag_checker``, that is the two-stage delay registers of every input
        of the main pipeline, the checker pipeline with its own LRU state, the
-       comparator and the ``fault_lockstep`` register, 14,373 cells
+       comparator and the ``fault_lockstep`` register, 14,165 cells
 
-The nearest edges of the two boxes are 72.1 um apart, across y = 106.11 to
-178.2, and their centres 153.3 um. The spine with the data path lies
+The nearest edges of the two boxes are 72.9 um apart, across y = 105.30 to
+178.2, and their centres 153.7 um. The spine with the data path lies
 between them. The tag macros stand outside both regions, and the checker
 copy receives their read data only through its delay registers. The two
 copies share the ``clk`` tree above its leaves and the supply grid.
@@ -634,7 +635,7 @@ No other cell may stand inside a region, apart from clock buffers that
 drive only the region's registers and the scan-out buffer behind a chain's
 last flip-flop in it. The flow keeps the regions through the tree and the
 repair stages (``flow/regions.tcl``), and ``scripts/check_floorplan.py``
-passes on the final database of F23.
+passes on the final database of F24.
 
 The chip places nothing inside the block, whose abstract obstructs M1 to M7,
 so the regions ask nothing of it. They are given for the chip's safety
@@ -652,25 +653,27 @@ the mean flip-flop arrival less the arrival at a macro clock pin, both late
 at SS and both early at FF, as in the flow's tree stage. The clock slew is
 the largest at a register clock pin of ``clk``. Hold buffers are counted by
 their names and set against the standard-cell area without taps, fillers
-and decaps. The figures of run F23 are listed below.
+and decaps. The figures of run F24 are listed below.
 
 ==============================  ============  ====================  ====================
 Figure                          Limit         SS                    FF
 ==============================  ============  ====================  ====================
-``clk`` flip-flops, latest       350 ps        370.0 ps              287.6 ps
-skew across flip-flops          80 ps         92.2 ps               90.7 ps
-macro lead                      45 ps at FF   42.9 to 112.0 ps      14.7 to 72.0 ps
-clock slew                      \-            61.8 ps               51.0 ps
-hold buffers                    10%           5.7%                  5.7%
+``clk`` flip-flops, latest       350 ps        372.8 ps              287.5 ps
+skew across flip-flops          80 ps         102.5 ps              95.5 ps
+macro lead                      45 ps at FF   -1.0 to 81.0 ps       -2.0 to 46.8 ps
+clock slew                      \-            76.4 ps               53.5 ps
+hold buffers                    10%           5.6%                  5.6%
 ==============================  ============  ====================  ====================
 
-The latest flip-flops are port 1's address registers behind a request's
-clock-gate copy (``u_port1.address_q[145]`` at SS, ``address_q[177]`` at
-FF). The macro lead counts against a mean flip-flop arrival of 321.7 ps at
-SS and 205.2 ps at FF, and is least at the tag macro ``u_tag_ram3``. The
-largest clock slew of ``clk`` is at the refill buffer's registers.
+The latest flip-flop is ``u_refill.buffer_q[83]`` at SS and
+``u_mem_port.mem_req_wdata[82]`` at FF. The macro lead counts against a mean
+flip-flop arrival of 315.8 ps at SS and 200.3 ps at FF. It is least at the
+tag macros, whose clock the repair stage delays until their address inputs
+meet setup (``flow/eco.tcl``), so their lead falls below 45 ps at FF; the
+bank macros keep theirs. The largest clock slew of ``clk`` is at the clock
+pin of ``u_tag_ram1``, behind those delay buffers.
 
 The limits are the specification's, and the lead's is that of section 13.2
 of the *Gizycko-L2C Slice Specification*. The sign-off limits the clock
 slew to 60 ps at TT, the only corner at which it checks it, and finds
-53.1 ps at most (``u_refill.buffer_q[82]``), with no clock pin over, on F23.
+53.1 ps at most (``u_refill.buffer_q[103]``), with no clock pin over, on F24.

@@ -252,3 +252,9 @@ route beside the trunk. The next steps are a second round of the repair
 stage on F24's database that times its hold buffers on the extraction,
 and keeping the rerouted nets of the trunk corridor off M6. Neither was
 run.
+
+With the pending list that F24's figures now fill, the slack and
+electrical groups on the same database (``--only slack,electrical``, six
+threads) both read OPEN. The routing group was not run again with it.
+``make views-check`` on F24's views reads ``VIEWS PASS: files,gds,lef,timing``,
+with the models within 0.25 ps of the block at the 97 sampled ports.

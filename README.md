@@ -34,8 +34,8 @@ released. `make views` builds the hand-off views from the signed database
 `build/views/`: GDS, LEF abstract, the gate-level netlist, the SPEF of each
 corner, the SDC of each mode and a late and an early Liberty model for each
 mode and corner (integration notes, section 7). `make views-check`
-compares them with the final database; on F23 it passes, with the timing
-models within 0.38 ps of the block at the 97 sampled ports. The release
+compares them with the final database; on F24 it passes, with the timing
+models within 0.25 ps of the block at the 97 sampled ports. The release
 notes of 1.0 are `doc/release_notes.rst`.
 
 <img src="runs/images/f24_final.png" alt="Routed l2c_slice, run F24" width="480">
@@ -138,7 +138,7 @@ Closed:
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
   an early timing model for each mode and corner, in `build/views/`.
   `make views-check` compares them with the final database and passes on
-  F23's, with the models within 0.38 ps of the block at the 97 sampled
+  F24's, with the models within 0.25 ps of the block at the 97 sampled
   ports (integration notes, section 7).
 - Static drop within 2% per rail: 1.00% on VDD and 1.39% on VSS in F24
   (estimate on the typical-only macro views); the DRC deck finds no
