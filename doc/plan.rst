@@ -1231,6 +1231,15 @@ larger lead. The
 short leads leave hold misses at those macro inputs, which the repair after
 the tree mends with buffers.
 
+The tag macros' read paths have over 200 ps of setup slack, while their
+address inputs, behind the port candidates and the arbiter, are the
+block's longest paths into a macro. The repair stage on the routed layout
+therefore puts buffers at the clock pin of each tag macro whose inputs
+miss setup, one at a time, while its read paths keep 80 ps of setup and
+its address and enable inputs 20 ps of hold at the fast corner
+(``flow/eco.tcl``). In run F24 this took the tag macros' lead to about 0 ps,
+and their write-data inputs take hold buffers instead.
+
 13.3 Ring clock
 ---------------
 
