@@ -47,6 +47,7 @@ model:
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/eco.mk
+-include flow/trim.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -68,7 +69,7 @@ OWN_VERDICT  = ^(SHIFT|XPROP|CLOCK|SLVT|LATENCY) (PASS|FAIL)|^check_floorplan:
 # The own checks run even when the sign-off command fails, so that one
 # run shows every miss. The run writes its figures to runs/signoff.csv, so
 # that the record check of the next run at the same commit compares with it.
-signoff: eco
+signoff: trim
 	signoff run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -65,13 +65,13 @@ VIEW_PORTS    = $(FLOW_WORK)/objects/views
 
 VIEW_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=4 \
-            DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=eco
+            DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_VARIANT=trim
 
 .PHONY: views-check views-check-cases
 
-views: eco
+views: trim
 	@mkdir -p $(FLOW_STAMPS) $(BACKEND_VIEWS)
-	@stamp=$$($(call flow_hash,eco,$(addprefix $(FLOW_ROOT)/flow/,views.tcl views_parasitics.py) \
+	@stamp=$$($(call flow_hash,trim,$(addprefix $(FLOW_ROOT)/flow/,views.tcl views_parasitics.py) \
 	    $(VIEW_SDCS) $(VIEW_SPEFS),Finishing)); \
 	if [ -f $(BACKEND_VIEWS)/l2c_slice.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/views.sha 2>/dev/null)" ]; then \
 	    echo "views: inputs unchanged, $(BACKEND_VIEWS) kept"; \

@@ -9,9 +9,10 @@ FLOW_WORK     = $(FLOW_ROOT)/build/orfs
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/l2c_slice/base
 
-# The signed-off layout is the one that the repair stage on the finished
-# layout writes (ECO_RESULTS in eco.mk), in a flow variant of its own.
-SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/eco
+# The signed-off layout is the one that the trim stage writes after the
+# repair stage on the finished layout (TRIM_RESULTS in trim.mk), in a flow
+# variant of its own.
+SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/trim
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 is added because it has no scan twin.

@@ -8,9 +8,10 @@ patience = 4
 
 [files]
 synth = "build/orfs/results/asap7/l2c_slice/base/1_2_yosys.v"
-# The layout after the repair stage on the finished layout (flow/eco.mk)
-odb   = "build/orfs/results/asap7/l2c_slice/eco/6_final.odb"
-gds   = "build/orfs/results/asap7/l2c_slice/eco/6_final.gds"
+# The layout after the repair and trim stages on the finished layout
+# (flow/eco.mk, flow/trim.mk)
+odb   = "build/orfs/results/asap7/l2c_slice/trim/6_final.odb"
+gds   = "build/orfs/results/asap7/l2c_slice/trim/6_final.gds"
 
 # --------------------------------------------------------------
 #  Macros
