@@ -13,15 +13,17 @@
 TRIM_VARIANT = trim
 TRIM_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(TRIM_VARIANT)
 
-.PHONY: trim
+.PHONY: trim-route trim
 
-trim: eco
+# The route and the swaps have stamps of their own, so that a change to the
+# swaps keeps the route.
+trim-route: eco
 	@mkdir -p $(FLOW_STAMPS)
-	@stamp=$$($(call flow_hash,eco,$(addprefix $(FLOW_ROOT)/flow/,trim.tcl trim_route.tcl trim_nets.txt trunk_keepout.tcl trunk_spacing.tcl trim.mk) $(FLOW_SDC),Corners Routing Finishing)); \
-	if [ -f $(FLOW_RESULTS)/8_trim.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/trim.sha 2>/dev/null)" ]; then \
-	    echo "trim: inputs unchanged, 8_trim.gds kept"; \
+	@stamp=$$($(call flow_hash,eco,$(addprefix $(FLOW_ROOT)/flow/,trim_route.tcl trim_nets.txt trunk_keepout.tcl trunk_spacing.tcl) $(FLOW_SDC),Corners Routing)); \
+	if [ -f $(FLOW_RESULTS)/8_trim_routed.odb ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/trim-route.sha 2>/dev/null)" ]; then \
+	    echo "trim-route: inputs unchanged, 8_trim_routed.odb kept"; \
 	else \
-	    rm -f $(FLOW_STAMPS)/trim.sha $(FLOW_RESULTS)/8_trim.* $(FLOW_RESULTS)/8_trim_* && \
+	    rm -f $(FLOW_STAMPS)/trim-route.sha $(FLOW_RESULTS)/8_trim_routed.odb $(FLOW_RESULTS)/8_trim_no_access.txt && \
 	    for attempt in 1 2 3; do \
 	        before=$$(cat $(FLOW_RESULTS)/8_trim_no_access.txt 2>/dev/null | wc -l); \
 	        if $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trim_route.tcl RUN_LOG_NAME_STEM=8_1_trim_route_$$attempt \
@@ -29,6 +31,17 @@ trim: eco
 	        after=$$(cat $(FLOW_RESULTS)/8_trim_no_access.txt 2>/dev/null | wc -l); \
 	        if [ $$attempt = 3 ] || [ $$after = $$before ]; then exit 1; fi; \
 	    done && \
+	    test -f $(FLOW_RESULTS)/8_trim_routed.odb && \
+	    echo $$stamp > $(FLOW_STAMPS)/trim-route.sha; \
+	fi
+
+trim: trim-route
+	@mkdir -p $(FLOW_STAMPS)
+	@stamp=$$($(call flow_hash,trim-route,$(addprefix $(FLOW_ROOT)/flow/,trim.tcl trim.mk) $(FLOW_SDC),Corners Finishing)); \
+	if [ -f $(FLOW_RESULTS)/8_trim.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/trim.sha 2>/dev/null)" ]; then \
+	    echo "trim: inputs unchanged, 8_trim.gds kept"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/trim.sha $(FLOW_RESULTS)/8_trim.* && \
 	    $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trim.tcl RUN_LOG_NAME_STEM=8_2_trim \
 	        ECO_SDC=$(FLOW_SDC) $(ECO_CORNERS) && \
 	    test -f $(FLOW_RESULTS)/8_trim.odb && \

@@ -115,8 +115,11 @@ proc cell_slack {cell kind} {
   return $worst
 }
 
-# The timer's cells of a path's data part, without ports, macros and
-# clock gates. Registers are left out when the cells are to be made
+# The timer's cells of a path's data part, without ports, macros, clock
+# gates and the cells of the clock network (a pin that a clock reaches as
+# a clock: the launch clock's buffers are on a path too, and in run F25
+# the trim stage's hold step slowed four clock buffers, which left
+# setup at SS at -7.0 ps). Registers are left out when the cells are to be made
 # faster: a faster register would also shorten the scan shift paths from
 # it, which this session does not time. The cells, not the path: the
 # timer's path objects do not outlive a change of the netlist.
@@ -125,7 +128,7 @@ proc path_cells {path_end with_registers} {
   set seen {}
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port]} continue
-    if {[get_property $pin is_clock]} continue
+    if {[llength [get_property $pin clocks]] > 0} continue
     set cell [get_cells -of_objects $pin]
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {[$master isBlock]} continue
@@ -251,7 +254,7 @@ set slew_swaps 0
 set slew_left {}
 dict for {pin_name slew} [slew_violators] {
   set pin [get_pins $pin_name]
-  if {[get_property $pin is_clock]} continue
+  if {[llength [get_property $pin clocks]] > 0} continue
   # A swap for another pin of the same net may have mended it
   if {![dict exists [slew_violators] $pin_name]} continue
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
