@@ -3,41 +3,25 @@
 # ==============================================================
 
 # The trim stage takes the repair stage's database (7_eco.odb) as it is and
-# changes it as little as it can: trim_route.tcl routes again the nets that
-# run too close to the wide clock-trunk wires and the nets of
-# flow/trim_nets.txt, and trim.tcl swaps threshold-voltage flavours on the
-# new extraction (setup, signal slew, clock skew, hold). The route runs
-# again, at most three times, while the router names new pins without an
-# access point. The signed-off
+# swaps threshold-voltage flavours on its extraction (flow/trim.tcl: setup,
+# signal slew, clock skew, hold), so that no wire changes. The signed-off
 # layout is the trim stage's, in a flow variant of its own, as in eco.mk.
+#
+# A route of the nets beside the clock trunk ahead of the swaps
+# (flow/trim_route.tcl, flow/trunk_keepout.tcl, flow/trim_nets.txt) ran as
+# a step of this stage at commit 4550881 (runs F25 and F26). It cleared the
+# M6 spacing faults, but the router's repair turned F24's M3 spacing fault
+# into a short against VSS, and the sign-off found eight places where the
+# database and the GDS disagree (runs/f25_trim_stage.rst). It is kept in the
+# tree and is not part of the flow.
 TRIM_VARIANT = trim
 TRIM_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(TRIM_VARIANT)
 
-.PHONY: trim-route trim
+.PHONY: trim
 
-# The route and the swaps have stamps of their own, so that a change to the
-# swaps keeps the route.
-trim-route: eco
+trim: eco
 	@mkdir -p $(FLOW_STAMPS)
-	@stamp=$$($(call flow_hash,eco,$(addprefix $(FLOW_ROOT)/flow/,trim_route.tcl trim_nets.txt trunk_keepout.tcl trunk_spacing.tcl) $(FLOW_SDC),Corners Routing)); \
-	if [ -f $(FLOW_RESULTS)/8_trim_routed.odb ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/trim-route.sha 2>/dev/null)" ]; then \
-	    echo "trim-route: inputs unchanged, 8_trim_routed.odb kept"; \
-	else \
-	    rm -f $(FLOW_STAMPS)/trim-route.sha $(FLOW_RESULTS)/8_trim_routed.odb $(FLOW_RESULTS)/8_trim_no_access.txt && \
-	    for attempt in 1 2 3; do \
-	        before=$$(cat $(FLOW_RESULTS)/8_trim_no_access.txt 2>/dev/null | wc -l); \
-	        if $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/trim_route.tcl RUN_LOG_NAME_STEM=8_1_trim_route_$$attempt \
-	               ECO_SDC=$(FLOW_SDC) $(ECO_CORNERS); then break; fi; \
-	        after=$$(cat $(FLOW_RESULTS)/8_trim_no_access.txt 2>/dev/null | wc -l); \
-	        if [ $$attempt = 3 ] || [ $$after = $$before ]; then exit 1; fi; \
-	    done && \
-	    test -f $(FLOW_RESULTS)/8_trim_routed.odb && \
-	    echo $$stamp > $(FLOW_STAMPS)/trim-route.sha; \
-	fi
-
-trim: trim-route
-	@mkdir -p $(FLOW_STAMPS)
-	@stamp=$$($(call flow_hash,trim-route,$(addprefix $(FLOW_ROOT)/flow/,trim.tcl trim.mk) $(FLOW_SDC),Corners Finishing)); \
+	@stamp=$$($(call flow_hash,eco,$(addprefix $(FLOW_ROOT)/flow/,trim.tcl trim.mk) $(FLOW_SDC),Corners Finishing)); \
 	if [ -f $(FLOW_RESULTS)/8_trim.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/trim.sha 2>/dev/null)" ]; then \
 	    echo "trim: inputs unchanged, 8_trim.gds kept"; \
 	else \

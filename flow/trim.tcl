@@ -2,8 +2,8 @@
 #  trim.tcl  Trim stage, part 2: threshold-voltage swaps on the extraction
 # ==============================================================
 
-# Reads the database that flow/trim_route.tcl wrote, extracts it and times
-# it at the slow, typical and fast corners as the sign-off does. It then
+# Reads the repair stage's database (7_eco.odb), extracts it and times it
+# at the slow, typical and fast corners as the sign-off does. It then
 # changes cells only to another threshold-voltage flavour of the same cell,
 # which keeps the cell's outline and pins, so that no wire changes and the
 # extraction stays exact:
@@ -118,7 +118,7 @@ proc cell_slack {cell kind} {
 # The timer's cells of a path's data part, without ports, macros, clock
 # gates and the cells of the clock network (a pin that a clock reaches as
 # a clock: the launch clock's buffers are on a path too, and in run F25
-# the trim stage's hold step slowed four clock buffers, which left
+# the trim stage's hold step slowed five clock buffers, which left
 # setup at SS at -7.0 ps). Registers are left out when the cells are to be made
 # faster: a faster register would also shorten the scan shift paths from
 # it, which this session does not time. The cells, not the path: the
@@ -175,7 +175,7 @@ proc typical_slew {pin} {
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db {*}[hier_options] $results/8_trim_routed.odb
+log_cmd read_db {*}[hier_options] $results/7_eco.odb
 set block [ord::get_db_block]
 
 # The flow's own extraction, as in its final report
