@@ -2,8 +2,9 @@
 #  trim.tcl  Trim stage, part 2: threshold-voltage swaps on the extraction
 # ==============================================================
 
-# Reads the repair stage's database (7_eco.odb), extracts it and times it
-# at the slow, typical and fast corners as the sign-off does. It then
+# Reads the repair stage's database (7_eco.odb) and its extraction
+# (7_eco.spef) and times them at the slow, typical and fast corners as the
+# sign-off does. It then
 # changes cells only to another threshold-voltage flavour of the same cell,
 # which keeps the cell's outline and pins, so that no wire changes and the
 # extraction stays exact:
@@ -178,11 +179,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db {*}[hier_options] $results/7_eco.odb
 set block [ord::get_db_block]
 
-# The flow's own extraction, as in its final report
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $results/8_trim.spef
-file delete $::env(DESIGN_NAME).totCap
+# The repair stage's extraction of this very wiring (flow/eco_route.tcl).
+# The database is not extracted again here: the extraction reorders the
+# wires that it reads, and run F27, which extracted here and wrote the
+# database after it, wrote every net's wiring in another order, with which
+# the sign-off found eight places where the database and the GDS disagree.
+file copy -force $results/7_eco.spef $results/8_trim.spef
 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
