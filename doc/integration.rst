@@ -65,7 +65,7 @@ The pins are grouped by interface, one group to a stretch of one edge, and
 the flow puts each pin on the nearest routing track (``flow/pins.tcl``).
 Pins on the north and south edges are M5 rectangles of 0.024 x 0.4 um, and
 pins on the east edge M6 rectangles of 0.4 x 0.032 um, each touching the die
-edge. The west edge has no pins. The pin centres of run F24 are listed
+edge. The west edge has no pins. The pin centres of run F28 are listed
 below. North pins are centred at y = 237.4, south pins at y = 0.2 and east
 pins at x = 308.572.
 
@@ -160,7 +160,7 @@ valid signals (*Gizycko-L2C Slice Interface Specification*, section 2).
 on the M5 pins at x = 2.604 and x = 5.148 of the south edge. The chip's
 clock spine must tap ``clk`` there. Inside the block the ``clk`` pin drives
 one load, the first ``BUFx24`` of the clock trunk, which stands 35.7 um
-east of the pin in F24. The block's clock figures assume a
+east of the pin in F28. The block's clock figures assume a
 ``BUFx4_ASAP7_75t_R`` driving the pin, as for every input, so a weaker or
 more distant driver at the chip adds to them.
 
@@ -171,7 +171,7 @@ The port budgets of section 2.1 count from the mean clock arrival at the
 block's registers, and the chip balances its spine against that mean. For
 the budgets to hold as written, a chip register that exchanges data with an
 instance must be clocked at the arrival at the instance's ``clk`` pin plus
-the block's mean. The means that the sign-off measured on run F24 are
+the block's mean. The means that the sign-off measured on run F28 are
 listed below (midway between early and late arrival), each with the largest
 distance of a port register from it. The sign-off allows a port register 5%
 of the period from the mean, 62.5 ps in ``clk`` and 250 ps in ``ring_clk``.
@@ -179,9 +179,9 @@ of the period from the mean, 62.5 ps in ``clk`` and 250 ps in ``ring_clk``.
 ============  ======  =========  ================================
 Clock         Corner  Mean (ps)  Port registers, largest distance
 ============  ======  =========  ================================
-``clk``       SS      292.4      51.9 ps
-``clk``       TT      242.0      48.6 ps
-``clk``       FF      217.6      48.4 ps
+``clk``       SS      292.8      51.4 ps
+``clk``       TT      242.3      48.4 ps
+``clk``       FF      217.8      48.2 ps
 ``ring_clk``  SS      180.6      3.3 ps
 ``ring_clk``  TT      141.4      3.1 ps
 ``ring_clk``  FF      119.6      3.2 ps
@@ -191,7 +191,7 @@ The insertion delay from the ``clk`` pin exceeds the specification's limit
 of 350 ps at SS (372.8 ps) and meets it at FF (287.5 ps), and the skew
 across flip-flops exceeds 80 ps at both corners (section 10). The chip must
 therefore balance against the measured figures, not against the limits. The
-mean moves by 74.8 ps from SS to FF, and a spine balanced at one
+mean moves by 75.1 ps from SS to FF, and a spine balanced at one
 corner must cover the difference at the other in its own skew budget. The
 lead of the macro clock pins over the flip-flops is internal to the block
 and needs nothing of the chip.
@@ -290,7 +290,7 @@ Each instance has eight scan chains, with ``scan_in[n]`` and ``scan_out[n]``
 for chain n. Every functional flip-flop is in a chain apart from the four
 flip-flops of the reset synchronisers that have an asynchronous reset. Chains 0 to 6 are clocked by
 ``clk`` and balanced in length, and chain 7 is clocked by ``ring_clk``. The
-chain lengths of run F24 are listed below.
+chain lengths of run F28 are listed below.
 
 =====  ============  ======
 Chain  Clock         Length
@@ -583,14 +583,14 @@ estimated macro power. The figures are listed below.
 Figure                 VDD                       VSS
 =====================  ========================  ========================
 limit                  2% (14 mV)                2% (14 mV)
-sign-off, run F24      1.00% (6.98 mV)           1.39% (9.73 mV)
+sign-off, run F28      1.00% (6.98 mV)           1.39% (9.73 mV)
 =====================  ========================  ========================
 
 The worst node is the clock buffer ``clk_macro_tag_tap_buf`` for VDD and
 the tag macro ``u_tag_ram1`` for VSS. Both figures rest on the macro power
 of the typical-only SRAM views, so they are estimates.
 
-In the sign-off's power analysis of F24 at the workload (TT) the block
+In the sign-off's power analysis of F28 at the workload (TT) the block
 drew 139 mW, an estimate because the macro power comes from the
 typical-only views. At 0.7 V that is 199 mA on each rail, on average 6.6
 mA for a VDD bump and 8.3 mA for a VSS bump, and more for bumps over the
@@ -603,7 +603,7 @@ banks.
 The main tag pipeline and its checker copy are placed in two exclusive
 placement regions, as the safety case requires against common-cause faults.
 A local defect or disturbance then cannot corrupt both copies alike, which
-the comparison of the two would not see. The regions of run F24 are
+the comparison of the two would not see. The regions of run F28 are
 listed below. The floorplan script sizes each from the area of its cells, and
 ``scripts/check_floorplan.py`` checks their place and membership.
 
@@ -635,7 +635,7 @@ No other cell may stand inside a region, apart from clock buffers that
 drive only the region's registers and the scan-out buffer behind a chain's
 last flip-flop in it. The flow keeps the regions through the tree and the
 repair stages (``flow/regions.tcl``), and ``scripts/check_floorplan.py``
-passes on the final database of F24.
+passes on the final database of F28.
 
 The chip places nothing inside the block, whose abstract obstructs M1 to M7,
 so the regions ask nothing of it. They are given for the chip's safety
@@ -653,21 +653,21 @@ the mean flip-flop arrival less the arrival at a macro clock pin, both late
 at SS and both early at FF, as in the flow's tree stage. The clock slew is
 the largest at a register clock pin of ``clk``. Hold buffers are counted by
 their names and set against the standard-cell area without taps, fillers
-and decaps. The figures of run F24 are listed below.
+and decaps. The figures of run F28 are listed below.
 
 ==============================  ============  ====================  ====================
 Figure                          Limit         SS                    FF
 ==============================  ============  ====================  ====================
 ``clk`` flip-flops, latest       350 ps        372.8 ps              287.5 ps
-skew across flip-flops          80 ps         102.5 ps              95.5 ps
-macro lead                      45 ps at FF   -1.0 to 81.0 ps       -2.0 to 46.8 ps
+skew across flip-flops          80 ps         91.1 ps               91.1 ps
+macro lead                      45 ps at FF   -0.5 to 81.5 ps       -1.9 to 46.9 ps
 clock slew                      \-            76.4 ps               53.5 ps
 hold buffers                    10%           5.6%                  5.6%
 ==============================  ============  ====================  ====================
 
 The latest flip-flop is ``u_refill.buffer_q[83]`` at SS and
 ``u_mem_port.mem_req_wdata[82]`` at FF. The macro lead counts against a mean
-flip-flop arrival of 315.8 ps at SS and 200.3 ps at FF. It is least at the
+flip-flop arrival of 316.3 ps at SS and 200.5 ps at FF. It is least at the
 tag macros, whose clock the repair stage delays until their address inputs
 meet setup (``flow/eco.tcl``), so their lead falls below 45 ps at FF; the
 bank macros keep theirs. The largest clock slew of ``clk`` is at the clock
@@ -676,4 +676,4 @@ pin of ``u_tag_ram1``, behind those delay buffers.
 The limits are the specification's, and the lead's is that of section 13.2
 of the *Gizycko-L2C Slice Specification*. The sign-off limits the clock
 slew to 60 ps at TT, the only corner at which it checks it, and finds
-53.1 ps at most (``u_refill.buffer_q[103]``), with no clock pin over, on F24.
+53.1 ps at most (``u_refill.buffer_q[103]``), with no clock pin over, on F28.

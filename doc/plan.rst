@@ -1194,6 +1194,17 @@ sign-off's extraction of the routed F9 the latest flip-flop arrived at
 trunk and tap were faster than estimated (158.1 ps at the tap) and the east
 bank's middle and upper nets slower.
 
+On the routed layout the trim stage (``flow/trim.tcl``) narrows the
+spread from below: each leaf driver or clock-gate copy whose registers
+lead the latest register by more than 88 ps at SS moves to a slower
+threshold-voltage flavour, L or R, while its registers keep their setup
+and hold slack, their clock pins keep 56 ps of slew at TT, and the group
+stays below the latest register. In run F28 37 drivers moved, among them
+the read-data gates of the datapath and the east bank's load gates, and
+the project's clock report read 91.1 ps of skew at SS and 91.1 ps at FF
+(F24: 102.5 and 95.5 ps). The latest register is not moved: its clock
+gate and middle buffer are SL and at their strongest already.
+
 The tap was first planned at the spine's north end, 176 um north of the
 core's south edge. A trial tree from there reached the checker region
 through nine to ten buffer levels, 509 ps at the slow corner (run T1), so
@@ -1238,7 +1249,9 @@ therefore puts buffers at the clock pin of each tag macro whose inputs
 miss setup, one at a time, while its read paths keep 80 ps of setup and
 its address and enable inputs 20 ps of hold at the fast corner
 (``flow/eco.tcl``). In run F24 this took the tag macros' lead to about 0 ps,
-and their write-data inputs take hold buffers instead.
+and their write-data inputs take hold buffers instead. Those left 3.8 ps
+short at FF on the extraction, and the trim stage moved the write-data
+registers and buffers of the failing paths to the R flavour (run F28).
 
 13.3 Ring clock
 ---------------

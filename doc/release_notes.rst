@@ -191,7 +191,7 @@ ports of every interface, in both modes and at every corner
 The bench run ``hazards`` fails on the RTL of this release in each of the
 cases below. Changes 5 to 11 of section 17 of the *Gizycko-L2C Slice
 Specification* mend them, changes 5 to 9 at commit 5fac80c and later and
-changes 10 and 11 at commit 94e2a7d and later. Their layout is run F24
+changes 10 and 11 at commit 94e2a7d and later. Their layout is run F28
 (README), which has not been released, so release 1.0 is still built from
 commit ec45fe3.
 

@@ -11,86 +11,92 @@ are at the slow corner with ideal clocks and placement parasitics unless the
 stage says otherwise. Hold is judged only once a clock tree exists. A dash
 means that the stage did not give the figure.
 
-=====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
-Run    RTL                         Stage reached   WNS ps   TNS ns       Hold ps   Overflow  DRC    Area um2        Record
-=====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
-S1     REFILLS = 2                 synthesis       \-       \-           \-        \-        \-     35,228          `s1_first_synthesis.rst`_
-S2     REFILLS = 1                 synthesis       \-       \-           \-        \-        \-     34,941          `s1_first_synthesis.rst`_
-P1     first full RTL              detailed place  -202.8   -77.1        \-        1,637     \-     35,986          `p1_first_placement.rst`_
-P2     macro inputs in flops       detailed place  -306.9   -24.2        \-        \-        \-     \-              `p2_macro_input_flops.rst`_
-P3     stages T and D apart        detailed place  -16.8    -0.21        \-        608       \-     36,633          `p3_stages_apart.rst`_
-T1     before P3, trial tree       clock tree      \-       \-           \-        \-        \-     \-              `t1_clock_tree_trial.rst`_
-C1     P3 with two fixes           function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
-C2     C1 and a word-3 scrub test  function only   \-       \-           \-        \-        \-     \-              `c1_function_groups.rst`_
-C3     C2 and three mutant tests   function only   \-       \-           \-        \-        \-     \-              `c3_mutant_tests.rst`_
-C4     C3, coverage in CI          function only   \-       \-           \-        \-        \-     \-              `c4_coverage.rst`_
-C5     frozen RTL, new bench runs  function only   \-       \-           \-        \-        \-     \-              `c5_threshold_check.rst`_
-C5b    C5, tag check held          function only   \-       \-           \-        \-        \-     \-              `c5_threshold_check.rst`_
-C6     C5b, retired-line cases     function only   \-       \-           \-        \-        \-     \-              `c6_retired_lines.rst`_
-C6b    C6, change 3                function only   \-       \-           \-        \-        \-     \-              `c6_retired_lines.rst`_
-C7     C6b, review cases           function only   \-       \-           \-        \-        \-     \-              `c7_busy_buffer_and_install.rst`_
-C7b    C7, change 4                function only   \-       \-           \-        \-        \-     \-              `c7_busy_buffer_and_install.rst`_
-C8     C7b, mutant 22 proved       function only   \-       \-           \-        \-        \-     \-              `c8_mutant_proof.rst`_
-C8b    C8, scrubber base case      function only   \-       \-           \-        \-        \-     \-              `c8_mutant_proof.rst`_
-F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9     \-        \-     \-              `f1_first_full_pass.rst`_
-F3     F1 on the fixed outline     detailed place  -64.9    -1.37        \-        \-        \-     37,776          `f3_fixed_outline.rst`_
-F3b    F3, M6 reserve 5%           global route    -357.3   -419.3       \-        0         \-     \-              `f3_fixed_outline.rst`_
-F3c    F3b with GR repair          global route    -104.6   -61.2        -9.8      0         \-     \-              `f3_fixed_outline.rst`_
-F3s    F3c routed, sign-off        GDS, sign-off   -316.8   -234.6       -15.0     0         2      38,764          `f3c_signoff.rst`_
-G1     F3c netlists, new bench     gate level      \-       \-           \-        \-        \-     \-              `g1_gate_level.rst`_
-F4     F3c with layout fixes       clock tree      -179.2   -62.1        -45.0     \-        \-     \-              `f5_datapath_and_tree.rst`_
-F5     F4, datapath, gated tree    global route    -44.3    -2.4         -52.1     \-        \-     \-              `f5_datapath_and_tree.rst`_
-F5b    F5, GR repair setup only    detailed route  -44.3    -2.4         \-        0         22     \-              `f5_datapath_and_tree.rst`_
-E1     F3c, ECO with setup pass    ECO, routed     -540.0   \-           4.3       \-        2      \-              `e1_eco_trials.rst`_
-E2     F3c, ECO without it         ECO, routed     -437.4   \-           6.9       \-        2      \-              `e1_eco_trials.rst`_
-F6     F5, registers kept          clock tree      \-       \-           -43.5     \-        \-     35,777 (synth)  `f6_register_names.rst`_
-I1     F6 placed, grid estimate    grid estimate   \-       \-           \-        \-        \-     \-              `i1_grid_estimate.rst`_
-F7     F6, port buffers            detailed route  0.6      0.0          -20.9     0         13     \-              `f7_f8_grid_and_chains.rst`_
-F8     F7, grid, grouped chains    global route    -85.3    -1.29        8.7       0         \-     \-              `f7_f8_grid_and_chains.rst`_
-F8s    F8 routed, sign-off         GDS, sign-off   -299.4   -146.4       -26.5     0         2      38,379          `f7_f8_grid_and_chains.rst`_
-I2     F8 grid by layer, fix       grid estimate   \-       \-           \-        \-        \-     \-              `i2_grid_layers.rst`_
-I3     I2, macro M8 extended       grid estimate   \-       \-           \-        \-        \-     \-              `i3_grid_extension.rst`_
-R1     F8 timed three ways         correlation     -299.4   \-           \-        \-        \-     \-              `r1_correlation.rst`_
-P4a    datapath kept as module     detailed place  -374.1   -402.0       \-        \-        \-     \-              `p4_datapath_region.rst`_
-P4     datapath region in spine    detailed place  -154.6   -11.35       \-        9         \-     38,059          `p4_datapath_region.rst`_
-F9     F8, tree by script          detailed route  -22.2    \-           \-        0         3      \-              `f9_clock_tree.rst`_
-F9s    F9 routed, sign-off         GDS, sign-off   -97.6    -11.21       -38.6     0         2      38,688          `f9_clock_tree.rst`_
-F10    F9, datapath, grid, RTL     global route    1.1      \-           5.9       70        \-     \-              `f10_first_stages.rst`_
-F10a   F10 tree, M7 reserve 5%     global route    \-       \-           \-        stopped   \-     \-              `f10_first_stages.rst`_
-F10b   F10 tree, M6 0%, M5 15%     global route    -46.9    \-           \-        0         \-     \-              `f10_first_stages.rst`_
-F10c   F10a, tree on M4 to M7      global route    \-       \-           \-        stopped   \-     \-              `f10_first_stages.rst`_
-H1     banks kept, select strips   global route    -51.6    \-           4.9       0         \-     \-              `h1_bank_selects.rst`_
-F11    F10, change 4, M6 0%        detailed route  -24.5    \-           9.7       0         368    \-              `f11_route_reserve.rst`_
-F12    H1 routed, 5% reserves      detailed route  -64.9    \-           -50.6     0         0      \-              `f12_bank_selects.rst`_
-F12s   F12 routed, sign-off        GDS, sign-off   -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
-F12b   F12s, pending brought up    sign-off        -64.9    -15.14       -50.6     0         1      39,083          `f12_bank_selects.rst`_
-I4     F12 grid traced, halos      grid estimate   \-       \-           \-        \-        \-     \-              `i4_drop_trace.rst`_
-F13    F12 tree, hold at GR        global route    -573.4   \-           -37.8     0         \-     \-              `f13_hold_at_global_route.rst`_
-F14    halos matched, clean clone  detailed route  -24.2    \-           \-        0         \-     \-              `f14_grid_halos.rst`_
-F15    F14 again, new machine      GDS, sign-off   -62.1    -0.28        -31.0     0         0      39,133          `f14_grid_halos.rst`_
-T2     F15 placement, gate load    clock tree      -2.8     \-           7.2       \-        \-     \-              `t2_gate_copy_load.rst`_
-F16    T2 tree, clean clone        detailed route  -1.7     \-           7.2       0         \-     \-              `f16_f17_tree_and_ring.rst`_
-F17a   F16 placement, wdata hold   clock tree      -55.0    \-           7.2       \-        \-     \-              `f16_f17_tree_and_ring.rst`_
-F17    F16 placement, ring leaves  detailed route  0.0      \-           7.2       0         1      \-              `f16_f17_tree_and_ring.rst`_
-F17s   F17 routed, sign-off        GDS, sign-off   -24.0    -0.20        -27.3     0         1      39,185          `f16_f17_tree_and_ring.rst`_
-T3     F17 placement, p1 margin    global route    5.2      \-           7.2       0         \-     \-              `t3_port_hold_margin.rst`_
-F18    F17 again, empty build      GDS, sign-off   -24.0    -0.20        -27.3     0         1      39,185          `f18_release.rst`_
-E3     F17 routed, repair stage    repair          5.6      \-           10.0      \-        \-     \-              `e3_e4_eco_stage.rst`_
-E4     E3, route in own process    GDS, sign-off   -4.9     -0.02        -1.0      \-        82     39,261          `e3_e4_eco_stage.rst`_
-F19    F17, repair in signoff      GDS, sign-off   -27.9    -0.77        -31.9     \-        6      39,283          `f19_repair_in_signoff.rst`_
-F20    F17, reroute layer range    repair          \-       \-           \-        \-        \-     \-              `f20_f21_rerouted_below_m6.rst`_
-F21    F17, rerouted below M6      GDS, sign-off   -17.3    -0.35        -5.1      \-        48     39,283          `f20_f21_rerouted_below_m6.rst`_
-C9     changes 5 to 9, hazards     function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
-C9b    C9 in CI, mutants           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
-C9c    survivor 97 proof           function only   \-       \-           \-        \-        \-     \-              `c9_f22_hazards.rst`_
-F22    changes 5 to 9              repair, part    -212.6   -6.27        6.0       0         \-     \-              `c9_f22_hazards.rst`_
-F23    F22, hold-only repair       GDS, sign-off   -34.0    -0.63        7.1       0         2      39,222          `c9_f22_hazards.rst`_
-C10    changes 10 to 12            function only   \-       \-           \-        \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
-C10b   C10, survivor 110 case      function only   \-       \-           \-        \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
-E5     F23, macro clock, sizing    repair          -23.8    \-           -15.5     \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
-E6     F23, pin delays, Vt swaps   repair, slack   -8.4     -0.13        5.1       \-        \-     \-              `c10_f24_drops_and_tag_checks.rst`_
-F24    changes 10 to 12, repair    GDS, sign-off   -27.1    -0.04        -3.8      0         19     39,244          `c10_f24_drops_and_tag_checks.rst`_
-=====  ==========================  ==============  =======  ===========  ========  ========  =====  ==============  =========================
+=====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
+Run    RTL                         Stage reached   WNS ps   TNS ns       Hold ps   Overflow  DRC      Area um2        Record
+=====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
+S1     REFILLS = 2                 synthesis       \-       \-           \-        \-        \-       35,228          `s1_first_synthesis.rst`_
+S2     REFILLS = 1                 synthesis       \-       \-           \-        \-        \-       34,941          `s1_first_synthesis.rst`_
+P1     first full RTL              detailed place  -202.8   -77.1        \-        1,637     \-       35,986          `p1_first_placement.rst`_
+P2     macro inputs in flops       detailed place  -306.9   -24.2        \-        \-        \-       \-              `p2_macro_input_flops.rst`_
+P3     stages T and D apart        detailed place  -16.8    -0.21        \-        608       \-       36,633          `p3_stages_apart.rst`_
+T1     before P3, trial tree       clock tree      \-       \-           \-        \-        \-       \-              `t1_clock_tree_trial.rst`_
+C1     P3 with two fixes           function only   \-       \-           \-        \-        \-       \-              `c1_function_groups.rst`_
+C2     C1 and a word-3 scrub test  function only   \-       \-           \-        \-        \-       \-              `c1_function_groups.rst`_
+C3     C2 and three mutant tests   function only   \-       \-           \-        \-        \-       \-              `c3_mutant_tests.rst`_
+C4     C3, coverage in CI          function only   \-       \-           \-        \-        \-       \-              `c4_coverage.rst`_
+C5     frozen RTL, new bench runs  function only   \-       \-           \-        \-        \-       \-              `c5_threshold_check.rst`_
+C5b    C5, tag check held          function only   \-       \-           \-        \-        \-       \-              `c5_threshold_check.rst`_
+C6     C5b, retired-line cases     function only   \-       \-           \-        \-        \-       \-              `c6_retired_lines.rst`_
+C6b    C6, change 3                function only   \-       \-           \-        \-        \-       \-              `c6_retired_lines.rst`_
+C7     C6b, review cases           function only   \-       \-           \-        \-        \-       \-              `c7_busy_buffer_and_install.rst`_
+C7b    C7, change 4                function only   \-       \-           \-        \-        \-       \-              `c7_busy_buffer_and_install.rst`_
+C8     C7b, mutant 22 proved       function only   \-       \-           \-        \-        \-       \-              `c8_mutant_proof.rst`_
+C8b    C8, scrubber base case      function only   \-       \-           \-        \-        \-       \-              `c8_mutant_proof.rst`_
+F1     frozen RTL, scan            clock tree      -321.4   -176.7       -29.9     \-        \-       \-              `f1_first_full_pass.rst`_
+F3     F1 on the fixed outline     detailed place  -64.9    -1.37        \-        \-        \-       37,776          `f3_fixed_outline.rst`_
+F3b    F3, M6 reserve 5%           global route    -357.3   -419.3       \-        0         \-       \-              `f3_fixed_outline.rst`_
+F3c    F3b with GR repair          global route    -104.6   -61.2        -9.8      0         \-       \-              `f3_fixed_outline.rst`_
+F3s    F3c routed, sign-off        GDS, sign-off   -316.8   -234.6       -15.0     0         2        38,764          `f3c_signoff.rst`_
+G1     F3c netlists, new bench     gate level      \-       \-           \-        \-        \-       \-              `g1_gate_level.rst`_
+F4     F3c with layout fixes       clock tree      -179.2   -62.1        -45.0     \-        \-       \-              `f5_datapath_and_tree.rst`_
+F5     F4, datapath, gated tree    global route    -44.3    -2.4         -52.1     \-        \-       \-              `f5_datapath_and_tree.rst`_
+F5b    F5, GR repair setup only    detailed route  -44.3    -2.4         \-        0         22       \-              `f5_datapath_and_tree.rst`_
+E1     F3c, ECO with setup pass    ECO, routed     -540.0   \-           4.3       \-        2        \-              `e1_eco_trials.rst`_
+E2     F3c, ECO without it         ECO, routed     -437.4   \-           6.9       \-        2        \-              `e1_eco_trials.rst`_
+F6     F5, registers kept          clock tree      \-       \-           -43.5     \-        \-       35,777 (synth)  `f6_register_names.rst`_
+I1     F6 placed, grid estimate    grid estimate   \-       \-           \-        \-        \-       \-              `i1_grid_estimate.rst`_
+F7     F6, port buffers            detailed route  0.6      0.0          -20.9     0         13       \-              `f7_f8_grid_and_chains.rst`_
+F8     F7, grid, grouped chains    global route    -85.3    -1.29        8.7       0         \-       \-              `f7_f8_grid_and_chains.rst`_
+F8s    F8 routed, sign-off         GDS, sign-off   -299.4   -146.4       -26.5     0         2        38,379          `f7_f8_grid_and_chains.rst`_
+I2     F8 grid by layer, fix       grid estimate   \-       \-           \-        \-        \-       \-              `i2_grid_layers.rst`_
+I3     I2, macro M8 extended       grid estimate   \-       \-           \-        \-        \-       \-              `i3_grid_extension.rst`_
+R1     F8 timed three ways         correlation     -299.4   \-           \-        \-        \-       \-              `r1_correlation.rst`_
+P4a    datapath kept as module     detailed place  -374.1   -402.0       \-        \-        \-       \-              `p4_datapath_region.rst`_
+P4     datapath region in spine    detailed place  -154.6   -11.35       \-        9         \-       38,059          `p4_datapath_region.rst`_
+F9     F8, tree by script          detailed route  -22.2    \-           \-        0         3        \-              `f9_clock_tree.rst`_
+F9s    F9 routed, sign-off         GDS, sign-off   -97.6    -11.21       -38.6     0         2        38,688          `f9_clock_tree.rst`_
+F10    F9, datapath, grid, RTL     global route    1.1      \-           5.9       70        \-       \-              `f10_first_stages.rst`_
+F10a   F10 tree, M7 reserve 5%     global route    \-       \-           \-        stopped   \-       \-              `f10_first_stages.rst`_
+F10b   F10 tree, M6 0%, M5 15%     global route    -46.9    \-           \-        0         \-       \-              `f10_first_stages.rst`_
+F10c   F10a, tree on M4 to M7      global route    \-       \-           \-        stopped   \-       \-              `f10_first_stages.rst`_
+H1     banks kept, select strips   global route    -51.6    \-           4.9       0         \-       \-              `h1_bank_selects.rst`_
+F11    F10, change 4, M6 0%        detailed route  -24.5    \-           9.7       0         368      \-              `f11_route_reserve.rst`_
+F12    H1 routed, 5% reserves      detailed route  -64.9    \-           -50.6     0         0        \-              `f12_bank_selects.rst`_
+F12s   F12 routed, sign-off        GDS, sign-off   -64.9    -15.14       -50.6     0         1        39,083          `f12_bank_selects.rst`_
+F12b   F12s, pending brought up    sign-off        -64.9    -15.14       -50.6     0         1        39,083          `f12_bank_selects.rst`_
+I4     F12 grid traced, halos      grid estimate   \-       \-           \-        \-        \-       \-              `i4_drop_trace.rst`_
+F13    F12 tree, hold at GR        global route    -573.4   \-           -37.8     0         \-       \-              `f13_hold_at_global_route.rst`_
+F14    halos matched, clean clone  detailed route  -24.2    \-           \-        0         \-       \-              `f14_grid_halos.rst`_
+F15    F14 again, new machine      GDS, sign-off   -62.1    -0.28        -31.0     0         0        39,133          `f14_grid_halos.rst`_
+T2     F15 placement, gate load    clock tree      -2.8     \-           7.2       \-        \-       \-              `t2_gate_copy_load.rst`_
+F16    T2 tree, clean clone        detailed route  -1.7     \-           7.2       0         \-       \-              `f16_f17_tree_and_ring.rst`_
+F17a   F16 placement, wdata hold   clock tree      -55.0    \-           7.2       \-        \-       \-              `f16_f17_tree_and_ring.rst`_
+F17    F16 placement, ring leaves  detailed route  0.0      \-           7.2       0         1        \-              `f16_f17_tree_and_ring.rst`_
+F17s   F17 routed, sign-off        GDS, sign-off   -24.0    -0.20        -27.3     0         1        39,185          `f16_f17_tree_and_ring.rst`_
+T3     F17 placement, p1 margin    global route    5.2      \-           7.2       0         \-       \-              `t3_port_hold_margin.rst`_
+F18    F17 again, empty build      GDS, sign-off   -24.0    -0.20        -27.3     0         1        39,185          `f18_release.rst`_
+E3     F17 routed, repair stage    repair          5.6      \-           10.0      \-        \-       \-              `e3_e4_eco_stage.rst`_
+E4     E3, route in own process    GDS, sign-off   -4.9     -0.02        -1.0      \-        82       39,261          `e3_e4_eco_stage.rst`_
+F19    F17, repair in signoff      GDS, sign-off   -27.9    -0.77        -31.9     \-        6        39,283          `f19_repair_in_signoff.rst`_
+F20    F17, reroute layer range    repair          \-       \-           \-        \-        \-       \-              `f20_f21_rerouted_below_m6.rst`_
+F21    F17, rerouted below M6      GDS, sign-off   -17.3    -0.35        -5.1      \-        48       39,283          `f20_f21_rerouted_below_m6.rst`_
+C9     changes 5 to 9, hazards     function only   \-       \-           \-        \-        \-       \-              `c9_f22_hazards.rst`_
+C9b    C9 in CI, mutants           function only   \-       \-           \-        \-        \-       \-              `c9_f22_hazards.rst`_
+C9c    survivor 97 proof           function only   \-       \-           \-        \-        \-       \-              `c9_f22_hazards.rst`_
+F22    changes 5 to 9              repair, part    -212.6   -6.27        6.0       0         \-       \-              `c9_f22_hazards.rst`_
+F23    F22, hold-only repair       GDS, sign-off   -34.0    -0.63        7.1       0         2        39,222          `c9_f22_hazards.rst`_
+C10    changes 10 to 12            function only   \-       \-           \-        \-        \-       \-              `c10_f24_drops_and_tag_checks.rst`_
+C10b   C10, survivor 110 case      function only   \-       \-           \-        \-        \-       \-              `c10_f24_drops_and_tag_checks.rst`_
+E5     F23, macro clock, sizing    repair          -23.8    \-           -15.5     \-        \-       \-              `c10_f24_drops_and_tag_checks.rst`_
+E6     F23, pin delays, Vt swaps   repair, slack   -8.4     -0.13        5.1       \-        \-       \-              `c10_f24_drops_and_tag_checks.rst`_
+F24    changes 10 to 12, repair    GDS, sign-off   -27.1    -0.04        -3.8      0         19       39,244          `c10_f24_drops_and_tag_checks.rst`_
+E7     F24, trunk-side route       trim route      \-       \-           \-        \-        1        \-              `f25_trim_stage.rst`_
+E8     F24, Vt swaps               trim            9.1      \-           3.1       \-        \-       \-              `f25_trim_stage.rst`_
+F25    trim stage with route       trim            -7.0     \-           3.1       \-        1        \-              `f25_trim_stage.rst`_
+F26    F25, clock cells kept       GDS, sign-off   8.4      0            3.1       \-        55,061   39,244          `f25_trim_stage.rst`_
+F27    F24, Vt swaps only          lvs, slack      8.4      0            3.1       \-        \-       39,244          `f25_trim_stage.rst`_
+F28    F27, no new extraction      GDS, sign-off   8.4      0            3.1       0         19       39,244          `f25_trim_stage.rst`_
+=====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
 counts the edges left overflowed by a trial global route of five rip-up
@@ -145,7 +151,14 @@ F22's build (every stage before the repair stage kept by its stamps), is
 given as F21 is. E5 is given by the repair stage's own figures on its
 extraction after routing, setup at SS and hold at FF. E6 is given as the
 sign-off's slack group read it (``--only slack,electrical``). F24 is given
-as F21 is.
+as F21 is. E7 is given by its router's last round (one fault left); E8 and F25
+by the trim stage's own figures on their extraction, setup at SS and hold
+at FF (F25's hold step had slowed clock buffers). F26 and F28 are given
+as F21 is; F26's DRC column counts the routing group's faults, almost all
+of them minimum-area and corner-spacing faults that the extraction's
+reordering of the wiring, written into the database, brought with it
+(record). F27 is given as its sign-off's slack group read it before the
+run was stopped.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
@@ -189,3 +202,4 @@ as F21 is.
 .. _f18_release.rst: f18_release.rst
 .. _e3_e4_eco_stage.rst: e3_e4_eco_stage.rst
 .. _c10_f24_drops_and_tag_checks.rst: c10_f24_drops_and_tag_checks.rst
+.. _f25_trim_stage.rst: f25_trim_stage.rst

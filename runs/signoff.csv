@@ -7,11 +7,11 @@ l2c_slice,core_area_um2,70720.2
 l2c_slice,die_area_um2,73364.2
 l2c_slice,excepted_endpoints,568
 l2c_slice,exceptions,16
-l2c_slice,hold_slack_ns,-0.003767
+l2c_slice,hold_slack_ns,0.003063
 l2c_slice,max_delays_ns,1.25
 l2c_slice,period_ns,1.25
-l2c_slice,power_mw,139.157
-l2c_slice,setup_slack_ns,-0.027056
+l2c_slice,power_mw,139.101
+l2c_slice,setup_slack_ns,0.00843
 l2c_slice,synth_cells,70872
 l2c_slice,timed_endpoints,65526
 l2c_slice,wire_length_um,1.24679e+06

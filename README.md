@@ -12,25 +12,30 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
 and the outline is fixed from its synthesis. Twelve changes have been made
 since, each with its reason (`doc/plan.rst`, section 17). The present
-layout is run F24 (`runs/c10_f24_drops_and_tag_checks.rst`), `make signoff`
-of commit `3dca5e1`, whose flow inputs and RTL the head still holds. It
-runs the repair stage on the finished layout before the sign-off, which
-mends clock slew, puts delay buffers at the clock pins of tag macros whose
-inputs miss setup, swaps threshold voltages for setup and mends hold. The
-sign-off command read SIGNOFF FAIL on F24. F24 misses on setup at SS
-(-27.1 ps over 2 endpoints), hold at FF (-3.8 ps over 4 endpoints),
-signal slew on 89 pins at SS, 3 at TT and 2 at FF, 18 M6 spacing faults
-beside the clock trunk and one on M3, and the
-read-hit throughput goal (127.49 against 128 bits per cycle). The project's
-clock report misses on insertion at SS (372.8 ps) and on skew (102.5 and
-95.5 ps). Every miss stands in `signoff/pending`.
+layout is run F28 (`runs/f25_trim_stage.rst`), `make signoff` of commit
+`8cc65cb`, whose flow inputs and RTL the head still holds. Its stages up
+to the repair stage are those of run F24 (`make signoff` of `3dca5e1`,
+`runs/c10_f24_drops_and_tag_checks.rst`), kept by their stamps. The
+repair stage on the finished layout mends clock slew, puts delay buffers
+at the clock pins of tag macros whose inputs miss setup, swaps threshold
+voltages for setup and mends hold. The trim stage after it changes no
+wire: on the repair stage's extraction it swaps threshold-voltage
+flavours for setup, signal slew, clock skew and hold. The sign-off
+command read SIGNOFF FAIL on F28, only because three rows of
+`signoff/pending` (setup at SS, hold at FF in both modes) matched nothing;
+with those rows removed its slack group passes (below). F28 meets setup at SS (+8.4 ps) and
+hold at every corner (+3.1 ps at FF), and misses on signal slew on
+14 pins at SS, 3 at TT and 2 at FF, 18 M6 spacing faults beside the clock trunk and one on M3 (as F24), and the read-hit
+throughput goal (127.49 against 128 bits per cycle). The project's clock
+report misses on insertion at SS (372.8 ps) and on skew (91.1 and 91.1 ps).
+Every miss stands in `signoff/pending`.
 
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
 has the seven defects that changes 5 to 11 mend (release notes, section
-7), so F24 replaces it as the layout of this repository; F24 has not been
+7), so F28 replaces it as the layout of this repository; F28 has not been
 released. `make views` builds the hand-off views from the signed database
-(the repair stage's `eco` flow variant) and the sign-off extraction into
+(the trim stage's `trim` flow variant) and the sign-off extraction into
 `build/views/`: GDS, LEF abstract, the gate-level netlist, the SPEF of each
 corner, the SDC of each mode and a late and an early Liberty model for each
 mode and corner (integration notes, section 7). `make views-check`
@@ -38,9 +43,10 @@ compares them with the final database; on F24 it passes, with the timing
 models within 0.25 ps of the block at the 97 sampled ports. The release
 notes of 1.0 are `doc/release_notes.rst`.
 
-<img src="runs/images/f24_final.png" alt="Routed l2c_slice, run F24" width="480">
+<img src="runs/images/f28_final.png" alt="Routed l2c_slice, run F28" width="480">
 
-The picture shows the final database of run F24 (the repair stage's): data
+The picture shows the final database of run F28 (the trim stage's, whose
+wiring is F24's): data
 macros in blue, check macros in green, tag macros in violet, and the
 placement regions (the main tag pipeline at the north edge, the checker
 copy at the south end of the spine, the datapath's execute stage between
@@ -48,14 +54,15 @@ them, and each bank's way selects in a strip beside its inner column)
 framed in red and orange in turn, with their members in the frame's
 colour. It was drawn by `flow/layout_image.py`.
 
-The clock tree and the static drop of the same run lie beside it in
-`runs/images` (`f24_clock_tree.png`, `f24_drop_map.png`), drawn by the two
-scripts of `make images` from F24's final database and its sign-off folder.
+The clock tree and the static drop of run F24, whose wiring F28 keeps,
+lie beside it in `runs/images` (`f24_clock_tree.png`, `f24_drop_map.png`),
+drawn by the two scripts of `make images` from F24's final database and
+its sign-off folder.
 `scripts/clock_tree_image.py` draws each level of the `clk` tree in its own
 colour along its routed wires, from the trunk to the leaf buffers and
 clock-gate copies, with the registers they clock. `scripts/drop_map_image.py`
 draws the worst node of each 2 um bin of both supply nets from the sign-off's
-node voltages, in % of 0.7 V, and marks the worst node of each net. In F24
+node voltages, in % of 0.7 V, and marks the worst node of each net. In F28, as in F24,
 the worst node is the tag macro clock buffer `clock_tag_delay_buf32093` on
 VDD (1.00%) and the buffer `place16190` on VSS (1.39%). These figures rest
 on the macro power of the typical-only views, so they are estimates.
@@ -69,23 +76,23 @@ figures. Each figure names the run that gave it, from the table of runs in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles; 128 with it disabled | C10 (bench group), workload |
-| Hit latency, request to first data | at most 7 cycles | 6 | F24 (`scripts/hit_latency.py`) |
+| Hit latency, request to first data | at most 7 cycles | 6 | F28 (`scripts/hit_latency.py`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C10b, C8b, C9c |
 | Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C10 (coverage group) |
-| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | -27.1 ps over 2 endpoints (-0.036 ns), `mem_req_ready` to two `mem_req_wdata` registers through the repair stage's hold buffers (sign-off, extracted) | F24 |
+| `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | +8.4 ps, `mem_req_ready` to `u_mem_port.mem_req_wdata[14]` (sign-off, extracted) | F28 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
-| Hold at FF, 10 ps uncertainty | slack not negative | -3.8 ps over 4 endpoints, write-data inputs of two tag macros (sign-off) | F24 |
-| Insertion delay from the corner pin | at most 350 ps | 372.8 ps at SS, 287.5 ps at FF (sign-off extraction) | F24 (`scripts/clock_report.tcl`) |
-| Skew across flip-flops | at most 80 ps | 102.5 ps at SS, 95.5 ps at FF (sign-off extraction) | F24 (`scripts/clock_report.tcl`) |
-| Hold buffers | under 10% of standard-cell area | 5.6% | F24 (`scripts/clock_report.tcl`) |
-| Static IR drop per rail | at most 2% | 1.00% on VDD, 1.39% on VSS (sign-off, estimate: macro power from the typical-only views) | F24 |
-| SLVT cells | at most 25% | 13.0% of 85,765 cells | F24 (`scripts/slvt_share.py`) |
+| Hold at FF, 10 ps uncertainty | slack not negative | +3.1 ps, write-data inputs of `u_tag_ram1` (sign-off); +10.6 ps at TT | F28 |
+| Insertion delay from the corner pin | at most 350 ps | 372.8 ps at SS, 287.5 ps at FF (sign-off extraction) | F28 (`scripts/clock_report.tcl`) |
+| Skew across flip-flops | at most 80 ps | 91.1 ps at SS, 91.1 ps at FF (sign-off extraction) | F28 (`scripts/clock_report.tcl`) |
+| Hold buffers | under 10% of standard-cell area | 5.6% | F28 (`scripts/clock_report.tcl`) |
+| Static IR drop per rail | at most 2% | 1.00% on VDD, 1.39% on VSS (sign-off, estimate: macro power from the typical-only views) | F28 |
+| SLVT cells | at most 25% | 13.0% of 85,765 cells | F28 (`scripts/slvt_share.py`) |
 | Starting utilisation | 53% | 53.0% at the floorplan, 53.9% at global placement | F3, CI |
-| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F24 (goals group) |
-| Planned size | about 50,000 cells | 70,872 synthesised cells | F24 (size group) |
+| Outline | 1.3:1, die at most 73,365 um2 | 1.2995:1 (core 303.156 x 233.28 um), die 73,364.2 um2 | F28 (goals group) |
+| Planned size | about 50,000 cells | 70,872 synthesised cells | F28 (size group) |
 | Lockstep mismatch to `fault_lockstep` | within 3 cycles | 2 cycles after the checker's result | C3, lockstep |
 | Scrubber | a row read in every 256 cycles | one row in every 16 cycles | C3, errors |
-| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F24 |
+| Port budgets, drivers, loads, uncertainty | as the locked limits | sdc, constrained and exceptions pass | F28 |
 
 ## Status
 
@@ -106,20 +113,24 @@ Closed:
   and each case failed on the RTL before its change (runs C9 and C10). The
   sign-off command's coverage group measures 99.8% of lines and 98.5% of
   branches (run C10), and its mutants group catches 29 of 30 mutants and
-  19 of 20 in control logic (runs C10b and F24). Yosys proofs in
+  19 of 20 in control logic (runs C10b, F24 and F28). Yosys proofs in
   `tests/test_mutant_proofs.py` show that neither survivor changes a port
   (runs C8b and C9c).
 - Constraints of both modes, full scan in eight chains, swapped and
   stitched by the flow's own scripts, and the outline fixed from the frozen
   RTL's synthesis at 53% (`doc/plan.rst`, section 12.1).
-- Routing to GDS with the repair stage on the finished layout
-  (`flow/eco.tcl`, `flow/eco_route.tcl`) as a step of `make signoff`. On
-  F24 the sign-off command's groups lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-  power, ir, drc, lvs, parasitics, corners, clocks, sdc, constrained and
-  exceptions pass, and `runs/signoff.csv` holds F24's figures. The scan
+- Routing to GDS with the repair and trim stages on the finished layout
+  (`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/trim.tcl`) as steps of
+  `make signoff`. On F28 the sign-off command's groups lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, power, ir, drc, lvs, parasitics, corners,
+  clocks, sdc, constrained and exceptions pass, and `runs/signoff.csv`
+  holds F28's figures. Setup and hold are met at every corner in both
+  modes; the slack group failed on F28 only on the three pending rows
+  that F28 made stale, and with them removed, `signoff run --only
+  slack,electrical` on F28's build reads PASS on slack (42 of 42 items) and OPEN on electrical. The scan
   shift simulation, the four-state check, the SLVT share (13.0%), the
-  hit-latency bound and the floorplan check pass on F24's final database;
+  hit-latency bound and the floorplan check pass on F28's final database;
   the clock report fails (below).
 - The clock tree is built by `flow/cts.tcl` in four levels under the tap,
   with each clock gate copied to its register clusters, and the macros on
@@ -133,48 +144,71 @@ Closed:
   after the tree (run F12).
 - The tag regions keep their members and no other cell through the flow
   (`flow/regions.tcl`), the repair stage on the finished layout too, and
-  `scripts/check_floorplan.py` passes on F24's final database.
+  `scripts/check_floorplan.py` passes on F28's final database.
 - The hand-off views (`make views`): GDS, LEF abstract with the M8 and M9
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
   an early timing model for each mode and corner, in `build/views/`.
   `make views-check` compares them with the final database and passes on
   F24's, with the models within 0.25 ps of the block at the 97 sampled
   ports (integration notes, section 7).
-- Static drop within 2% per rail: 1.00% on VDD and 1.39% on VSS in F24
+- Static drop within 2% per rail: 1.00% on VDD and 1.39% on VSS in F28
   (estimate on the typical-only macro views); the DRC deck finds no
-  judged marker on F24.
+  judged marker on F28.
 - `flow/post_cts.tcl` moves the `ring_clk` leaf buffers that stand across
   the west bank's inner column from their registers to those registers.
 
 Open (also in `signoff/pending`, with figures):
-- Setup at SS misses by 27.1 ps over 2 endpoints in F24 (-0.036 ns in
-  all), from `mem_req_ready` to `u_mem_port.mem_req_wdata[14]` and `[114]`
-  (F23: -34.0 ps over 51 endpoints, F21: -17.3 ps over 45). Before the
-  repair stage the tag macros' address inputs missed by up to 67.5 ps; the
-  stage's clock buffers at the tag macros met every one of them. The two
-  paths left each run through four hold buffers that the same stage put on
-  the input's short paths at FF, and the stage judged their setup on an
-  estimate 20 ps or more short of the extraction after routing. The
-  specification's setup figure is therefore worse than F21's in its worst
-  path, though not in its total.
-- Hold at FF misses by 3.8 ps at four write-data inputs of `u_tag_ram1` and
-  `u_tag_ram3` in F24, which the stage's clock buffers at those macros
-  delayed more than its estimate showed (F23: met).
-- 89 pins exceed the slew limit at SS, 3 at TT and 2 at FF in F24, worst
-  479.0 ps at `place15725/A`, mostly on nets of buffers that the flow
-  inserted at placement (F23: 58 and 2, worst 496.3 ps).
-- The sign-off finds 18 M6 spacing faults in F24 between the trunk nets
-  `clk_top_4` to `clk_top_7` and signal nets beside them, 32 nm apart where
-  the technology LEF asks 72 nm beside a wire wider than 33 nm, and one M3
-  spacing fault against VSS (F23: two on M6). The repair stage's route
-  left 48 more wire shapes within 72 nm of a trunk wire than it found. The
-  detailed router does not report them.
-- Insertion at SS is 372.8 ps against 350 ps, and skew 102.5 ps at SS and
-  95.5 ps at FF against 80 ps (F24; F23: 370.0, 92.2 and 90.7 ps). The
+- Setup at SS and hold at every corner are met in F28 (+8.4 ps at SS,
+  +3.1 ps at FF), after F24's -27.1 ps and -3.8 ps (F23: -34.0 ps and
+  met; F21: -17.3 ps). The trim stage took 5 cells of the two
+  `mem_req_wdata` paths to SL, 16 cells on the tag macros' write data to
+  R, and delayed the clock of the earliest register groups
+  (`flow/trim.tcl`).
+- 14 pins exceed the slew limit at SS, 3 at TT and 2 at FF in F28, worst
+  479.0 ps at `place15725/A` (F24: 89, 3 and 2; F23: 58 and 2, worst
+  496.3 ps). The trim stage moved 44 drivers to SL; the pins left are
+  driven by cells that are SL already, by cells whose SL flavour still
+  leaves them over the limit, or by the scan-enable buffer `wire32058`.
+  They need stronger drivers or buffers, which change wires.
+- The sign-off finds 18 M6 spacing faults in F28, as in F24, between the
+  trunk nets `clk_top_4` to `clk_top_7` and signal nets beside them, 32 nm
+  apart where the technology LEF asks 72 nm beside a wire wider than
+  33 nm, and one M3 spacing fault against VSS (F23: two on M6). The
+  repair stage's route left 48 more wire shapes within 72 nm of a trunk
+  wire than it found, and the detailed router does not report them. A
+  route of those nets with the track beside the trunk blocked
+  (`flow/trim_route.tcl`, `flow/trunk_keepout.tcl`, `flow/trim_nets.txt`,
+  run at commit `4550881`, runs F25 and F26) left none of them, kept the
+  trunk's wiring and met setup and hold, but its router turned the M3
+  fault into a short against VSS, and that layout, written after an
+  extraction that reordered its wiring, failed the lvs, drc and routing
+  groups. The scripts stay in the tree, outside the flow.
+- Insertion at SS is 372.8 ps against 350 ps, and skew 91.1 ps at SS and
+  91.1 ps at FF against 80 ps (F28; F24: 372.8, 102.5 and 95.5 ps; F23:
+  370.0, 92.2 and 90.7 ps). The trim stage moved the leaf drivers and
+  clock-gate copies of the earliest register groups to slower flavours
+  (37 of them), which took skew at SS below F23's (at FF 0.4 ps above it); the latest register, whose
+  clock gate and middle buffer are SL and at their strongest already,
+  stays 2.8 ps later than F23's. The
   trunk and the tap take about 150 ps of the insertion from the corner
   pin. The tree built by script (F9), the relieved corridor (F12), the
   grid of F15 and the gate-copy load of T2 (F17) have all missed both
-  targets. The latest flip-flop in F24 is `u_refill.buffer_q[83]`.
+  targets. The latest flip-flop in F28 is `u_refill.buffer_q[83]`.
+- Figures of F28 that are worse than F23's, the layout before changes 10
+  to 12: insertion at SS (372.8 against 370.0 ps), skew at FF (91.1
+  against 90.7 ps), M6 and M3 spacing faults (18 and 1 against 2 and 0),
+  the largest distance of a `clk` port register from the mean arrival at
+  SS (51.4 against 43.7 ps), the static drop on VSS (1.39% against 1.27%),
+  the synthesised size (70,872 against 70,608 cells) and the power at the
+  workload (139 against 138 mW). The size and the power follow from
+  changes 10 to 12; the clock, port and drop figures from the tree and
+  placement of F24, which the trim stage keeps.
+- The trim stage's own line of worst slacks after its swaps reads a
+  setup figure near -1,207 ps at every corner next to 0 failing endpoints
+  (F26, F27, F28); a fresh timing session of the same database and
+  extraction, and the sign-off, read +8.4 ps. Its endpoint list is right;
+  that line is not. The stage times the function mode only; the shift
+  mode is left to the sign-off, which passes it.
 - The synthesised size is 42% above the planned 50,000 cells, mostly
   in the two tag pipelines and the core-port queues.
 - Weaknesses found by reading and written down in the run records, with no
@@ -250,11 +284,12 @@ The project needs these installed tools.
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone only when the content of its inputs changes |
 | `make cts`, `make global-route`, `make route`, `make final` | the clock tree, routing, fill, GDS and the final database |
 | `make place-report` | slow-corner paths, failing endpoints and a trial global route of the placed design |
-| `make signoff` | rebuilds to GDS, runs the repair stage on the finished layout (`make eco`), then the whole sign-off command and the project's own checks on its layout |
+| `make signoff` | rebuilds to GDS, runs the repair and trim stages on the finished layout (`make eco`, `make trim`), then the whole sign-off command and the project's own checks on its layout |
 | `make own-checks` | the own checks on the routed design: scan shift, four-state reset, clocks, SLVT share, floorplan, hit latency |
 | `make views` | the hand-off views: GDS, netlist, SPEF, SDC, LEF abstract and a late and an early timing model for each mode and corner |
 | `make views-check` | the views against the final database: LEF, GDS, and port timing of the models and of the netlist with its SPEF |
-| `make eco` | on the finished layout and its extraction, at SS, TT and FF: mends clock slew, signal slew, setup by sizing and hold, legalises through the tag regions, moves the guides of the nets it routes again below M6, routes them in a process of its own, counts other wires within 72 nm of the clock trunk before and after, extracts again, lists every endpoint left failing and worse, and writes `7_eco.*` beside the final results and the flow variant `eco`, which the sign-off reads |
+| `make eco` | the repair stage, on the finished layout and its extraction, at SS, TT and FF: mends clock slew, puts delay buffers at the clock pins of tag macros whose inputs miss setup, swaps threshold voltages for setup and mends hold with buffers, legalises through the tag regions, moves the guides of the nets it routes again below M6, routes them in a process of its own, counts other wires within 72 nm of the clock trunk before and after, extracts again, lists every endpoint left failing and worse, and writes `7_eco.*` beside the final results |
+| `make trim` | the trim stage, on the repair stage's database: routes again the nets within 72 nm of a wide trunk wire and those of `flow/trim_nets.txt`, with the track beside the trunk near them blocked, extracts, and at SS, TT and FF swaps threshold-voltage flavours only (setup, signal slew, clock skew, hold), so that no wire changes; writes `8_trim.*` and the flow variant `trim`, which the sign-off, the own checks and the views read |
 | `make images IMAGE_RUN=f9` | pictures of the clock tree of the final database and of the sign-off's static drop, written to `runs/images` under the run's name |
 | `make grid-solve` | a static drop estimate of the grid in `flow/pdn.tcl`, built afresh on the placed design (not a sign-off figure) |
 
