@@ -395,7 +395,7 @@ minimum delays, for example in OpenSTA:
 The two models are separate files, because with two timing groups on one
 arc OpenSTA took the first group for minimum and maximum delay alike.
 
-The insertion delays of ``clk`` in the function-mode models of run F24
+The insertion delays of ``clk`` in the function-mode models of run F28
 are given below, in ps (rise, fall).
 
 ======  ==================  ==================
@@ -432,7 +432,7 @@ The SPEF views are the sign-off extraction as it stands. It takes ``|`` as
 its divider and leaves the slash in the names of the two tag pipelines plain
 (``u_tag_main/net17882``), where the netlist writes escaped names
 (``\u_tag_main/net17882``). Read as they stand with ``l2c_slice.v`` as the
-top, in OpenSTA or OpenROAD, the SPEF files of run F24 leave the same 8
+top, in OpenSTA or OpenROAD, the SPEF files of run F28 leave the same 8
 drivers unannotated as ``6_final.odb`` does, and every SPEF name is found.
 The block's eight unread inputs, ``p0_req_addr[3:0]`` and
 ``p1_req_addr[3:0]``, drive nothing.
@@ -499,7 +499,7 @@ bad input in ``tests/cases/views_*.sed``, where it must fail: a moved pin, an
 edited setup arc, an edited early arc, a netlist with one output buffer
 resized, and a SPEF view with names that the netlist does not have.
 
-The worst differences between the models and the netlist view of run F24
+The worst differences between the models and the netlist view of run F28
 are given below, over both setup and hold at the sampled ports that
 have a path. The netlist view agrees with the database to 0.00 ps in both
 modes.

@@ -39,7 +39,7 @@ released. `make views` builds the hand-off views from the signed database
 `build/views/`: GDS, LEF abstract, the gate-level netlist, the SPEF of each
 corner, the SDC of each mode and a late and an early Liberty model for each
 mode and corner (integration notes, section 7). `make views-check`
-compares them with the final database; on F24 it passes, with the timing
+compares them with the final database; on F28 it passes, with the timing
 models within 0.25 ps of the block at the 97 sampled ports. The release
 notes of 1.0 are `doc/release_notes.rst`.
 
@@ -149,7 +149,7 @@ Closed:
   straps as supply pins, netlist, SPEF and SDC of each mode, and a late and
   an early timing model for each mode and corner, in `build/views/`.
   `make views-check` compares them with the final database and passes on
-  F24's, with the models within 0.25 ps of the block at the 97 sampled
+  F28's, with the models within 0.25 ps of the block at the 97 sampled
   ports (integration notes, section 7).
 - Static drop within 2% per rail: 1.00% on VDD and 1.39% on VSS in F28
   (estimate on the typical-only macro views); the DRC deck finds no
