@@ -24,6 +24,7 @@ module l2c_arbiter
   input  lookup_t        refill_candidate,
   output logic           refill_grant,
   input  logic           maintenance_request,
+  input  logic           maintenance_background,
   input  lookup_t        maintenance_candidate,
   output logic           maintenance_grant,
 
@@ -80,9 +81,12 @@ module l2c_arbiter
          | (row_write_in_d & ({candidate_lookup.set, candidate_lookup.half} == row_in_d));
   endfunction
 
-  for (genvar requester = 0; requester < 4; requester++) begin : g_eligible
+  // A background request takes only a slot that no other requester wants
+  for (genvar requester = 0; requester < 3; requester++) begin : g_eligible
     assign eligible[requester] = requesting[requester] & ~held(candidate[requester]);
   end
+
+  assign eligible[3] = requesting[3] & ~held(candidate[3]) & ~(maintenance_background & (|requesting[2:0]));
 
   // ------------------------------------------------------------
   //  Round robin

@@ -18,6 +18,7 @@ module l2c_maintenance
   output logic           evict_taken,
   input  logic           scrub_push,
   input  lookup_t        scrub_lookup,
+  input  logic           scrub_background,
   output logic           scrub_taken,
 
   // Write hit to a clean line in D
@@ -25,6 +26,7 @@ module l2c_maintenance
 
   // Arbiter
   output logic           request,
+  output logic           background,
   output lookup_t        head,
   input  logic           grant,
 
@@ -73,7 +75,8 @@ module l2c_maintenance
     evict_lookup.set = evict_set;
   end
 
-  // The drop of a failed write hit on a clean line bypasses the queue, so it is never lost
+  // The drop of a failed or cancelled write hit on a clean line bypasses the queue, so it is
+  // never lost
   logic execute_clear;
   logic execute_queued;
 
@@ -81,9 +84,14 @@ module l2c_maintenance
   assign execute_queued = execute_push_q & ~execute_clear;
 
   // One push per cycle. The eviction and scrubber requests are held until taken, and a
-  // pipeline request that finds no room is found again later.
+  // pipeline request that finds no room is found again later. The scrubber's tag check
+  // enters the queue only once it has waited for an idle slot for too long.
+  logic scrub_queued;
+
+  assign scrub_queued = scrub_push & ~scrub_background;
+
   always_comb begin
-    push = ~full & (execute_queued | tag_push_q | evict_push | scrub_push);
+    push = ~full & (execute_queued | tag_push_q | evict_push | scrub_queued);
     if (execute_queued) begin
       pushed = execute_lookup_q;
     end else if (tag_push_q) begin
@@ -96,9 +104,9 @@ module l2c_maintenance
   end
 
   assign evict_taken = push & ~execute_queued & ~tag_push_q & evict_push;
-  assign scrub_taken = push & ~execute_queued & ~tag_push_q & ~evict_push;
 
   logic    queue_grant;
+  logic    background_grant;
   lookup_t queue_head;
 
   always_ff @(posedge clk) begin
@@ -127,24 +135,33 @@ module l2c_maintenance
   //  Clearing drops
   // ------------------------------------------------------------
 
-  // Two entries are enough, one for each core port. A failed write replays and cancels the
-  // younger lookups of its port, and a write that reaches T once a drop is pending is
-  // replayed there.
-  logic [1:0]  drop_valid_q;
-  logic [22:0] drop_tag_q [2];
-  logic [6:0]  drop_set_q [2];
-  logic        drop_half_q [2];
-  logic [2:0]  drop_way_q [2];
-  logic        drop_grant;
-  logic [1:0]  drop_valid_next;
-  logic        drop_slot;
+  // A pending drop replays every other lookup in T, so only the lookups already past T when
+  // the first drop arrives can add more. The failing lookup and three behind it need four
+  // entries at most.
+  localparam int DROPS = 4;
+
+  logic [DROPS-1:0] drop_valid_q;
+  logic [22:0]      drop_tag_q [DROPS];
+  logic [6:0]       drop_set_q [DROPS];
+  logic             drop_half_q [DROPS];
+  logic [2:0]       drop_way_q [DROPS];
+  logic             drop_restore_q [DROPS];
+  logic             drop_grant;
+  logic [DROPS-1:0] drop_valid_next;
+  logic [1:0]       drop_slot;
 
   assign drop_grant = grant & drop_valid_q[0];
-  assign queue_grant = grant & ~drop_valid_q[0];
+  assign queue_grant = grant & ~drop_valid_q[0] & ~background;
+  assign background_grant = grant & background;
 
   always_comb begin
-    drop_valid_next = drop_grant ? {1'b0, drop_valid_q[1]} : drop_valid_q;
-    drop_slot = drop_valid_next[0];
+    drop_valid_next = drop_grant ? {1'b0, drop_valid_q[DROPS-1:1]} : drop_valid_q;
+    drop_slot = '0;
+    for (int entry = DROPS - 1; entry >= 0; entry--) begin
+      if (!drop_valid_next[entry]) begin
+        drop_slot = 2'(entry);
+      end
+    end
     if (execute_clear) begin
       drop_valid_next[drop_slot] = 1'b1;
     end
@@ -160,16 +177,20 @@ module l2c_maintenance
 
   always_ff @(posedge clk) begin
     if (drop_grant) begin
-      drop_tag_q[0] <= drop_tag_q[1];
-      drop_set_q[0] <= drop_set_q[1];
-      drop_half_q[0] <= drop_half_q[1];
-      drop_way_q[0] <= drop_way_q[1];
+      for (int entry = 0; entry < DROPS - 1; entry++) begin
+        drop_tag_q[entry] <= drop_tag_q[entry + 1];
+        drop_set_q[entry] <= drop_set_q[entry + 1];
+        drop_half_q[entry] <= drop_half_q[entry + 1];
+        drop_way_q[entry] <= drop_way_q[entry + 1];
+        drop_restore_q[entry] <= drop_restore_q[entry + 1];
+      end
     end
     if (execute_clear) begin
       drop_tag_q[drop_slot] <= execute_lookup_q.tag;
       drop_set_q[drop_slot] <= execute_lookup_q.set;
       drop_half_q[drop_slot] <= execute_lookup_q.half;
       drop_way_q[drop_slot] <= execute_lookup_q.way;
+      drop_restore_q[drop_slot] <= execute_lookup_q.restore;
     end
   end
 
@@ -203,16 +224,22 @@ module l2c_maintenance
   //  Arbiter request
   // ------------------------------------------------------------
 
+  // A scrubber tag check that has not waited long is offered alone, with the queue empty,
+  // and the arbiter grants it only a slot that no other requester wants
   logic queue_request;
 
   assign queue_request = (head_q != tail_q) & ~(row_check_hold_q & (queue_head.kind == KIND_ROW_CHECK));
-  assign request = drop_valid_q[0] | queue_request;
+  assign background = scrub_push & scrub_background & (head_q == tail_q) & ~drop_valid_q[0];
+  assign request = drop_valid_q[0] | queue_request | background;
+
+  assign scrub_taken = (push & ~execute_queued & ~tag_push_q & ~evict_push) | background_grant;
 
   always_comb begin
     head = queue_head;
     if (drop_valid_q[0]) begin
       head = '0;
       head.clear_dirty = 1'b1;
+      head.restore = drop_restore_q[0];
       head.valid = 1'b1;
       head.source = SOURCE_MAINTENANCE;
       head.kind = KIND_LINE_DROP;
@@ -220,6 +247,8 @@ module l2c_maintenance
       head.set = drop_set_q[0];
       head.half = drop_half_q[0];
       head.way = drop_way_q[0];
+    end else if (background) begin
+      head = scrub_lookup;
     end
   end
 
@@ -229,7 +258,7 @@ module l2c_maintenance
 
   always @(posedge clk) begin
     if (rst_n) begin
-      no_lost_drop: assert (!(execute_clear && drop_valid_q[1] && !drop_grant));
+      no_lost_drop: assert (!(execute_clear && drop_valid_q[DROPS-1] && !drop_grant));
     end
   end
 

@@ -24,6 +24,7 @@ module l2c_scrubber
   // Tag checks and row repairs, through the maintenance queue
   output logic           request,
   output lookup_t        request_lookup,
+  output logic           request_background,
   input  logic           request_taken
 );
 
@@ -121,6 +122,12 @@ module l2c_scrubber
   // The tag check waits for the last read's answer, whose repair shares the request register
   assign tag_due = enable & tag_waiting & ~request_q & ~select_valid_q & ~check_valid_q;
 
+  // A tag check asks for an idle slot first and takes its round-robin turn after 16 cycles
+  localparam int TAG_WAIT = 16;
+
+  logic [$clog2(TAG_WAIT)-1:0] tag_wait_q;
+  logic                        tag_urgent_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position_q <= '0;
@@ -129,6 +136,8 @@ module l2c_scrubber
       proposed_q <= 1'b0;
       request_q <= 1'b0;
       tag_queued_q <= 1'b0;
+      tag_wait_q <= '0;
+      tag_urgent_q <= 1'b0;
       request_lookup_q <= '0;
       select_valid_q <= 1'b0;
       select_way_q <= '0;
@@ -163,6 +172,16 @@ module l2c_scrubber
         tag_queued_q <= 1'b0;
       end
 
+      if (request_q && !request_taken) begin
+        tag_wait_q <= tag_wait_q + 1'b1;
+        if (&tag_wait_q) begin
+          tag_urgent_q <= 1'b1;
+        end
+      end else begin
+        tag_wait_q <= '0;
+        tag_urgent_q <= 1'b0;
+      end
+
       if (request_q) begin
         if (request_taken) begin
           request_q <= 1'b0;
@@ -194,5 +213,6 @@ module l2c_scrubber
 
   assign request = request_q;
   assign request_lookup = request_lookup_q;
+  assign request_background = (request_lookup_q.kind == KIND_TAG_CHECK) & ~tag_urgent_q;
 
 endmodule

@@ -160,6 +160,7 @@ module l2c_slice
   lookup_t      refill_lookup;
   logic         refill_grant;
   logic         maintenance_request;
+  logic         maintenance_background;
   lookup_t      maintenance_head;
   logic         maintenance_grant;
   logic         drop_pending;
@@ -291,6 +292,7 @@ module l2c_slice
   logic         scrub_request;
   lookup_t      scrub_lookup;
   logic         scrub_taken;
+  logic         scrub_background;
   logic         evict_request;
   logic [6:0]   evict_set;
   logic         evict_taken;
@@ -453,6 +455,7 @@ module l2c_slice
     .refill_candidate      (refill_lookup),
     .refill_grant          (refill_grant),
     .maintenance_request   (maintenance_request),
+    .maintenance_background (maintenance_background),
     .maintenance_candidate (maintenance_head),
     .maintenance_grant     (maintenance_grant),
     .stall                 (stall),
@@ -729,6 +732,7 @@ module l2c_slice
     .east_check     (east_scrub_check),
     .request        (scrub_request),
     .request_lookup (scrub_lookup),
+    .request_background (scrub_background),
     .request_taken  (scrub_taken)
   );
 
@@ -747,9 +751,11 @@ module l2c_slice
     .evict_taken    (evict_taken),
     .scrub_push     (scrub_request),
     .scrub_lookup   (scrub_lookup),
+    .scrub_background (scrub_background),
     .scrub_taken    (scrub_taken),
     .clean_write_hit (clean_write_hit),
     .request        (maintenance_request),
+    .background     (maintenance_background),
     .head           (maintenance_head),
     .grant          (maintenance_grant),
     .drop_pending   (drop_pending)

@@ -174,8 +174,8 @@ module l2c_tag_pipe
   logic [6:0] update_set_q;
   logic       update_row_write_q;
 
-  // A failed write hit on a clean line has left its entry dirty, so every other lookup is
-  // replayed until the drop that clears the bit has passed
+  // A failed or cancelled write hit on a clean line has left its entry dirty, so every other
+  // lookup is replayed until the drop that clears the bit has passed
   logic clearing_drop;
 
   assign clearing_drop = (lookup.kind == KIND_LINE_DROP) & lookup.clear_dirty;
@@ -421,7 +421,8 @@ module l2c_tag_pipe
   logic        drop_dirty;
 
   // A dropped line keeps its dirty bit, so a dirty one is left poisoned. A failed write hit
-  // set the bit of a clean line itself, and its drop clears it.
+  // set the bit of a clean line itself, and its drop clears it. The drop of a cancelled write
+  // hit restores the entry valid and clean.
   assign drop_dirty = payload_q[result_lookup_q.way][24] & ~result_lookup_q.clear_dirty;
 
   always_comb begin
@@ -449,7 +450,7 @@ module l2c_tag_pipe
       KIND_LINE_DROP: begin
         target_valid = result_tag_intent_q;
         target_way = result_lookup_q.way;
-        target_payload = {drop_dirty, 1'b0, result_lookup_q.tag};
+        target_payload = {drop_dirty, result_lookup_q.restore, result_lookup_q.tag};
       end
       KIND_TAG_CHECK: begin
         target_valid = evict;
@@ -496,8 +497,8 @@ module l2c_tag_pipe
   assign tag_write_set = result_lookup_q.set;
 
   // Writes of the lookup's own entry that leave it valid or dirty, for the injector; taken
-  // from registers only, so they stay off the victim choice. A victim's invalidation and the
-  // drop of a clean line are not such writes.
+  // from registers only, so they stay off the victim choice. A victim's invalidation, the
+  // drop of a clean line and the restore of a cancelled write hit are not such writes.
   assign tag_write_entry = active & result_tag_intent_q
                          & ((kind == KIND_INSTALL) | ((kind == KIND_LINE_DROP) & drop_dirty)
                             | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
