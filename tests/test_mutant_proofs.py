@@ -85,11 +85,13 @@ def test_proof_fails_on_a_decode_that_flags_clean_rows(tmp_path):
 # Bit 29 of a lookup is tag bit 11. The raw bit of each register that may hold
 # it differs by design, as do the hit registers of a lookup that holds it; the
 # observers stand in for them.
-SLICE_BLACKLIST = ["u_maintenance.entry_q[29]", "u_maintenance.entry_q[77]", "u_maintenance.entry_q[125]",
-                   "u_maintenance.entry_q[173]", "u_maintenance.execute_lookup_q[29]", "u_maintenance.tag_lookup_q[29]",
-                   "u_arbiter.lookup[29]", "u_tag_checker.lookup_q[29]", "u_tag_checker.lookup_q[77]",
-                   "u_datapath.read_stage_q[69]", "u_datapath.execute_stage_q[69]",
-                   "u_error_log.data_log_address_q[19]", "u_error_log.tag_log_address_q[19]"]
+# Tag bit 11 is bit 29 of a lookup record of 49 bits, and bit 69 of a stage record
+LOOKUP_BITS = 49
+SLICE_BLACKLIST = [f"u_maintenance.entry_q[{29 + LOOKUP_BITS * entry}]" for entry in range(4)]
+SLICE_BLACKLIST += ["u_maintenance.execute_lookup_q[29]", "u_maintenance.tag_lookup_q[29]", "u_arbiter.lookup[29]",
+                    "u_tag_checker.lookup_q[29]", f"u_tag_checker.lookup_q[{29 + LOOKUP_BITS}]",
+                    "u_datapath.read_stage_q[69]", "u_datapath.execute_stage_q[69]",
+                    "u_error_log.data_log_address_q[19]", "u_error_log.tag_log_address_q[19]"]
 for pipe in ("u_tag_main", "u_tag_checker.u_tag_copy"):
     SLICE_BLACKLIST += [f"{pipe}.result_lookup_q[29]", f"{pipe}.hit_onehot_q", f"{pipe}.hit_way_q", f"{pipe}.poison_hit_q"]
 
