@@ -197,26 +197,28 @@ module l2c_maintenance
   assign drop_pending = execute_clear | drop_valid_q[0];
 
   // ------------------------------------------------------------
-  //  Row check hold
+  //  Queue hold
   // ------------------------------------------------------------
 
-  // Row checks are never replayed, so they wait in A instead. The hold starts with the first
-  // grant that could read the dirty bit of a write hit to a clean line, since its drop is
-  // known only after E, and ends two cycles after the last clearing drop's grant, when the
-  // slot left empty for that drop's tag write follows.
+  // Queued requests wait in A while a clearing drop may be pending when they reach T. Row
+  // checks are never replayed, and a replayed line drop is lost, which behind a cancelled
+  // write could repeat without end. The hold starts with the first grant that could read the
+  // dirty bit of a write hit to a clean line, since its drop is known only after E, and ends
+  // two cycles after the last clearing drop's grant, when the slot left empty for that drop's
+  // tag write follows.
   logic [1:0] clean_write_q;
   logic       drop_pending_q;
-  logic       row_check_hold_q;
+  logic       queue_hold_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clean_write_q <= '0;
       drop_pending_q <= 1'b0;
-      row_check_hold_q <= 1'b0;
+      queue_hold_q <= 1'b0;
     end else begin
       clean_write_q <= {clean_write_q[0], clean_write_hit};
       drop_pending_q <= drop_pending;
-      row_check_hold_q <= (|clean_write_q) | drop_pending | drop_pending_q;
+      queue_hold_q <= (|clean_write_q) | drop_pending | drop_pending_q;
     end
   end
 
@@ -228,8 +230,8 @@ module l2c_maintenance
   // and the arbiter grants it only a slot that no other requester wants
   logic queue_request;
 
-  assign queue_request = (head_q != tail_q) & ~(row_check_hold_q & (queue_head.kind == KIND_ROW_CHECK));
-  assign background = scrub_push & scrub_background & (head_q == tail_q) & ~drop_valid_q[0];
+  assign queue_request = (head_q != tail_q) & ~queue_hold_q;
+  assign background = scrub_push & scrub_background & (head_q == tail_q) & ~drop_valid_q[0] & ~queue_hold_q;
   assign request = drop_valid_q[0] | queue_request | background;
 
   assign scrub_taken = (push & ~execute_queued & ~tag_push_q & ~evict_push) | background_grant;
