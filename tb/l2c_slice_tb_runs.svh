@@ -3021,6 +3021,108 @@
     settle(20);
   endtask
 
+  // A write hit on clean line L, accepted on port 1 a few edges after an older lookup of that
+  // port: a read or a write hit of clean line X, which fails in E, or a read that misses. L and X
+  // hold a two-bit error in the row that their requests read. The older lookup is replayed or
+  // parked after the write has set L's dirty bit in D, which cancels the write, so its next pass
+  // must still find L clean. The older line's refill is held until the log has been read, so
+  // that the log then shows the write's own error.
+  localparam int OLDER_READ  = 0;
+  localparam int OLDER_WRITE = 1;
+  localparam int OLDER_MISS  = 2;
+
+  task automatic cancelled_write(int older_request, int offset);
+    bit [35:0]  failing = at(24'h7562a6, 8'h4d);
+    bit [35:0]  missing = at(24'h7562a7, 8'h4d);
+    bit [35:0]  written = at(24'h2d9da3, 8'h23);
+    bit [35:0]  older_line = older_request == OLDER_MISS ? missing : failing;
+    bit [35:0]  target = written | 36'h30;
+    bit [127:0] data = random_data();
+    bit [15:0]  strobe = 16'hc3c3;
+    string      older_kind = older_request == OLDER_WRITE ? "write hit" : older_request == OLDER_MISS ? "read miss" : "read";
+    string      what = $sformatf("write hit cancelled behind a %s, offset %0d", older_kind, offset);
+    bit [127:0] value;
+    bit         error;
+    bit [7:0]   mask;
+    bit [7:0]   expected_mask;
+    bit [7:0]   after;
+    longint     older_accepted;
+    longint     accepted;
+    int         older;
+    int         later;
+    int         failing_way;
+    int         written_way;
+    int         reads;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    empty_log();
+    retire_mask(mask);
+
+    // two-bit flips in word 0 of X's half 0 and in word 3 of L's half 1
+    arm_injection(failing, TARGET_DATA, 1, 3, 40);
+    load('{failing | 36'h20});
+    expect_injected(what);
+    // a line ahead of L in its set, so that L and X sit in different ways
+    load('{at(24'h2d9da4, 8'h23)});
+    arm_injection(written | 36'h20, TARGET_DATA, 1, 200, 230);
+    load('{written});
+    expect_injected(what);
+
+    // the pair on port 1
+    reads = memory.reads_seen;
+    memory.hold_reads = 1;
+    next_edge();
+    older = push(1, older_line, older_request == OLDER_WRITE, random_data(), 16'h0ff0);
+    repeat (offset) next_edge();
+    later = push(1, target, 1, data, strobe);
+
+    wait_until_reads(reads + 1, 400, what);
+    wait_cycles(20);
+    expected_mask = mask;
+    if (older_request != OLDER_MISS) begin
+      expect_log(failing, CAUSE_DATA_UNCORRECTABLE, 1, failing_way, what);
+      expected_mask |= 8'h1 << failing_way;
+    end
+    memory.hold_reads = 0;
+
+    wait_done(1, later, 3000, what);
+    if (!port1.done(later))
+      return;
+    error          = port1.results[later].error;
+    older_accepted = port1.accepted_at(older);
+    accepted       = port1.accepted_at(later);
+    if (accepted - older_accepted != offset)
+      report($sformatf("%s: write of %h accepted at edge %0d, %0d edges after the %s of %h; the case needs %0d",
+                       what, target, accepted, accepted - older_accepted, older_kind, older_line, offset));
+    if (error !== 1'b0)
+      report($sformatf("%s: write of %h accepted at edge %0d, %0d edges after the %s of %h, answered at edge %0d with rsp_error; the line was clean",
+                       what, target, accepted, accepted - older_accepted, older_kind, older_line, port1.results[later].answered));
+    wait_cycles(4);
+    expect_fault(1, 0, $sformatf("%s, write of %h answered at edge %0d", what, target, port1.results[later].answered));
+    settle(20);
+
+    // L dropped, its way retired and the line fetched again
+    expect_log(written | 36'h20, CAUSE_DATA_UNCORRECTABLE, 1, written_way, $sformatf("%s, write of %h", what, target));
+    expected_mask |= 8'h1 << written_way;
+    retire_mask(after);
+    if (after != expected_mask)
+      report($sformatf("%s: retire mask %h, was %h; expected %h, with the way of %h", what, after, mask, expected_mask, written));
+    if (memory.reads_seen < reads + 2 || memory.last_read_line != written[35:6])
+      report($sformatf("%s: line %h not read again from the memory after the write accepted at edge %0d (%0d reads since the pair)",
+                       what, written, accepted, memory.reads_seen - reads));
+
+    // the write made on the refetched line
+    read(0, target, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, target, error, value, data, strobe));
+    read_back('{older_line, written});
+    settle(20);
+    $display("case cancelled_write: %s of %h at edge %0d, write of %h at edge %0d answered at edge %0d",
+             older_kind, older_line, older_accepted, target, accepted, port1.results[later].answered);
+  endtask
+
   // The scrubber's tag check of a set must come within one pass while read hits of both ports
   // take every lookup slot. The twelve lines sit in one way. The first line of a fresh set goes
   // to way 0 and the second to way 4.
@@ -3097,6 +3199,65 @@
     empty_log();
     $display("case scrub_tags_busy: lines in way %0d, entry of set %0d found %0d cycles after CONTROL[0] set",
              way, set, found);
+  endtask
+
+  // The last case is a control. Its write is accepted while the read waits for its held refill,
+  // so no lookup cancels it.
+  task automatic cancelled_writes();
+    int older_requests [7] = '{OLDER_READ, OLDER_READ, OLDER_READ, OLDER_WRITE, OLDER_WRITE, OLDER_MISS, OLDER_READ};
+    int offsets [7]        = '{1, 2, 3, 1, 2, 1, 40};
+
+    foreach (offsets[k])
+      cancelled_write(older_requests[k], offsets[k]);
+  endtask
+
+  // Read hits one at a time into an idle slice with the scrubber on, each accepted three edges
+  // after the previous response, so that a hit comes every 9 cycles. The scrubber's tag checks
+  // come every 256 cycles, which is 4 modulo 9, so one of any nine checks is asked for in the
+  // cycle in which a hit waits for its grant. Each port takes half of the window alone, because
+  // the port granted last comes after the maintenance queue in the round-robin order.
+  localparam int IDLE_LINES  = 8;
+  localparam int IDLE_CHECKS = 9;
+
+  task automatic scrub_idle_slots();
+    bit [35:0]  lines[$];
+    bit [35:0]  addr;
+    string      what = "read hits one at a time into an idle slice, scrubber enabled";
+    longint     start;
+    longint     accepted;
+    longint     answered;
+    int         ticket;
+    int         hits = 0;
+    int         late = 0;
+
+    restart();
+    expect_register(REG_CONTROL, CONTROL_RESET, 32'hffff_ffff, what);
+    for (int k = 0; k < IDLE_LINES; k++)
+      lines.push_back(at(24'h5e00 + k, 13 * k + 5));
+    load(lines);
+    settle(20);
+    next_edge();
+
+    start = cycle;
+    for (int port = 0; port < 2; port++)
+      while (cycle - start < (port + 1) * IDLE_CHECKS * 256) begin
+        addr   = lines[hits % IDLE_LINES] | (36'(hits % 4) << 4);
+        ticket = push(port, addr);
+        while (!(port == 0 ? port0.done(ticket) : port1.done(ticket)))
+          next_edge();
+        next_edge();
+        accepted = port == 0 ? port0.accepted_at(ticket) : port1.accepted_at(ticket);
+        answered = port == 0 ? port0.results[ticket].answered : port1.results[ticket].answered;
+        if (answered - accepted != HIT_LATENCY) begin
+          report($sformatf("%s: read hit of %h on port %0d accepted at edge %0d, answered at edge %0d: latency %0d cycles, expected %0d",
+                           what, addr, port, accepted, answered, answered - accepted, HIT_LATENCY));
+          late++;
+        end
+        hits++;
+      end
+    settle(20);
+    $display("case scrub_idle_slots: %0d read hits in %0d cycles, %0d not answered in %0d cycles",
+             hits, 2 * IDLE_CHECKS * 256, late, HIT_LATENCY);
   endtask
 
   // Port 0's miss waits for the refill entry behind port 1's refill. Port 1's write hit on a
@@ -3177,4 +3338,8 @@
       scrub_tags_busy(4);
       scrub_tags_busy(0);
     end
+    if (scenario inside {"all", "cancelled_write"})
+      cancelled_writes();
+    if (scenario inside {"all", "scrub_idle_slots"})
+      scrub_idle_slots();
   endtask
