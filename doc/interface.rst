@@ -241,10 +241,13 @@ and memory errors can add refills.
 The slice makes one lookup per cycle for both ports together. With the
 scrubber disabled (``CONTROL[0]`` at 0), read hits from both ports sustain one
 128-bit response per cycle in total (12.8 GB/s), and a single port alone can
-take every cycle. The enabled scrubber takes one lookup slot for the tag check
-of each set in each pass, which is one slot in every 256 cycles. Read hits
-then sustain 255 responses in every 256 cycles (127.5 bits per cycle, 12.75
-GB/s), from both ports together or from one port alone. A write hit, and every
+take every cycle. The enabled scrubber needs one lookup slot for the tag
+check of each set in each pass. It takes a slot that no request wants, so a
+read hit into an idle pipeline is still answered in 6 cycles. Only when
+requests leave no free slot for 16 cycles does the check take one from them,
+at most one in every 256 cycles. Read hits then sustain at least 255
+responses in every 256 cycles (127.5 bits per cycle, 12.75 GB/s), from both
+ports together or from one port alone. A write hit, and every
 lookup that writes the tags, keeps the third slot behind it empty, so write
 hits alone sustain one write every two cycles. Requests that wait for a refill
 or a write-back take no lookup slot, so the other port keeps its full rate of
@@ -387,9 +390,10 @@ stays in use for the whole 16-cycle interval is passed over until the next
 pass, so a stream that keeps one way in use at every edge leaves rows of that
 way unread while the other ways are read at the normal rate. Before the first
 row of each set the scrubber checks the set's tag entries. The check takes a
-lookup slot in the maintenance queue's turn, and the walk goes on to the row
-only once the check has been queued, so every set is checked once in every
-pass under any traffic.
+lookup slot that no request wants, or after 16 cycles without one, a slot in
+the maintenance queue's turn. The walk goes on to the row only once the check
+has been granted or queued, so every set is checked once in every pass under
+any traffic.
 
 ------------------------
 5. Memory port protocol

@@ -260,9 +260,15 @@ queue of four entries and enter the arbiter like a port, under every rule
 above. The arbiter turns in round-robin order among p0, p1, the refill unit
 (eviction and install slots) and the maintenance queue, so while no row
 write holds the request at the head of the queue, at most three other grants
-come before it. The scrubber's tag checks enter the queue like its row checks. A maintenance
-request reads its row again in its own slot, so a write made since the
-scrubber's read is kept.
+come before it. A maintenance request reads its row again in its own slot,
+so a write made since the scrubber's read is kept.
+
+The scrubber's tag check of a set is first offered to the arbiter on its own,
+while the queue and the drop register (section 6.2) are empty, as a
+background request. The arbiter grants it only in a slot that no port, no
+eviction and no install wants, so the check delays no request while idle
+slots come. After 16 cycles without such a slot the check enters the queue
+and waits for the maintenance turn like any other request.
 
 The queue takes one request per edge, in the order below.
 
@@ -273,7 +279,8 @@ Order     Request                                                Not taken
           clearing drop of a failed write hit (section 6.2)
 2         tag rewrite or next tag check from stage D             dropped
 3         tag check of a threshold retirement (error log)        held by the error log
-4         tag check or row check of the scrubber                 held by the scrubber
+4         row check of the scrubber, or its tag check after 16   held by the scrubber
+          cycles as a background request
 ========  =====================================================  =====================
 
 The requests of stage E and stage D reach the queue through a register and
@@ -437,25 +444,30 @@ handled in the same way, by the state of the line, and leaves the row as it
 was read. On a clean line the write is made again after the refill. The
 write hit has already set the dirty bit in stage D, so the drop of a clean
 line that a write found broken writes the entry with valid and dirty both 0.
+A write hit to a clean line can also be cancelled after stage D, in R or E,
+when an older lookup of its port is replayed or parked (section 4.4). It
+writes no data, so its restore writes the entry valid and clean again, and
+the write sets the bit anew when it is issued again.
 
-This clearing drop does not enter the maintenance queue. It is taken into a
-drop register of two entries at the edge after stage E, and the maintenance
-request presents it ahead of the queue's head, so a full queue cannot lose
-it. From that edge until the drop is granted, every lookup that uses the
-state of an entry is replayed in T, apart from clearing drops and row
-checks. A row check always writes its row and is never replayed, so it is
-held in A instead. The hold starts with the first grant that could read the
-write's dirty bit, before E has found the error, and ends two cycles after
-the grant of the last clearing drop, because the next slot is left empty
-for the drop's tag write. No lookup therefore reads the dirty bit of the
-failed write.
+These clearing drops and restores do not enter the maintenance queue. Each
+is taken into a drop register of four entries at the edge after the write
+leaves stage E, or after it would have reached E, and the maintenance
+request presents the oldest ahead of the queue's head, so a full queue
+cannot lose it. From that edge until the last one is granted, every lookup
+that uses the state of an entry is replayed in T, apart from clearing drops,
+restores and row checks. A row check always writes its row and is never
+replayed, so it is held in A instead. The hold starts with the first grant
+that could read the write's dirty bit, before E has found the error, and
+ends two cycles after the grant of the last clearing drop, because the next
+slot is left empty for the drop's tag write. No lookup therefore reads the
+dirty bit of a write hit that is not made.
 
-At most two clearing drops are in flight at once, one for each core port. A
-failed write is replayed, which cancels every younger lookup of its port in
-flight. A write that reaches T once a clearing drop is pending is replayed
-there, and the slot three cycles behind a write is empty (section 4.1), so
-the failed writes whose drops are in flight together reached T within three
-cycles of one another and belong to different ports.
+A pending drop replays every lookup that reaches T, so only lookups that were
+already past T when the first drop was taken can add more: the write that
+made it and the three stages behind it. Four entries are therefore enough.
+The slot behind a write hit to a clean line is left empty (section 4.2), and
+lookups of the same set in T while that write is in D or one stage further are
+replayed, so no lookup reads the bit between the write and its drop.
 
 6.3 Uncorrectable tag entries
 -----------------------------
@@ -545,13 +557,14 @@ use in turn passes over 15 rows in succession.
 Before the first row of each set in a pass, the scrubber checks the set's tag
 entries through a maintenance request. The walk stays on way 0 of that row,
 and reads or passes over nothing, until the maintenance queue has taken the
-request. The queue is served in its own round-robin turn, so the check is
-made under any traffic, and every set is checked once in every pass. The
-request is normally queued while the walk waits for its next interval, so it
+request. The check takes an idle lookup slot if one comes within 16 cycles,
+and otherwise the maintenance queue's round-robin turn (section 4.7), so it
+is made under any traffic, and every set is checked once in every pass. The
+request is normally granted while the walk waits for its next interval, so it
 does not lengthen the pass. While ``CONTROL[0]`` is 0 the walk stops at the
-first row of the next set, which after a reset of ``clk`` is row 0. Each
-check takes one lookup slot, so the 128 checks of a pass take one slot in
-every 256 cycles. A tag check clears one line of a retired way at a time,
+first row of the next set, which after a reset of ``clk`` is row 0. Only
+traffic that leaves no idle slot for 16 cycles loses a slot to a check, and
+then the 128 checks of a pass take at most one slot in every 256 cycles. A tag check clears one line of a retired way at a time,
 written back first if dirty or poisoned, and queues itself again while more
 remain.
 
@@ -1554,6 +1567,25 @@ Change  What changed                                Reason
         requests alone, and ``mem_req_ready``       ``u_mem_port.mem_req_addr[21]`` through nine
         joins only the last gate of the request     cells, slack -10.0 ps, after change 5 had
         register's enable.                          rearranged the enable logic.
+13      A write hit to a clean line that its port   Bench run ``hazards``, case
+        cancels in R or E, after its dirty-bit      ``cancelled_write``: "write hit cancelled
+        write in D, is followed by a restore, a     behind a read, offset 1: write of 5b3b468f0
+        drop that writes the entry valid and        accepted at edge 82007, 1 edges after the
+        clean. The drop register holds four         read of eac54d340, answered at edge 82470
+        entries, and every queued request waits in  with rsp_error; the line was clean";
+        A while a clearing drop may be pending in   "fault_uncorrectable is 1, expected 0"; "line
+        T (section 6.2).                            5b3b468c0 not read again from the memory";
+                                                    the same at offsets 2 and 3, behind a failed
+                                                    write hit and behind a read miss. Without
+                                                    the hold, a first form of the case: "refill
+                                                    read not sent within 400 cycles".
+14      The scrubber's tag check is a background    Bench run ``hazards``, case
+        request, which the arbiter grants only in   ``scrub_idle_slots``: "read hits one at a
+        a slot that no other requester wants, and   time into an idle slice, scrubber enabled:
+        it enters the maintenance queue after 16    read hit of 00bc08e40 on port 0 accepted at
+        cycles without one (sections 4.7 and 7).    edge 96806, answered at edge 96813: latency
+                                                    7 cycles, expected 6", 3 of 512 hits in
+                                                    4,608 cycles.
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and
@@ -1603,3 +1635,12 @@ scrubber while ``clk`` is in reset, so that the sweep clears its marked
 rows first. Change 12 was proved equal to the memory port before it by a
 Yosys equivalence run of the module. The reference model and the protocol
 models hold no rule that the changes alter, and are unchanged.
+
+With changes 13 and 14 the twelve bench runs pass (run C11), and so do
+coverage (99.9% of lines, 98.7% of branches) and mutants (29 of 30, and 19
+of 20 in control logic, with the two survivors that the proofs of
+``tests/test_mutant_proofs.py`` show to change no port). The cases
+``cancelled_write`` and ``scrub_idle_slots`` pass, and the read hits of the
+workload give 127.53 bits per cycle with the scrubber enabled. The queued
+tag bit proof follows the wider lookup record and the mark of a write
+cancelled in R. The reference model and the protocol models are unchanged.

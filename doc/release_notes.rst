@@ -189,11 +189,12 @@ ports of every interface, in both modes and at every corner
 ---------------------------------------------
 
 The bench run ``hazards`` fails on the RTL of this release in each of the
-cases below. Changes 5 to 11 of section 17 of the *Gizycko-L2C Slice
-Specification* mend them, changes 5 to 9 at commit 5fac80c and later and
-changes 10 and 11 at commit 94e2a7d and later. Their layout is run F28
-(README), which has not been released, so release 1.0 is still built from
-commit ec45fe3.
+cases below. Changes 5 to 11 and 13 of section 17 of the *Gizycko-L2C
+Slice Specification* mend them, changes 5 to 9 at commit 5fac80c and later,
+changes 10 and 11 at commit 94e2a7d and later and change 13 at commit
+50420a2 and later. No layout of change 13 has been signed off, and the
+layout of changes 5 to 12 (run F28, README) has not been released, so
+release 1.0 is still built from commit ec45fe3.
 
 =====================================================  ==============================================
 Case                                                   Effect in release 1.0
@@ -215,4 +216,7 @@ uncorrectable word, while the maintenance queue is
 full
 A tag entry with a flipped bit in a set that no        The scrubber never checks the entry, so it is
 request reads, under read hits at every edge           not corrected or logged.
+A write hit on a clean line cancelled after stage D    As the second row, also with changes 5 to 12.
+behind a failed lookup of its port, when the line's
+row holds an uncorrectable word
 =====================================================  ==============================================

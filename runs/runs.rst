@@ -96,6 +96,9 @@ F25    trim stage with route       trim            -7.0     \-           3.1    
 F26    F25, clock cells kept       GDS, sign-off   8.4      0            3.1       \-        55,061   39,244          `f25_trim_stage.rst`_
 F27    F24, Vt swaps only          lvs, slack      8.4      0            3.1       \-        \-       39,244          `f25_trim_stage.rst`_
 F28    F27, no new extraction      GDS, sign-off   8.4      0            3.1       0         19       39,244          `f25_trim_stage.rst`_
+C11    changes 13 and 14           function only   \-       \-           \-        \-        \-       \-              `c11_f29_cancelled_writes.rst`_
+F29a   change 13 without the hold  clock tree      -16.5    \-           6.1       \-        \-       \-              `c11_f29_cancelled_writes.rst`_
+F29    changes 13 and 14           repair, part    -117.1   \-           -53.5     0         16       \-              `c11_f29_cancelled_writes.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -158,9 +161,15 @@ as F21 is; F26's DRC column counts the routing group's faults, almost all
 of them minimum-area and corner-spacing faults that the extraction's
 reordering of the wiring, written into the database, brought with it
 (record). F27 is given as its sign-off's slack group read it before the
-run was stopped.
+run was stopped. F29a, ``make signoff`` of 3eefdc1, was stopped after its
+tree, whose repair's figures it is given by, when change 13 gained the
+queue hold. F29 is given by the repair stage's own figures before its
+repair (the routed design on its extraction, setup at SS and hold at FF),
+with the global route's overflow and the detailed router's markers; its
+repair stage had not finished.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
+.. _c11_f29_cancelled_writes.rst: c11_f29_cancelled_writes.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
 .. _f20_f21_rerouted_below_m6.rst: f20_f21_rerouted_below_m6.rst
 .. _c9_f22_hazards.rst: c9_f22_hazards.rst

@@ -10,10 +10,11 @@ its own placement region. The block is implemented flat as `l2c_slice` in
 ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
-and the outline is fixed from its synthesis. Twelve changes have been made
-since, each with its reason (`doc/plan.rst`, section 17). The present
+and the outline is fixed from its synthesis. Fourteen changes have been
+made since, each with its reason (`doc/plan.rst`, section 17). The present
 layout is run F28 (`runs/f25_trim_stage.rst`), `make signoff` of commit
-`8cc65cb`, whose flow inputs and RTL the head still holds. Its stages up
+`8cc65cb`, whose flow inputs the head still holds, with the RTL before
+changes 13 and 14. Its stages up
 to the repair stage are those of run F24 (`make signoff` of `3dca5e1`,
 `runs/c10_f24_drops_and_tag_checks.rst`), kept by their stamps. The
 repair stage on the finished layout mends clock slew, puts delay buffers
@@ -30,11 +31,21 @@ throughput goal (127.49 against 128 bits per cycle). The project's clock
 report misses on insertion at SS (372.8 ps) and on skew (91.1 and 91.1 ps).
 Every miss stands in `signoff/pending`.
 
+No layout of the head's RTL, with changes 13 and 14, has been signed off.
+Run F29 (`runs/c11_f29_cancelled_writes.rst`) is `make signoff` of commit
+`50420a2`, which holds them, from an empty build folder, with eight flow
+threads. Its stages up to detailed routing are done: 70,950 synthesised
+cells, no overflow in global routing and 16 markers left by the detailed
+router. Before its repair stage the flow's own timing of the routed
+design reads -117.1 ps of setup at SS and -53.5 ps of hold at FF (F24 at
+the same point: -67.5 and -31.7 ps). Its repair and trim stages and its
+sign-off have not been run to the end, so F28 stays the present layout.
+
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
-has the seven defects that changes 5 to 11 mend (release notes, section
-7), so F28 replaces it as the layout of this repository; F28 has not been
-released. `make views` builds the hand-off views from the signed database
+has the eight defects that changes 5 to 11 and 13 mend (release notes,
+section 7), so F28 replaces it as the layout of this repository; F28 has
+not been released. `make views` builds the hand-off views from the signed database
 (the trim stage's `trim` flow variant) and the sign-off extraction into
 `build/views/`: GDS, LEF abstract, the gate-level netlist, the SPEF of each
 corner, the SDC of each mode and a late and an early Liberty model for each
@@ -75,10 +86,10 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 127.49 with the scrubber enabled, whose tag checks take one slot in 256 cycles; 128 with it disabled | C10 (bench group), workload |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 127.53 with the scrubber enabled, whose tag checks take at most one slot in 256 cycles from requests; 128 with it disabled | C11 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F28 (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C10b, C8b, C9c |
-| Line and branch coverage | at least 90% each | 99.8% of lines, 98.5% of branches | C10 (coverage group) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C11, C8b, C9c |
+| Line and branch coverage | at least 90% each | 99.9% of lines, 98.7% of branches | C11 (coverage group) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | +8.4 ps, `mem_req_ready` to `u_mem_port.mem_req_wdata[14]` (sign-off, extracted) | F28 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
 | Hold at FF, 10 ps uncertainty | slack not negative | +3.1 ps, write-data inputs of `u_tag_ram1` (sign-off); +10.6 ps at TT | F28 |
@@ -105,15 +116,15 @@ Closed:
 - The protocol models (`make model`): two Murphi models, five checks, each
   under five minutes, with seven broken variants that they reject. The
   pipeline model writes at the RTL's edges (n+4 and n+6).
-- The RTL, frozen at `5af7020` with changes 1 to 12 of plan section 17, and
+- The RTL, frozen at `5af7020` with changes 1 to 14 of plan section 17, and
   the self-checking testbench with twelve runs, all of which pass. The
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
-  run `hazards` holds one case for each defect that changes 5 to 11 mend,
-  and each case failed on the RTL before its change (runs C9 and C10). The
-  sign-off command's coverage group measures 99.8% of lines and 98.5% of
-  branches (run C10), and its mutants group catches 29 of 30 mutants and
-  19 of 20 in control logic (runs C10b, F24 and F28). Yosys proofs in
+  run `hazards` holds one case for each defect that changes 5 to 11, 13 and
+  14 mend, and each case failed on the RTL before its change (runs C9, C10
+  and C11). The sign-off command's coverage group measures 99.9% of lines and 98.7% of
+  branches (run C11), and its mutants group catches 29 of 30 mutants and
+  19 of 20 in control logic (run C11). Yosys proofs in
   `tests/test_mutant_proofs.py` show that neither survivor changes a port
   (runs C8b and C9c).
 - Constraints of both modes, full scan in eight chains, swapped and
@@ -224,12 +235,13 @@ Open (also in `signoff/pending`, with figures):
   and reads it on the next pass. A stream that keeps one way in use at every
   edge leaves rows of that way unread while the other ways are read at the
   normal rate, so a read in every 256 cycles holds.
-- Read hits sustain 127.49 bits per cycle in the workload, against the
-  specification's 128 (run C10). The scrubber's tag check of each set takes
-  one lookup slot in every 256 cycles (change 11), because the requirements
-  also give the scrubber at least one slot in every 256 cycles and, under
-  read hits at every edge, a set that no request reads can only be checked
-  in a slot taken from them. The bench checks 255 responses in every 256
+- Read hits sustain 127.53 bits per cycle in the workload, against the
+  specification's 128 (run C11). The scrubber's tag check of each set takes
+  an idle lookup slot if one comes within 16 cycles, and otherwise one slot
+  from the requests, at most one in every 256 cycles (changes 11 and 14),
+  because the requirements also give the scrubber at least one slot in
+  every 256 cycles and, under read hits at every edge, a set that no
+  request reads can only be checked in a slot taken from them. The bench checks 255 responses in every 256
   cycles with the scrubber enabled and one in every cycle with it disabled
   (interface section 3.5). The limit is listed in `signoff/pending` as one
   that the requirements themselves rule out.
@@ -238,22 +250,23 @@ Open (also in `signoff/pending`, with figures):
   walk now waits at each set's first row for its tag check, so the case no
   longer reaches that race, and the row-check hold of change 10 has no
   case that fails without it.
-- By reading of the RTL of changes 10 and 11: row checks are held after
-  every write hit to a clean line, also one that succeeds, so a long run of
-  such writes delays the maintenance queue; only port 1 writes in the bench
-  cases, so the second entry of the drop register is not known to be
-  exercised; a scrubber tag check that is replayed logs but neither
-  rewrites nor clears its set until the next pass; and the scrubber's input
+- By reading of the RTL of changes 10, 11 and 13: every queued maintenance
+  request is held after each write hit to a clean line, also one that
+  succeeds, so a long run of such writes delays the maintenance queue;
+  only port 1 writes in the bench cases, so the third and fourth entries
+  of the drop register are not known to be exercised; a scrubber tag check
+  that is replayed logs but neither rewrites nor clears its set until the
+  next pass; and the scrubber's input
   to the maintenance queue has the lowest priority, so with the correction
   threshold at 0 a hard fault read at full rate can keep the queue full and
   hold the walk.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
-- By reading of the RTL: a write hit to a clean line that is cancelled
-  after stage D, behind an older lookup of its port that was replayed or
-  parked, leaves the dirty bit that it set without writing its row. If that
-  row holds an uncorrectable word, the next access finds a dirty line and
-  poisons it instead of refetching it. No test covers that case.
+- By reading of the RTL of change 13: a restore, like every drop, writes
+  its entry with fresh check bits. A one-bit flip that the cancelled
+  write's dirty-bit write took from an armed tag injection is therefore
+  corrected by the restore without a log entry; `fault_corrected` rises
+  and a tag check of the set follows. No case covers it.
 - Change 7 holds the refill entry for about 7 cycles after each install,
   until the requests that waited for the line have looked up, and hands it
   to the other port's waiting miss. Bench runs with many misses take 2% to
@@ -289,7 +302,7 @@ The project needs these installed tools.
 | `make views` | the hand-off views: GDS, netlist, SPEF, SDC, LEF abstract and a late and an early timing model for each mode and corner |
 | `make views-check` | the views against the final database: LEF, GDS, and port timing of the models and of the netlist with its SPEF |
 | `make eco` | the repair stage, on the finished layout and its extraction, at SS, TT and FF: mends clock slew, puts delay buffers at the clock pins of tag macros whose inputs miss setup, swaps threshold voltages for setup and mends hold with buffers, legalises through the tag regions, moves the guides of the nets it routes again below M6, routes them in a process of its own, counts other wires within 72 nm of the clock trunk before and after, extracts again, lists every endpoint left failing and worse, and writes `7_eco.*` beside the final results |
-| `make trim` | the trim stage, on the repair stage's database: routes again the nets within 72 nm of a wide trunk wire and those of `flow/trim_nets.txt`, with the track beside the trunk near them blocked, extracts, and at SS, TT and FF swaps threshold-voltage flavours only (setup, signal slew, clock skew, hold), so that no wire changes; writes `8_trim.*` and the flow variant `trim`, which the sign-off, the own checks and the views read |
+| `make trim` | the trim stage, on the repair stage's database and extraction: at SS, TT and FF swaps threshold-voltage flavours only (setup, signal slew, clock skew, hold), so that no wire changes; writes `8_trim.*` and the flow variant `trim`, which the sign-off, the own checks and the views read |
 | `make images IMAGE_RUN=f9` | pictures of the clock tree of the final database and of the sign-off's static drop, written to `runs/images` under the run's name |
 | `make grid-solve` | a static drop estimate of the grid in `flow/pdn.tcl`, built afresh on the placed design (not a sign-off figure) |
 
