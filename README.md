@@ -169,6 +169,10 @@ Closed:
   the west bank's inner column from their registers to those registers.
 
 Open (also in `signoff/pending`, with figures):
+- No layout of changes 13 and 14 is signed off. Run F29 reached its
+  repair stage with -117.1 ps of setup at SS before the repair, from
+  `mem_req_ready` to `u_mem_port.mem_req_id[2]`, where F24 had -67.5 ps
+  (`runs/c11_f29_cancelled_writes.rst`).
 - Setup at SS and hold at every corner are met in F28 (+8.4 ps at SS,
   +3.1 ps at FF), after F24's -27.1 ps and -3.8 ps (F23: -34.0 ps and
   met; F21: -17.3 ps). The trim stage took 5 cells of the two
