@@ -177,8 +177,16 @@ address inputs miss by up to 50.4 ps, and the repair stage put 7 delay
 buffers at their clock pins. F24, whose stages F28 keeps, read -67.5 ps at
 the same point.
 
+The repair stage added 1,782 cells, most of them hold buffers for the 985
+hold endpoints under its margins (F24: 256 hold buffers), and routes 3,442
+nets again. Its router stopped twice on a pin without access (DRT-1231, at
+``u_bank_west/g_way[0].check_bits[3]`` and ``u_port1.g_response[1].rdata[2]``)
+and was in its third attempt, at 4,696 violations and 80%, when the run was
+stopped.
+
 The run's repair stage, trim stage and sign-off have not run to the end,
 so F29 has no sign-off figures, and F28 stays the layout of the README. The
 build folder keeps every finished stage under its stamp, and ``make signoff
-THREADS=8`` in the same clone resumes at the repair stage. No picture of
+THREADS=8`` in the same clone resumes at the repair stage, which starts
+again from its first step. No picture of
 F29 is committed, since it has no final database.
