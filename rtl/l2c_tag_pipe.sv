@@ -173,15 +173,27 @@ module l2c_tag_pipe
   logic       update_intent_q;
   logic [6:0] update_set_q;
   logic       update_row_write_q;
+  logic [1:0] update_port_q;
 
-  // A failed or cancelled write hit on a clean line has left its entry dirty, so every other
-  // lookup is replayed until the drop that clears the bit has passed
+  // A failed write hit on a clean line has left its entry dirty, so every other lookup is
+  // replayed until the drop that clears the bit has passed
   logic clearing_drop;
 
   assign clearing_drop = (lookup.kind == KIND_LINE_DROP) & lookup.clear_dirty;
   assign conflict = (result_valid_q & result_tag_intent_q & (result_lookup_q.set == lookup.set))
                   | (update_valid_q & update_intent_q & (update_set_q == lookup.set))
                   | (drop_pending & ~clearing_drop);
+
+  // A write hit sets the dirty bit of a clean line in D, but an older lookup of its port that
+  // replays or parks in E cancels it. It is replayed instead while such a lookup is in D or
+  // one stage further, so its bit is set only when no older lookup can cancel it after D. A
+  // rewind from E still meets it in D, before the write.
+  logic       clean_write;
+  logic [1:0] port_ahead;
+
+  assign clean_write = (lookup.kind == KIND_WRITE) & (|hit_onehot) & ~(|(hit_onehot & dirty));
+  assign port_ahead = update_port_q
+                    | ((result_valid_q & is_port(result_lookup_q.source)) ? 2'(1 << result_lookup_q.source[0]) : 2'b00);
 
   always_comb begin
     outcome = OUTCOME_NONE;
@@ -197,9 +209,11 @@ module l2c_tag_pipe
         end else if (|buffer_match) begin
           outcome = OUTCOME_PARK;
           park_mask = buffer_match;
+        end else if (clean_write && port_ahead[lookup.source[0]]) begin
+          outcome = OUTCOME_REPLAY;
         end else if (|hit_onehot) begin
           outcome = OUTCOME_HIT;
-          tag_intent = (lookup.kind == KIND_WRITE) & ~(|(hit_onehot & dirty));
+          tag_intent = clean_write;
         end else if ((|poison_onehot) || (|broken)) begin
           outcome = OUTCOME_ERROR;
         end else begin
@@ -421,8 +435,7 @@ module l2c_tag_pipe
   logic        drop_dirty;
 
   // A dropped line keeps its dirty bit, so a dirty one is left poisoned. A failed write hit
-  // set the bit of a clean line itself, and its drop clears it. The drop of a cancelled write
-  // hit restores the entry valid and clean.
+  // set the bit of a clean line itself, and its drop clears it.
   assign drop_dirty = payload_q[result_lookup_q.way][24] & ~result_lookup_q.clear_dirty;
 
   always_comb begin
@@ -450,7 +463,7 @@ module l2c_tag_pipe
       KIND_LINE_DROP: begin
         target_valid = result_tag_intent_q;
         target_way = result_lookup_q.way;
-        target_payload = {drop_dirty, result_lookup_q.restore, result_lookup_q.tag};
+        target_payload = {drop_dirty, 1'b0, result_lookup_q.tag};
       end
       KIND_TAG_CHECK: begin
         target_valid = evict;
@@ -497,8 +510,8 @@ module l2c_tag_pipe
   assign tag_write_set = result_lookup_q.set;
 
   // Writes of the lookup's own entry that leave it valid or dirty, for the injector; taken
-  // from registers only, so they stay off the victim choice. A victim's invalidation, the
-  // drop of a clean line and the restore of a cancelled write hit are not such writes.
+  // from registers only, so they stay off the victim choice. A victim's invalidation and the
+  // drop of a clean line are not such writes.
   assign tag_write_entry = active & result_tag_intent_q
                          & ((kind == KIND_INSTALL) | ((kind == KIND_LINE_DROP) & drop_dirty)
                             | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
@@ -563,10 +576,12 @@ module l2c_tag_pipe
       update_valid_q <= 1'b0;
       update_intent_q <= 1'b0;
       update_row_write_q <= 1'b0;
+      update_port_q <= '0;
     end else begin
       update_valid_q <= result_valid_q;
       update_intent_q <= result_tag_intent_q;
       update_row_write_q <= result_valid_q & is_write_class(kind);
+      update_port_q <= port_active ? 2'(1 << result_lookup_q.source[0]) : 2'b00;
     end
   end
 
@@ -624,15 +639,23 @@ module l2c_tag_pipe
   assign any_corrected = |corrected_q;
   assign reporting = active & (port_active | ((kind == KIND_TAG_CHECK) & result_lookup_q.report));
 
-  assign tag_log = reporting & (any_broken | any_corrected);
-  assign tag_log_cause = any_broken ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
-  assign tag_log_way = any_broken ? broken_way : corrected_way;
-  assign tag_log_syndrome = error_syndrome;
+  // A clearing drop reports a correctable entry of its own line. The failed write's dirty-bit
+  // write can have taken a tag injection, and the drop rewrites the entry before any lookup
+  // would log it.
+  logic drop_corrected;
+
+  assign drop_corrected = active & (kind == KIND_LINE_DROP) & result_lookup_q.clear_dirty
+                        & corrected_q[result_lookup_q.way];
+
+  assign tag_log = (reporting & (any_broken | any_corrected)) | drop_corrected;
+  assign tag_log_cause = (reporting & any_broken) ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
+  assign tag_log_way = ~reporting ? result_lookup_q.way : any_broken ? broken_way : corrected_way;
+  assign tag_log_syndrome = reporting ? error_syndrome : syndrome_q[result_lookup_q.way];
   // Only the set of a tag error's address is defined, and a check's tag bits are whatever its
   // requester left there, so a check logs tag bits 0
   assign tag_log_address = {is_port(result_lookup_q.source) ? result_lookup_q.tag : 23'd0, result_lookup_q.set, result_lookup_q.half};
-  assign tag_count = reporting & any_corrected;
-  assign tag_count_way = corrected_way;
+  assign tag_count = (reporting & any_corrected) | drop_corrected;
+  assign tag_count_way = reporting ? corrected_way : result_lookup_q.way;
   assign tag_retire = reporting & any_broken;
   assign tag_retire_way = broken_way;
   assign tag_fault_corrected = active & any_corrected;
