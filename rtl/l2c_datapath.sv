@@ -127,6 +127,7 @@ module l2c_datapath
   // ------------------------------------------------------------
 
   stage_t       execute_stage_q;
+  logic         execute_cancelled_q;
   logic [255:0] read_data_q;
   logic [31:0]  read_check_q;
   logic [255:0] payload_q;
@@ -151,13 +152,22 @@ module l2c_datapath
     );
   end
 
+  // A write hit to a clean line set the dirty bit in D. One cancelled here by its port's
+  // flush is marked, so that stage E asks for the bit to be cleared again.
+  logic read_cancelled;
+
+  assign read_cancelled = read_stage_q.lookup.valid & ~read_live & (read_stage_q.lookup.kind == KIND_WRITE)
+                        & (read_stage_q.outcome == OUTCOME_HIT) & ~read_stage_q.line_dirty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       execute_stage_q <= '0;
+      execute_cancelled_q <= 1'b0;
       address_check_q <= '{default: '0};
       strobe_q <= '0;
     end else begin
       execute_stage_q <= read_stage_q;
+      execute_cancelled_q <= read_cancelled;
       address_check_q <= address_check;
       execute_stage_q.lookup.valid <= read_live;
       if (read_live && read_stage_q.lookup.kind != KIND_ROW_CHECK) begin
@@ -407,6 +417,13 @@ module l2c_datapath
   logic line_lost;
 
   assign check_live = live & (lookup.kind == KIND_ROW_CHECK);
+
+  // Cancelled clean write hits, from stage R or from this stage
+  logic write_cancelled;
+
+  assign write_cancelled = execute_cancelled_q
+                         | (lookup.valid & ~live & (lookup.kind == KIND_WRITE)
+                            & (execute_stage_q.outcome == OUTCOME_HIT) & ~execute_stage_q.line_dirty);
   assign check_corrected = check_live & row_corrected & ~row_broken;
   assign check_broken = check_live & row_broken & execute_stage_q.line_valid & ~execute_stage_q.line_broken;
   assign evict_corrected = evict_live & row_corrected & ~row_broken;
@@ -430,15 +447,17 @@ module l2c_datapath
   assign data_fault_uncorrectable = (hit_broken & execute_stage_q.line_dirty) | evict_broken | (check_broken & execute_stage_q.line_dirty);
 
   // Lost lines are dropped by a maintenance request; corrected reads get their row rewritten.
-  // A write hit on a clean line has already set the dirty bit in D, so its drop clears it.
+  // A write hit on a clean line has already set the dirty bit in D, so its drop clears it,
+  // and a cancelled one is restored to a valid clean entry.
   always_comb begin
     maintenance_lookup = '0;
     maintenance_lookup.valid = 1'b1;
     maintenance_lookup.source = SOURCE_MAINTENANCE;
     maintenance_lookup.kind = KIND_ROW_CHECK;
-    if (line_lost) begin
+    if (line_lost || write_cancelled) begin
       maintenance_lookup.kind = KIND_LINE_DROP;
     end
+    maintenance_lookup.restore = write_cancelled;
     maintenance_lookup.tag = (lookup.kind == KIND_ROW_CHECK) ? execute_stage_q.line_tag : lookup.tag;
     maintenance_lookup.set = lookup.set;
     maintenance_lookup.half = lookup.half;
@@ -446,6 +465,6 @@ module l2c_datapath
     maintenance_lookup.clear_dirty = (lookup.kind == KIND_WRITE) & ~execute_stage_q.line_dirty;
   end
 
-  assign maintenance_push = line_lost | (hit_corrected & (lookup.kind == KIND_READ));
+  assign maintenance_push = line_lost | (hit_corrected & (lookup.kind == KIND_READ)) | write_cancelled;
 
 endmodule

@@ -75,7 +75,8 @@ module l2c_maintenance
     evict_lookup.set = evict_set;
   end
 
-  // The drop of a failed write hit on a clean line bypasses the queue, so it is never lost
+  // The drop of a failed or cancelled write hit on a clean line bypasses the queue, so it is
+  // never lost
   logic execute_clear;
   logic execute_queued;
 
@@ -134,25 +135,33 @@ module l2c_maintenance
   //  Clearing drops
   // ------------------------------------------------------------
 
-  // Two entries are enough, one for each core port. A failed write replays and cancels the
-  // younger lookups of its port, and a write that reaches T once a drop is pending is
-  // replayed there.
-  logic [1:0]  drop_valid_q;
-  logic [22:0] drop_tag_q [2];
-  logic [6:0]  drop_set_q [2];
-  logic        drop_half_q [2];
-  logic [2:0]  drop_way_q [2];
-  logic        drop_grant;
-  logic [1:0]  drop_valid_next;
-  logic        drop_slot;
+  // A pending drop replays every other lookup in T, so only the lookups already past T when
+  // the first drop arrives can add more. The failing lookup and three behind it need four
+  // entries at most.
+  localparam int DROPS = 4;
+
+  logic [DROPS-1:0] drop_valid_q;
+  logic [22:0]      drop_tag_q [DROPS];
+  logic [6:0]       drop_set_q [DROPS];
+  logic             drop_half_q [DROPS];
+  logic [2:0]       drop_way_q [DROPS];
+  logic             drop_restore_q [DROPS];
+  logic             drop_grant;
+  logic [DROPS-1:0] drop_valid_next;
+  logic [1:0]       drop_slot;
 
   assign drop_grant = grant & drop_valid_q[0];
   assign queue_grant = grant & ~drop_valid_q[0] & ~background;
   assign background_grant = grant & background;
 
   always_comb begin
-    drop_valid_next = drop_grant ? {1'b0, drop_valid_q[1]} : drop_valid_q;
-    drop_slot = drop_valid_next[0];
+    drop_valid_next = drop_grant ? {1'b0, drop_valid_q[DROPS-1:1]} : drop_valid_q;
+    drop_slot = '0;
+    for (int entry = DROPS - 1; entry >= 0; entry--) begin
+      if (!drop_valid_next[entry]) begin
+        drop_slot = 2'(entry);
+      end
+    end
     if (execute_clear) begin
       drop_valid_next[drop_slot] = 1'b1;
     end
@@ -168,16 +177,20 @@ module l2c_maintenance
 
   always_ff @(posedge clk) begin
     if (drop_grant) begin
-      drop_tag_q[0] <= drop_tag_q[1];
-      drop_set_q[0] <= drop_set_q[1];
-      drop_half_q[0] <= drop_half_q[1];
-      drop_way_q[0] <= drop_way_q[1];
+      for (int entry = 0; entry < DROPS - 1; entry++) begin
+        drop_tag_q[entry] <= drop_tag_q[entry + 1];
+        drop_set_q[entry] <= drop_set_q[entry + 1];
+        drop_half_q[entry] <= drop_half_q[entry + 1];
+        drop_way_q[entry] <= drop_way_q[entry + 1];
+        drop_restore_q[entry] <= drop_restore_q[entry + 1];
+      end
     end
     if (execute_clear) begin
       drop_tag_q[drop_slot] <= execute_lookup_q.tag;
       drop_set_q[drop_slot] <= execute_lookup_q.set;
       drop_half_q[drop_slot] <= execute_lookup_q.half;
       drop_way_q[drop_slot] <= execute_lookup_q.way;
+      drop_restore_q[drop_slot] <= execute_lookup_q.restore;
     end
   end
 
@@ -188,7 +201,8 @@ module l2c_maintenance
   // ------------------------------------------------------------
 
   // Queued requests wait in A while a clearing drop may be pending when they reach T. Row
-  // checks are never replayed, and a replayed line drop is lost. The hold starts with the first grant that could read the
+  // checks are never replayed, and a replayed line drop is lost, which behind a cancelled
+  // write could repeat without end. The hold starts with the first grant that could read the
   // dirty bit of a write hit to a clean line, since its drop is known only after E, and ends
   // two cycles after the last clearing drop's grant, when the slot left empty for that drop's
   // tag write follows.
@@ -227,6 +241,7 @@ module l2c_maintenance
     if (drop_valid_q[0]) begin
       head = '0;
       head.clear_dirty = 1'b1;
+      head.restore = drop_restore_q[0];
       head.valid = 1'b1;
       head.source = SOURCE_MAINTENANCE;
       head.kind = KIND_LINE_DROP;
@@ -245,7 +260,7 @@ module l2c_maintenance
 
   always @(posedge clk) begin
     if (rst_n) begin
-      no_lost_drop: assert (!(execute_clear && drop_valid_q[1] && !drop_grant));
+      no_lost_drop: assert (!(execute_clear && drop_valid_q[DROPS-1] && !drop_grant));
     end
   end
 

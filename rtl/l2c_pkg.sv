@@ -69,6 +69,7 @@ package l2c_pkg;
   // One lookup slot, from the lookup register onwards
   typedef struct packed {
     logic        clear_dirty;
+    logic        restore;
     logic        valid;
     source_t     source;
     kind_t       kind;

@@ -173,10 +173,10 @@ module l2c_tag_pipe
   logic       update_intent_q;
   logic [6:0] update_set_q;
   logic       update_row_write_q;
-  logic [1:0] update_port_q;
+  logic [1:0] update_rewind_q;
 
-  // A failed write hit on a clean line has left its entry dirty, so every other lookup is
-  // replayed until the drop that clears the bit has passed
+  // A failed or cancelled write hit on a clean line has left its entry dirty, so every other
+  // lookup is replayed until the drop that clears the bit has passed
   logic clearing_drop;
 
   assign clearing_drop = (lookup.kind == KIND_LINE_DROP) & lookup.clear_dirty;
@@ -184,16 +184,18 @@ module l2c_tag_pipe
                   | (update_valid_q & update_intent_q & (update_set_q == lookup.set))
                   | (drop_pending & ~clearing_drop);
 
-  // A write hit sets the dirty bit of a clean line in D, but an older lookup of its port that
-  // replays or parks in E cancels it. It is replayed instead while such a lookup is in D or
-  // one stage further, so its bit is set only when no older lookup can cancel it after D. A
-  // rewind from E still meets it in D, before the write.
+  // A write hit sets the dirty bit of a clean line in D, and an older lookup of its port that
+  // is replayed or parked cancels it when it reaches E. The write is replayed instead while
+  // such a lookup is in D or one stage further, because its restore would write the tags of
+  // the set and replay that lookup again. A rewind from E meets it in D, before the write.
   logic       clean_write;
-  logic [1:0] port_ahead;
+  logic [1:0] port_rewinding;
 
   assign clean_write = (lookup.kind == KIND_WRITE) & (|hit_onehot) & ~(|(hit_onehot & dirty));
-  assign port_ahead = update_port_q
-                    | ((result_valid_q & is_port(result_lookup_q.source)) ? 2'(1 << result_lookup_q.source[0]) : 2'b00);
+  assign port_rewinding = update_rewind_q
+                        | ((result_valid_q & is_port(result_lookup_q.source)
+                            & ((result_outcome_q == OUTCOME_REPLAY) | (result_outcome_q == OUTCOME_PARK)))
+                           ? 2'(1 << result_lookup_q.source[0]) : 2'b00);
 
   always_comb begin
     outcome = OUTCOME_NONE;
@@ -209,7 +211,7 @@ module l2c_tag_pipe
         end else if (|buffer_match) begin
           outcome = OUTCOME_PARK;
           park_mask = buffer_match;
-        end else if (clean_write && port_ahead[lookup.source[0]]) begin
+        end else if (clean_write && port_rewinding[lookup.source[0]]) begin
           outcome = OUTCOME_REPLAY;
         end else if (|hit_onehot) begin
           outcome = OUTCOME_HIT;
@@ -435,7 +437,8 @@ module l2c_tag_pipe
   logic        drop_dirty;
 
   // A dropped line keeps its dirty bit, so a dirty one is left poisoned. A failed write hit
-  // set the bit of a clean line itself, and its drop clears it.
+  // set the bit of a clean line itself, and its drop clears it. The drop of a cancelled write
+  // hit restores the entry valid and clean.
   assign drop_dirty = payload_q[result_lookup_q.way][24] & ~result_lookup_q.clear_dirty;
 
   always_comb begin
@@ -463,7 +466,7 @@ module l2c_tag_pipe
       KIND_LINE_DROP: begin
         target_valid = result_tag_intent_q;
         target_way = result_lookup_q.way;
-        target_payload = {drop_dirty, 1'b0, result_lookup_q.tag};
+        target_payload = {drop_dirty, result_lookup_q.restore, result_lookup_q.tag};
       end
       KIND_TAG_CHECK: begin
         target_valid = evict;
@@ -510,8 +513,8 @@ module l2c_tag_pipe
   assign tag_write_set = result_lookup_q.set;
 
   // Writes of the lookup's own entry that leave it valid or dirty, for the injector; taken
-  // from registers only, so they stay off the victim choice. A victim's invalidation and the
-  // drop of a clean line are not such writes.
+  // from registers only, so they stay off the victim choice. A victim's invalidation, the
+  // drop of a clean line and the restore of a cancelled write hit are not such writes.
   assign tag_write_entry = active & result_tag_intent_q
                          & ((kind == KIND_INSTALL) | ((kind == KIND_LINE_DROP) & drop_dirty)
                             | (is_port(result_lookup_q.source) & (result_outcome_q == OUTCOME_HIT)));
@@ -576,12 +579,13 @@ module l2c_tag_pipe
       update_valid_q <= 1'b0;
       update_intent_q <= 1'b0;
       update_row_write_q <= 1'b0;
-      update_port_q <= '0;
+      update_rewind_q <= '0;
     end else begin
       update_valid_q <= result_valid_q;
       update_intent_q <= result_tag_intent_q;
       update_row_write_q <= result_valid_q & is_write_class(kind);
-      update_port_q <= port_active ? 2'(1 << result_lookup_q.source[0]) : 2'b00;
+      update_rewind_q <= (port_active & ((final_outcome == OUTCOME_REPLAY) | (final_outcome == OUTCOME_PARK)))
+                         ? 2'(1 << result_lookup_q.source[0]) : 2'b00;
     end
   end
 
@@ -639,9 +643,9 @@ module l2c_tag_pipe
   assign any_corrected = |corrected_q;
   assign reporting = active & (port_active | ((kind == KIND_TAG_CHECK) & result_lookup_q.report));
 
-  // A clearing drop reports a correctable entry of its own line. The failed write's dirty-bit
-  // write can have taken a tag injection, and the drop rewrites the entry before any lookup
-  // would log it.
+  // A clearing drop or a restore reports a correctable entry of its own line. The write's
+  // dirty-bit write can have taken a tag injection, and the drop rewrites the entry before
+  // any lookup would log it.
   logic drop_corrected;
 
   assign drop_corrected = active & (kind == KIND_LINE_DROP) & result_lookup_q.clear_dirty

@@ -85,8 +85,8 @@ def test_proof_fails_on_a_decode_that_flags_clean_rows(tmp_path):
 # Bit 29 of a lookup is tag bit 11. The raw bit of each register that may hold
 # it differs by design, as do the hit registers of a lookup that holds it; the
 # observers stand in for them.
-# Tag bit 11 is bit 29 of a lookup record of 48 bits, and bit 69 of a stage record
-LOOKUP_BITS = 48
+# Tag bit 11 is bit 29 of a lookup record of 49 bits, and bit 69 of a stage record
+LOOKUP_BITS = 49
 SLICE_BLACKLIST = [f"u_maintenance.entry_q[{29 + LOOKUP_BITS * entry}]" for entry in range(4)]
 SLICE_BLACKLIST += ["u_maintenance.execute_lookup_q[29]", "u_maintenance.tag_lookup_q[29]", "u_arbiter.lookup[29]",
                     "u_tag_checker.lookup_q[29]", f"u_tag_checker.lookup_q[{29 + LOOKUP_BITS}]",

@@ -123,12 +123,15 @@ endmodule
 //  Datapath and error log
 // --------------------------------------------------------------
 
+// A write cancelled in R is marked beside the execute register, which then holds that write,
+// so the mark shows the whole lookup
 module datapath_observer
   import l2c_pkg::*;
   import tag_bit_proof_pkg::*;
 (
   input stage_t read_stage_q,
-  input stage_t execute_stage_q
+  input stage_t execute_stage_q,
+  input logic   execute_cancelled_q
 );
 
   (* keep *) stage_t read_stage_shown;
@@ -138,7 +141,9 @@ module datapath_observer
     read_stage_shown = read_stage_q;
     read_stage_shown.lookup = tag_shown(read_stage_q.lookup);
     execute_stage_shown = execute_stage_q;
-    execute_stage_shown.lookup = tag_shown(execute_stage_q.lookup);
+    if (!execute_cancelled_q) begin
+      execute_stage_shown.lookup = tag_shown(execute_stage_q.lookup);
+    end
   end
 
 endmodule
