@@ -643,23 +643,15 @@ module l2c_tag_pipe
   assign any_corrected = |corrected_q;
   assign reporting = active & (port_active | ((kind == KIND_TAG_CHECK) & result_lookup_q.report));
 
-  // A clearing drop or a restore reports a correctable entry of its own line. The write's
-  // dirty-bit write can have taken a tag injection, and the drop rewrites the entry before
-  // any lookup would log it.
-  logic drop_corrected;
-
-  assign drop_corrected = active & (kind == KIND_LINE_DROP) & result_lookup_q.clear_dirty
-                        & corrected_q[result_lookup_q.way];
-
-  assign tag_log = (reporting & (any_broken | any_corrected)) | drop_corrected;
-  assign tag_log_cause = (reporting & any_broken) ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
-  assign tag_log_way = ~reporting ? result_lookup_q.way : any_broken ? broken_way : corrected_way;
-  assign tag_log_syndrome = reporting ? error_syndrome : syndrome_q[result_lookup_q.way];
+  assign tag_log = reporting & (any_broken | any_corrected);
+  assign tag_log_cause = any_broken ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
+  assign tag_log_way = any_broken ? broken_way : corrected_way;
+  assign tag_log_syndrome = error_syndrome;
   // Only the set of a tag error's address is defined, and a check's tag bits are whatever its
   // requester left there, so a check logs tag bits 0
   assign tag_log_address = {is_port(result_lookup_q.source) ? result_lookup_q.tag : 23'd0, result_lookup_q.set, result_lookup_q.half};
-  assign tag_count = (reporting & any_corrected) | drop_corrected;
-  assign tag_count_way = reporting ? corrected_way : result_lookup_q.way;
+  assign tag_count = reporting & any_corrected;
+  assign tag_count_way = corrected_way;
   assign tag_retire = reporting & any_broken;
   assign tag_retire_way = broken_way;
   assign tag_fault_corrected = active & any_corrected;
