@@ -3306,6 +3306,168 @@
     register_write(REG_CONTROL, CONTROL_RESET);
   endtask
 
+  // A write hit on a clean line whose row holds a two-bit error, with a one-bit tag flip armed
+  // for the line. The write's dirty-bit write takes the flip, and the entry can be read again
+  // before the drop of the failed write rewrites it. The row's cause 2 entry must come first and
+  // the flip's cause 3 after it, counted once for the entry's way. The log holds one entry and
+  // no ring access can pop it between the write and its drop, so the flip may instead show as
+  // one error lost.
+  task automatic clean_write_tag_flip(int variant, int port, bit half, int tag_bit, int first, int second);
+    bit [35:0]  line = at(24'h9f10 + variant, 75 + variant);
+    bit [35:0]  target = line | (36'(half) << 5) | 36'h10;
+    bit [35:0]  other = line | (36'(!half) << 5);
+    bit [127:0] data = random_data();
+    bit [15:0]  strobe = 16'h5aa5;
+    string      what = $sformatf("tag flip %0d armed over a write hit on a broken clean row, port %0d, half %0d",
+                                 tag_bit, port, half);
+    bit [127:0] value;
+    bit [31:0]  where;
+    bit [31:0]  info;
+    bit [31:0]  armed;
+    bit [31:0]  count;
+    bit [7:0]   counts_before [8];
+    bit [7:0]   mask;
+    bit [7:0]   after;
+    bit         error;
+    bit         taken;
+    string      flip;
+    int         counted_way = -1;
+    int         bumps = 0;
+    int         broken_way;
+    int         overflow;
+    int         ticket;
+    int         reads;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    allow_corrected = 1;
+    empty_log();
+
+    // two-bit flip in the row of the write's half, installed by a read of the other half
+    arm_injection(line | (36'(half) << 5), TARGET_DATA, 1, first, second);
+    ticket = push(1 - port, other);
+    wait_done(1 - port, ticket, 2000, {what, ", read of the other half"});
+    if (!(port == 0 ? port1.done(ticket) : port0.done(ticket)))
+      return;
+    expect_injected(what);
+    settle(20);
+
+    // nothing has read the broken row yet
+    register_read(REG_ERR_ADDR, where);
+    if (where[31])
+      report($sformatf("%s: log holds an entry before the write (address %h)", what, where[30:0]));
+    retire_mask(mask);
+    if (mask != 0 || fault_uncorrectable !== 1'b0 || fault_corrected !== 1'b0)
+      report($sformatf("%s: retire mask %h, fault_uncorrectable %b, fault_corrected %b before the write",
+                       what, mask, fault_uncorrectable, fault_corrected));
+    for (int way = 0; way < 8; way++) begin
+      register_read(REG_CORR_COUNT + 8'(way), count);
+      counts_before[way] = count[7:0];
+    end
+
+    // tag flip armed, then the write hit alone
+    arm_injection(line, TARGET_TAG, 0, tag_bit, 0);
+    register_read(REG_INJECT, armed);
+    if (!armed[0])
+      report($sformatf("%s: INJECT[0] reads 0 before the write", what));
+    reads  = memory.reads_seen;
+    ticket = push(port, target, 1, data, strobe);
+    wait_done(port, ticket, 2000, {what, ", write"});
+    if (!(port == 0 ? port0.done(ticket) : port1.done(ticket)))
+      return;
+    result(port, ticket, value, error);
+    if (error !== 1'b0)
+      report($sformatf("%s: write of %h got rsp_error; the line was clean", what, target));
+    settle(20);
+    expect_fault(1, 0, what);
+    if (memory.reads_seen == reads || memory.last_read_line != line[35:6])
+      report($sformatf("%s: line %h not read again from the memory", what, line));
+
+    register_read(REG_INJECT, armed);
+    taken = !armed[0];
+    if (!taken)
+      register_write(REG_INJECT, 32'h0);
+    for (int way = 0; way < 8; way++) begin
+      register_read(REG_CORR_COUNT + 8'(way), count);
+      if (count[7:0] != counts_before[way]) begin
+        bumps += int'(count[7:0]) - int'(counts_before[way]);
+        counted_way = way;
+      end
+    end
+
+    // entry of the broken row
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    broken_way = info[2:0];
+    overflow   = info[23:16];
+    if (!where[31] || info[13:11] != CAUSE_DATA_UNCORRECTABLE || where[30:0] != target[35:5]) begin
+      report($sformatf("%s: first log entry valid %0d, cause %0d, address %h; expected cause %0d for %h",
+                       what, where[31], info[13:11], where[30:0], CAUSE_DATA_UNCORRECTABLE, target[35:5]));
+      empty_log();
+      return;
+    end
+    retire_mask(after);
+    if (after != (mask | (8'h1 << broken_way)))
+      report($sformatf("%s: retire mask %h, was %h, row error logged in way %0d", what, after, mask, broken_way));
+    register_write(REG_ERR_POP, 32'h1);
+
+    // entry of the flip, if any
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    if (!taken) begin
+      if (where[31] || overflow != 0 || bumps != 0 || fault_corrected !== 1'b0)
+        report($sformatf("%s: INJECT[0] still reads 1, yet log valid %0d (cause %0d), %0d lost, %0d corrections counted, fault_corrected %b",
+                         what, where[31], info[13:11], overflow, bumps, fault_corrected));
+    end else if (bumps == 0 && !where[31] && overflow == 0) begin
+      report($sformatf("%s: INJECT[0] reads 0, so the flip was taken, but no cause %0d entry, no error lost and no correction counted (fault_corrected %b)",
+                       what, CAUSE_TAG_CORRECTED, fault_corrected));
+    end else begin
+      if (bumps != 1)
+        report($sformatf("%s: %0d corrections counted, expected 1 for the flipped entry (last in way %0d)",
+                         what, bumps, counted_way));
+      if (fault_corrected !== 1'b1)
+        report($sformatf("%s: flip taken, fault_corrected is %b", what, fault_corrected));
+      if (where[31]) begin
+        if (info[13:11] != CAUSE_TAG_CORRECTED || where[7:1] != line[12:6] || info[2:0] != counted_way
+            || info[10:3] == 0 || overflow != 0)
+          report($sformatf("%s: second log entry cause %0d, set %0d, way %0d, syndrome %h, %0d lost; expected cause %0d for set %0d in way %0d",
+                           what, info[13:11], where[7:1], info[2:0], info[10:3], overflow, CAUSE_TAG_CORRECTED,
+                           line[12:6], counted_way));
+        register_write(REG_ERR_POP, 32'h1);
+      end else if (overflow != 1) begin
+        report($sformatf("%s: flip taken, no cause %0d entry and %0d errors lost with the row's entry held, expected 1",
+                         what, CAUSE_TAG_CORRECTED, overflow));
+      end
+    end
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    if (where[31])
+      report($sformatf("%s: log holds a further entry, cause %0d", what, info[13:11]));
+    empty_log();
+
+    // the write made on the refetched line
+    ticket = push(1 - port, target);
+    wait_done(1 - port, ticket, 2000, {what, ", read after the write"});
+    if (!(port == 0 ? port1.done(ticket) : port0.done(ticket)))
+      return;
+    result(1 - port, ticket, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, target, error, value, data, strobe));
+    read_back('{line});
+    settle(20);
+    flip = taken ? "taken" : "not taken";
+    $display("case clean_write_tag_flip: port %0d, half %0d, tag bit %0d: flip %s, row in way %0d, %0d corrections in way %0d, %0d lost",
+             port, half, tag_bit, flip, broken_way, bumps, counted_way, overflow);
+  endtask
+
+  task automatic clean_write_tag_flips();
+    clean_write_tag_flip(0, 0, 1, 3, 3, 40);
+    clean_write_tag_flip(1, 1, 0, 17, 200, 230);
+    clean_write_tag_flip(2, 1, 1, 29, 70, 100);
+    clean_write_tag_flip(3, 0, 0, 24, 130, 190);
+  endtask
+
   task automatic run_hazards();
     string scenario = "all";
 
@@ -3342,4 +3504,6 @@
       cancelled_writes();
     if (scenario inside {"all", "scrub_idle_slots"})
       scrub_idle_slots();
+    if (scenario inside {"all", "clean_write_tag_flip"})
+      clean_write_tag_flips();
   endtask
