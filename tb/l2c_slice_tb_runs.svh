@@ -3468,6 +3468,284 @@
     clean_write_tag_flip(3, 0, 0, 24, 130, 190);
   endtask
 
+  // Port 1's write hit on clean line C is followed, in C's set, by port 0's read miss of B and
+  // write hit on clean line A, then by a hit and a write hit of other sets. B's lookup can meet
+  // C's tag write and be replayed, which cancels A's write after its dirty bit is set. Edges
+  // are counted from the acceptance of C's write. A request behind k others of its port must be
+  // answered within 4 (k + 1) refills of L + 40 cycles each, L being the memory's read latency,
+  // and then within the hit latency, so the last of the four may take 16 (L + 40) + 6 cycles.
+  localparam int RESTORE_LATENCY = 20;
+  localparam int RESTORE_REFILL  = RESTORE_LATENCY + 40;
+
+  function automatic bit answered(int port, int ticket);
+    return port == 0 ? port0.done(ticket) : port1.done(ticket);
+  endfunction
+
+  function automatic longint accepted_edge(int port, int ticket);
+    return port == 0 ? port0.accepted_at(ticket) : port1.accepted_at(ticket);
+  endfunction
+
+  task automatic restore_loop(int lead, int shift, bit swapped);
+    bit [35:0]  clean_c = 36'h08e7ab300;
+    bit [35:0]  clean_a = 36'hc53b61300;
+    bit [35:0]  missing = 36'hd209f1300;
+    bit [35:0]  hit     = 36'hae4b69f00;
+    bit [35:0]  written = 36'he68fc6100;
+    int         writer  = swapped ? 0 : 1;
+    int         chain   = 1 - writer;
+    bit [35:0]  addrs [5];
+    bit         writes [5] = '{1, 0, 1, 0, 1};
+    int         ports [5];
+    int         edges [5];
+    int         tickets [5];
+    bit [127:0] data [5];
+    bit [15:0]  strobes [5] = '{16'hffff, 16'hffff, 16'h0ff0, 16'hffff, 16'hf0f0};
+    string      names [5] = '{"write of C", "read of B", "write of A", "read hit", "write hit"};
+    string      what;
+    string      reached = "";
+    bit [127:0] value;
+    bit         error;
+    bit         timing_ok = 1;
+    longint     start;
+    longint     last = -1;
+    int         limit;
+    int         reads;
+    int         writebacks;
+    int         late = 0;
+
+    addrs  = '{clean_c, missing | 36'h30, clean_a | 36'h20, hit | 36'h30, written | 36'h10};
+    ports  = '{writer, chain, chain, chain, chain};
+    edges  = '{0, lead, lead + 1 + shift, lead + 2 + shift, lead + 3 + shift};
+    what   = $sformatf("write hit of C on port %0d, port %0d's miss of B at edge %0d and write of A at edge %0d",
+                       writer, chain, edges[1], edges[2]);
+    foreach (data[k])
+      data[k] = random_data();
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    set_memory(RESTORE_LATENCY, RESTORE_LATENCY, 100, 100, 0);
+    load('{clean_c, clean_a, hit, written});
+    settle(20);
+    reads      = memory.reads_seen;
+    writebacks = memory.writebacks_seen;
+
+    // A request pushed after an edge is accepted two edges later, with every ready at 1
+    start = cycle;
+    for (int step = 0; step <= edges[4]; step++) begin
+      next_edge();
+      foreach (edges[k])
+        if (edges[k] == step)
+          tickets[k] = push(ports[k], addrs[k], writes[k], data[k], strobes[k]);
+    end
+
+    limit = 4 * 4 * RESTORE_REFILL + HIT_LATENCY + edges[4] + 4;
+    while (cycle - start < limit) begin
+      bit every;
+      every = 1;
+      foreach (tickets[k])
+        every &= answered(ports[k], tickets[k]);
+      if (every)
+        break;
+      next_edge();
+    end
+
+    // timing reached
+    foreach (tickets[k]) begin
+      longint relative;
+      relative = accepted_edge(ports[k], tickets[k]) - accepted_edge(ports[0], tickets[0]);
+      if (accepted_edge(ports[k], tickets[k]) < 0)
+        relative = -1;
+      reached = {reached, $sformatf("%s%0d", k == 0 ? "" : " ", relative)};
+      if (relative != edges[k])
+        timing_ok = 0;
+    end
+    if (!timing_ok)
+      report($sformatf("%s: requests accepted at edges %s, planned %0d %0d %0d %0d %0d", what, reached,
+                       edges[0], edges[1], edges[2], edges[3], edges[4]));
+
+    // answers within the bound
+    for (int k = 1; k < 5; k++) begin
+      int bound;
+      bound = 4 * k * RESTORE_REFILL + HIT_LATENCY;
+      if (!answered(ports[k], tickets[k])) begin
+        report($sformatf("%s: %s of %h on port %0d not answered within %0d cycles (bound %0d)", what, names[k],
+                         addrs[k], ports[k], limit, bound));
+        late++;
+        continue;
+      end
+      if (ports[k] == 0) begin
+        error = port0.results[tickets[k]].error;
+        last  = port0.results[tickets[k]].answered > last ? port0.results[tickets[k]].answered : last;
+      end else begin
+        error = port1.results[tickets[k]].error;
+        last  = port1.results[tickets[k]].answered > last ? port1.results[tickets[k]].answered : last;
+      end
+      if (ports[k] == 0 ? port0.latency(tickets[k]) > bound : port1.latency(tickets[k]) > bound)
+        report($sformatf("%s: %s of %h answered %0d cycles after its acceptance, bound %0d", what, names[k],
+                         addrs[k], ports[k] == 0 ? port0.latency(tickets[k]) : port1.latency(tickets[k]), bound));
+      if (error !== 1'b0)
+        report($sformatf("%s: %s of %h got rsp_error", what, names[k], addrs[k]));
+    end
+    if (!answered(ports[0], tickets[0]))
+      report($sformatf("%s: write of C on port %0d not answered within %0d cycles", what, writer, limit));
+    if (memory.reads_seen != reads + 1 || memory.last_read_line != missing[35:6])
+      report($sformatf("%s: %0d refill reads sent, expected one of %h", what, memory.reads_seen - reads, missing));
+
+    if (late == 0) begin
+      drain(400);
+      for (int k = 0; k < 5; k++)
+        if (writes[k]) begin
+          read(chain, addrs[k], value, error);
+          if (error !== 1'b0 || ((value ^ data[k]) & byte_mask(strobes[k])) != 0)
+            report($sformatf("%s: read of %h after the %s got rsp_error %b and data %h, written %h under strobe %h",
+                             what, addrs[k], names[k], error, value, data[k], strobes[k]));
+        end
+      read_back('{clean_c, clean_a, missing, hit, written});
+      settle(20);
+    end
+    $display("case restore_loop: port %0d writes C, port %0d from edge %0d, accepted at edges %s, %0d of 4 answered, last at edge %0d, bound %0d, %0d refill reads, %0d write-backs",
+             writer, chain, lead, reached, 4 - late, last < 0 ? -1 : last - accepted_edge(ports[0], tickets[0]),
+             4 * 4 * RESTORE_REFILL + HIT_LATENCY, memory.reads_seen - reads, memory.writebacks_seen - writebacks);
+  endtask
+
+  // A shift of -1 with B at edge 2 would put A on B's edge, so that variant moves B as well
+  task automatic restore_loops();
+    restore_loop(2, 0, 0);
+    restore_loop(2, 1, 0);
+    restore_loop(1, 0, 0);
+    restore_loop(2, 0, 1);
+    restore_loop(2, 1, 1);
+    restore_loop(1, 0, 1);
+    register_write(REG_CONTROL, CONTROL_RESET);
+  endtask
+
+  // Port 1's read miss of another set cancels its younger write hit on clean line L after the
+  // write's dirty bit was set in D. The tag injection armed for L matches that dirty-bit write.
+  // The cancelled write may leave the injection armed, or take the flip, which the entry must
+  // then show as a logged and counted correction. The miss's refill is held, so the write is
+  // not issued again before INJECT is read.
+  task automatic cancelled_write_injection(int offset, int variant, int tag_bit);
+    bit [35:0]  line    = at(24'h3b6e10 + variant, 16 + 9 * variant);
+    bit [35:0]  missing = at(24'h3b6e50 + variant, 17 + 9 * variant);
+    bit [35:0]  target  = line | (36'(variant % 4) << 4);
+    bit [127:0] data = random_data();
+    bit [15:0]  strobe = 16'h5aa5;
+    string      what = $sformatf("tag bit %0d of %h armed over a write cancelled %0d edges behind a miss", tag_bit,
+                                 line, offset);
+    string      outcome;
+    bit [127:0] value;
+    bit [31:0]  inject;
+    bit [31:0]  where;
+    bit [31:0]  info;
+    bit [31:0]  count;
+    bit [7:0]   counts [8];
+    bit         error;
+    bit         logged = 0;
+    longint     miss_accepted;
+    longint     accepted;
+    int         miss_ticket;
+    int         write_ticket;
+    int         reads;
+    int         way = -1;
+    int         added = 0;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    allow_corrected = 1;
+    load('{line});
+    settle(20);
+    empty_log();
+    for (int k = 0; k < 8; k++) begin
+      register_read(REG_CORR_COUNT + 8'(k), count);
+      counts[k] = count[7:0];
+    end
+    expect_fault(2, 0, {what, ", before the pair"});
+
+    arm_injection(line, TARGET_TAG, 0, tag_bit, 0);
+    expect_register(REG_INJECT, 32'h1, 32'h1, {what, ", after arming"});
+
+    // the pair on port 1
+    reads = memory.reads_seen;
+    memory.hold_reads = 1;
+    next_edge();
+    miss_ticket = push(1, missing);
+    repeat (offset) next_edge();
+    write_ticket = push(1, target, 1, data, strobe);
+    wait_until_reads(reads + 1, 400, what);
+    wait_cycles(40);
+    register_read(REG_INJECT, inject);
+    memory.hold_reads = 0;
+
+    wait_done(1, miss_ticket, 2000, {what, ", read miss"});
+    wait_done(1, write_ticket, 2000, {what, ", write"});
+    if (!port1.done(miss_ticket) || !port1.done(write_ticket)) begin
+      $display("case cancelled_write_injection: miss of %h answered %0d, write of %h answered %0d, INJECT[0] %0d with the miss held",
+               missing, port1.done(miss_ticket), target, port1.done(write_ticket), inject[0]);
+      return;
+    end
+    miss_accepted = port1.accepted_at(miss_ticket);
+    accepted      = port1.accepted_at(write_ticket);
+    if (accepted - miss_accepted != offset)
+      report($sformatf("%s: write of %h accepted at edge %0d, %0d edges after the miss of %h; the case needs %0d",
+                       what, target, accepted, accepted - miss_accepted, missing, offset));
+    if (port1.results[miss_ticket].error !== 1'b0 || port1.results[write_ticket].error !== 1'b0)
+      report($sformatf("%s: rsp_error %b on the miss and %b on the write", what, port1.results[miss_ticket].error,
+                       port1.results[write_ticket].error));
+    settle(20);
+
+    // the written beat, then every beat of L
+    read(0, target, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, target, error, value, data, strobe));
+    read_back('{line, missing});
+    settle(20);
+    expect_injected(what);
+
+    // The flip, whichever write took it, must show as one tag correction in L's set
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    if (!where[31]) begin
+      report($sformatf("%s: INJECT[0] read %0d with the miss held, and no error was logged for %h afterwards",
+                       what, inject[0], line));
+    end else begin
+      logged = 1;
+      way    = info[2:0];
+      if (info[13:11] != CAUSE_TAG_CORRECTED || where[7:1] != line[12:6])
+        report($sformatf("%s: logged cause %0d for set %0d, expected cause %0d for set %0d", what, info[13:11],
+                         where[7:1], CAUSE_TAG_CORRECTED, line[12:6]));
+      register_write(REG_ERR_POP, 32'h1);
+      register_read(REG_ERR_ADDR, where);
+      if (where[31])
+        report($sformatf("%s: a second error logged (address %h)", what, where));
+    end
+    for (int k = 0; k < 8; k++) begin
+      register_read(REG_CORR_COUNT + 8'(k), count);
+      added += count[7:0] - counts[k];
+      if (logged && count[7:0] != counts[k] + (k == way ? 1 : 0))
+        report($sformatf("%s: correction count of way %0d went from %0d to %0d, logged way %0d", what, k, counts[k],
+                         count[7:0], way));
+    end
+    if (added != 1)
+      report($sformatf("%s: correction counts rose by %0d in all, expected 1 for the way of %h", what, added, line));
+    expect_fault(2, 1, what);
+    empty_log();
+
+    outcome = inject[0] ? "left armed by the cancelled write" : "taken by the cancelled write";
+    $display("case cancelled_write_injection: miss of %h, write of %h %0d edges later answered at edge %0d, tag bit %0d %s, %s",
+             missing, target, accepted - miss_accepted, port1.results[write_ticket].answered, tag_bit, outcome,
+             logged ? $sformatf("logged with cause %0d in way %0d", info[13:11], way) : "nothing logged");
+  endtask
+
+  task automatic cancelled_write_injections();
+    int tag_bits [4] = '{2, 13, 22, 28};
+
+    for (int offset = 1; offset <= 2; offset++)
+      foreach (tag_bits[k])
+        cancelled_write_injection(offset, k, tag_bits[k]);
+    register_write(REG_CONTROL, CONTROL_RESET);
+  endtask
+
   task automatic run_hazards();
     string scenario = "all";
 
@@ -3506,4 +3784,8 @@
       scrub_idle_slots();
     if (scenario inside {"all", "clean_write_tag_flip"})
       clean_write_tag_flips();
+    if (scenario inside {"all", "restore_loop"})
+      restore_loops();
+    if (scenario inside {"all", "cancelled_write_injection"})
+      cancelled_write_injections();
   endtask
