@@ -646,7 +646,15 @@ as it was read. For the tag target, the tag writes of the line that leave its
 entry valid or dirty match (an install, the dirty bit of a write hit, a
 poisoning). The invalidation of a victim and the rewrite of a corrected entry
 do not. Writes of the initialisation sweep never match. The bits are flipped
-in the word as it is written, after its check bits were computed.
+in the word as it is written, after its check bits were computed. A write
+hit behind an older request of its port that is looked up again or waits
+for a refill does not write its dirty bit, so the injection stays armed for
+the write's next lookup. A write hit that finds an uncorrectable word in its
+clean row has its dirty bit cleared again, and its own next lookup finds
+the flip first and logs it as a correctable tag entry (section 4). A write
+hit cancelled behind an older request that found such a word has its entry
+restored, and a flip that no lookup read before the restore is lost without
+a log entry.
 
 ``SELFTEST`` arms the lockstep self-test. Writing bit 0 as 1 corrupts one
 input of the checker copy for the first core-port lookup granted after the

@@ -213,6 +213,15 @@ parked, every younger lookup of the same port in flight is cancelled and
 issued again in order of acceptance. The commit point is stage E, so each
 port answers its requests in order of acceptance.
 
+A write hit to a clean line sets the dirty bit in D. An older lookup of its
+port that is replayed or parked rewinds the port when it reaches E, which
+cancels the write after that tag write if the older lookup was in D or one
+stage further. A write hit to a clean line is therefore replayed in T while
+such a lookup is there, as it would be cancelled in any case. A rewind from
+E reaches the lookup in D in the next cycle, before its tag write. Only an
+older hit that finds an uncorrectable word in E can still cancel a write hit
+after D (section 6.2).
+
 4.5 Parking
 -----------
 
@@ -445,9 +454,14 @@ was read. On a clean line the write is made again after the refill. The
 write hit has already set the dirty bit in stage D, so the drop of a clean
 line that a write found broken writes the entry with valid and dirty both 0.
 A write hit to a clean line can also be cancelled after stage D, in R or E,
-when an older lookup of its port is replayed or parked (section 4.4). It
-writes no data, so its restore writes the entry valid and clean again, and
-the write sets the bit anew when it is issued again.
+when an older hit of its port finds an uncorrectable word in a clean line
+and is replayed (section 4.4). It writes no data, so its restore writes the
+entry valid and clean again, and the write sets the bit anew when it is
+issued again. A tag injection that the write's dirty-bit write took is
+logged by the next core-port lookup that reads the entry before the drop
+rewrites it. After a failed write that is the write's own next pass. A
+restore that is granted before any such lookup rewrites the entry with
+fresh check bits, and the flip is then lost without a log entry.
 
 These clearing drops and restores do not enter the maintenance queue. Each
 is taken into a drop register of four entries at the edge after the write
@@ -1586,6 +1600,17 @@ Change  What changed                                Reason
         cycles without one (sections 4.7 and 7).    edge 96806, answered at edge 96813: latency
                                                     7 cycles, expected 6", 3 of 512 hits in
                                                     4,608 cycles.
+15      A write hit to a clean line is replayed in  Bench run ``hazards``, case ``restore_loop``:
+        T while an older lookup of its port in D    "write hit of C on port 1, port 0's miss of B
+        or one stage further is replayed or parked  at edge 2 and write of A at edge 3: read of B
+        (section 4.4), so no such lookup cancels    of d209f1330 on port 0 not answered within
+        it after its dirty-bit write and the        975 cycles (bound 246)", the same for the
+        restore of change 13 follows only an        three requests behind it, and "0 refill reads
+        uncorrectable word found in E.              sent"; case ``cancelled_write_injection``:
+                                                    "tag bit 2 of 76dc20400 armed over a write
+                                                    cancelled 1 edges behind a miss: INJECT[0]
+                                                    read 0 with the miss held, and no error was
+                                                    logged for 76dc20400 afterwards".
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and
