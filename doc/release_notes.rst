@@ -189,10 +189,12 @@ ports of every interface, in both modes and at every corner
 ---------------------------------------------
 
 The bench run ``hazards`` fails on the RTL of this release in each of the
-cases below. Changes 5 to 11 and 13 of section 17 of the *Gizycko-L2C
+cases below. Changes 5 to 11, 13 and 15 of section 17 of the *Gizycko-L2C
 Slice Specification* mend them, changes 5 to 9 at commit 5fac80c and later,
-changes 10 and 11 at commit 94e2a7d and later and change 13 at commit
-50420a2 and later. No layout of change 13 has been signed off, and the
+changes 10 and 11 at commit 94e2a7d and later and changes 13 and 15 at
+commit 0e5bff5 and later. Change 13 alone, from commit 3eefdc1, could stop
+a port for ever behind the restore of its cancelled write, which change 15
+mends. No layout of change 13 has been signed off, and the
 layout of changes 5 to 12 (run F28, README) has not been released, so
 release 1.0 is still built from commit ec45fe3.
 

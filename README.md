@@ -10,7 +10,7 @@ its own placement region. The block is implemented flat as `l2c_slice` in
 ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 
 **The design is not signed off.** The RTL was frozen at commit `5af7020`
-and the outline is fixed from its synthesis. Fourteen changes have been
+and the outline is fixed from its synthesis. Fifteen changes have been
 made since, each with its reason (`doc/plan.rst`, section 17). The present
 layout is run F28 (`runs/f25_trim_stage.rst`), `make signoff` of commit
 `8cc65cb`, whose flow inputs the head still holds, with the RTL before
@@ -86,10 +86,10 @@ figures. Each figure names the run that gave it, from the table of runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read-hit throughput, both ports | at least 128 bits per cycle | 127.53 with the scrubber enabled, whose tag checks take at most one slot in 256 cycles from requests; 128 with it disabled | C11 (bench group), workload |
+| Read-hit throughput, both ports | at least 128 bits per cycle | 127.53 with the scrubber enabled, whose tag checks take at most one slot in 256 cycles from requests; 128 with it disabled | C12 (bench group), workload |
 | Hit latency, request to first data | at most 7 cycles | 6 | F28 (`scripts/hit_latency.py`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C11, C8b, C9c |
-| Line and branch coverage | at least 90% each | 99.9% of lines, 98.7% of branches | C11 (coverage group) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% (29 of 30), 95% (19 of 20); both survivors proved to change no port | C12, C8b, C9c |
+| Line and branch coverage | at least 90% each | 99.9% of lines, 98.6% of branches | C12 (coverage group) |
 | `clk` setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | slack not negative | +8.4 ps, `mem_req_ready` to `u_mem_port.mem_req_wdata[14]` (sign-off, extracted) | F28 |
 | Placed timing on the way to the tree | within 5% of the period (-62 ps) | -48.1 ps on the platform's RC | H1 (F12's placement) |
 | Hold at FF, 10 ps uncertainty | slack not negative | +3.1 ps, write-data inputs of `u_tag_ram1` (sign-off); +10.6 ps at TT | F28 |
@@ -116,15 +116,15 @@ Closed:
 - The protocol models (`make model`): two Murphi models, five checks, each
   under five minutes, with seven broken variants that they reject. The
   pipeline model writes at the RTL's edges (n+4 and n+6).
-- The RTL, frozen at `5af7020` with changes 1 to 14 of plan section 17, and
+- The RTL, frozen at `5af7020` with changes 1 to 15 of plan section 17, and
   the self-checking testbench with twelve runs, all of which pass. The
   retirement's tag check is held until its set is clear, and the two
   reviews of those changes are in the design review with their cases. The
-  run `hazards` holds one case for each defect that changes 5 to 11, 13 and
-  14 mend, and each case failed on the RTL before its change (runs C9, C10
-  and C11). The sign-off command's coverage group measures 99.9% of lines and 98.7% of
-  branches (run C11), and its mutants group catches 29 of 30 mutants and
-  19 of 20 in control logic (run C11). Yosys proofs in
+  run `hazards` holds one case for each defect that changes 5 to 11 and 13
+  to 15 mend, and each case failed on the RTL before its change (runs C9 to
+  C12). The sign-off command's coverage group measures 99.9% of lines and 98.6% of
+  branches (run C12), and its mutants group catches 29 of 30 mutants and
+  19 of 20 in control logic (run C12). Yosys proofs in
   `tests/test_mutant_proofs.py` show that neither survivor changes a port
   (runs C8b and C9c).
 - Constraints of both modes, full scan in eight chains, swapped and
@@ -240,7 +240,7 @@ Open (also in `signoff/pending`, with figures):
   edge leaves rows of that way unread while the other ways are read at the
   normal rate, so a read in every 256 cycles holds.
 - Read hits sustain 127.53 bits per cycle in the workload, against the
-  specification's 128 (run C11). The scrubber's tag check of each set takes
+  specification's 128 (run C12). The scrubber's tag check of each set takes
   an idle lookup slot if one comes within 16 cycles, and otherwise one slot
   from the requests, at most one in every 256 cycles (changes 11 and 14),
   because the requirements also give the scrubber at least one slot in
@@ -266,11 +266,11 @@ Open (also in `signoff/pending`, with figures):
   hold the walk.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
-- By reading of the RTL of change 13: a restore, like every drop, writes
-  its entry with fresh check bits. A one-bit flip that the cancelled
-  write's dirty-bit write took from an armed tag injection is therefore
-  corrected by the restore without a log entry; `fault_corrected` rises
-  and a tag check of the set follows. No case covers it.
+- By reading of the RTL of changes 13 and 15: a write hit cancelled after
+  stage D behind an older hit whose row holds an uncorrectable word still
+  has its entry restored, and a one-bit flip that its dirty-bit write took
+  from an armed tag injection is lost without a log entry when the restore
+  comes before any lookup reads the entry. No case reaches it.
 - Change 7 holds the refill entry for about 7 cycles after each install,
   until the requests that waited for the line have looked up, and hands it
   to the other port's waiting miss. Bench runs with many misses take 2% to
