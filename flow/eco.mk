@@ -9,8 +9,9 @@
 # new extraction.
 #
 # eco.tcl repairs and routes globally; eco_route.tcl routes in detail in a
-# process of its own, and runs again, at most three times, while the
-# router names new pins without an access point.
+# process of its own, and runs again, up to eight times in all, while the
+# router names a new pin without an access point in each. Runs F29 and F30
+# stopped on a third such pin.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(ECO_VARIANT)
 
@@ -31,12 +32,12 @@ eco: final
 	    rm -f $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/7_eco.* $(FLOW_RESULTS)/7_eco_* && \
 	    $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco ECO_SDC=$(FLOW_SDC) \
 	        $(ECO_CORNERS) && \
-	    for attempt in 1 2 3; do \
+	    for attempt in 1 2 3 4 5 6 7 8; do \
 	        before=$$(cat $(FLOW_RESULTS)/7_eco_no_access.txt 2>/dev/null | wc -l); \
 	        if $(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$attempt \
 	               ECO_SDC=$(FLOW_SDC) $(ECO_CORNERS); then break; fi; \
 	        after=$$(cat $(FLOW_RESULTS)/7_eco_no_access.txt 2>/dev/null | wc -l); \
-	        if [ $$attempt = 3 ] || [ $$after = $$before ]; then exit 1; fi; \
+	        if [ $$attempt = 8 ] || [ $$after = $$before ]; then exit 1; fi; \
 	    done && \
 	    test -f $(FLOW_RESULTS)/7_eco.odb && \
 	    rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
