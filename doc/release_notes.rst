@@ -194,7 +194,7 @@ Slice Specification* mend them, changes 5 to 9 at commit 5fac80c and later,
 changes 10 and 11 at commit 94e2a7d and later and changes 13 and 15 at
 commit 0e5bff5 and later. Change 13 alone, from commit 3eefdc1, could stop
 a port for ever behind the restore of its cancelled write, which change 15
-mends. No layout of change 13 has been signed off, and the
+mends. No layout of changes 13 to 15 has been signed off, and the
 layout of changes 5 to 12 (run F28, README) has not been released, so
 release 1.0 is still built from commit ec45fe3.
 

@@ -13,8 +13,9 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 and the outline is fixed from its synthesis. Fifteen changes have been
 made since, each with its reason (`doc/plan.rst`, section 17). The present
 layout is run F28 (`runs/f25_trim_stage.rst`), `make signoff` of commit
-`8cc65cb`, whose flow inputs the head still holds, with the RTL before
-changes 13 and 14. Its stages up
+`8cc65cb`, with the RTL before changes 13 to 15. The head's flow inputs
+differ from that commit's only in the repair stage's number of route
+attempts (`flow/eco.mk`). Its stages up
 to the repair stage are those of run F24 (`make signoff` of `3dca5e1`,
 `runs/c10_f24_drops_and_tag_checks.rst`), kept by their stamps. The
 repair stage on the finished layout mends clock slew, puts delay buffers
@@ -31,15 +32,24 @@ throughput goal (127.49 against 128 bits per cycle). The project's clock
 report misses on insertion at SS (372.8 ps) and on skew (91.1 and 91.1 ps).
 Every miss stands in `signoff/pending`.
 
-No layout of the head's RTL, with changes 13 and 14, has been signed off.
-Run F29 (`runs/c11_f29_cancelled_writes.rst`) is `make signoff` of commit
-`50420a2`, which holds them, from an empty build folder, with eight flow
-threads. Its stages up to detailed routing are done: 70,950 synthesised
-cells, no overflow in global routing and 16 markers left by the detailed
-router. Before its repair stage the flow's own timing of the routed
-design reads -117.1 ps of setup at SS and -53.5 ps of hold at FF (F24 at
-the same point: -67.5 and -31.7 ps). Its repair and trim stages and its
-sign-off have not been run to the end, so F28 stays the present layout.
+No layout of the head's RTL, with changes 13 to 15, has been signed off.
+Run F30 (`runs/c12_f30_replayed_writes.rst`) is `make signoff THREADS=12
+BACKEND_CORES=12` of commit `0e5bff5`, which holds them, from an empty
+build folder. Its stages up to detailed routing are done: 71,855
+synthesised cells, no overflow in global routing and 4 markers left by the
+detailed router. Before its repair stage the flow's own timing of the
+routed design reads -37.4 ps of setup at SS and -36.5 ps of hold at FF
+(F24 at the same point: -67.5 and -31.7 ps). The repair stage's detailed
+route of the changed nets stopped on a new pin without an access point
+(DRT-1231) in each of its three attempts, which ended `make signoff`, and
+commit `057c4c3` lets the stage make up to eight. The stage's own loop
+was run on by hand from its fourth attempt, with the commands that make
+gives for it, and its fifth route finished. On its new extraction the
+stage reads +12.2 ps of setup at SS and +0.5 ps of hold at FF, with no
+failing endpoint at any corner. Its route left 25 more wire shapes within
+72 nm of the clock trunk than it found. The trim stage and the sign-off of
+F30 had not finished when this commit was made, so F28 stays the present
+layout.
 
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
@@ -169,10 +179,13 @@ Closed:
   the west bank's inner column from their registers to those registers.
 
 Open (also in `signoff/pending`, with figures):
-- No layout of changes 13 and 14 is signed off. Run F29 reached its
-  repair stage with -117.1 ps of setup at SS before the repair, from
-  `mem_req_ready` to `u_mem_port.mem_req_id[2]`, where F24 had -67.5 ps
-  (`runs/c11_f29_cancelled_writes.rst`).
+- No layout of changes 13 to 15 is signed off. Run F30 meets setup and
+  hold at every corner on the repair stage's own extraction (+12.2 ps at
+  SS, +0.5 ps at FF), but its trim stage and sign-off had not finished when
+  this commit was made.
+  (`runs/c12_f30_replayed_writes.rst`). Run F29, of changes 13 and 14,
+  reached its repair stage with -117.1 ps of setup at SS before the
+  repair (`runs/c11_f29_cancelled_writes.rst`).
 - Setup at SS and hold at every corner are met in F28 (+8.4 ps at SS,
   +3.1 ps at FF), after F24's -27.1 ps and -3.8 ps (F23: -34.0 ps and
   met; F21: -17.3 ps). The trim stage took 5 cells of the two
