@@ -180,12 +180,25 @@ route left the 18 M6 spacing faults that the sign-off finds in F28.
 The picture is ``runs/images/f30_repaired.png``, drawn by
 ``flow/layout_image.py`` from the repair stage's database (``7_eco.odb``).
 
-The trim stage and the sign-off of F30 had not finished when this record
+``make signoff THREADS=12 BACKEND_CORES=12``, started again, kept every
+stage up to the repair stage by its stamp and ran the trim stage::
+
+    [INFO FLW-0840] Setup: 0 cells to SL.
+    [INFO FLW-0841] Slew: 22 drivers to SL; 19 pins over the limit.
+    [INFO FLW-0843] Clock skew: 115 drivers slower; registers of clk from 286.5 to 388.1 ps at the slow corner.
+    [INFO FLW-0844] Hold: 1 cells to R.
+    [INFO FLW-0801] After trim, 8_trim.spef, slow: worst setup 12.2 ps, worst hold 20.4 ps.
+    [INFO FLW-0801] After trim, 8_trim.spef, fast: worst setup 239.4 ps, worst hold 5.9 ps.
+    [INFO FLW-0802] After trim, 8_trim.spef: 0 setup and 0 hold endpoints, 19 slew and 0 load pins over the limit.
+
+The sign-off command had not started its groups on F30 when this record
 was written, so F30 has no sign-off figures, and F28 stays the layout of
-the README. The build folder keeps every finished stage under its stamp,
-the repair stage's among them, written when its route finished by hand.
-``make signoff THREADS=12 BACKEND_CORES=12`` in the same clone, at commit
-0e5bff5, resumes at the trim stage. At a later commit the repair stage's
+the README. Whether the 25 shapes beside the trunk are spacing faults, and
+the clock report's insertion and skew, are not known for F30. The build
+folder keeps every finished stage under its stamp, the repair stage's
+among them, written when its route finished by hand. ``make signoff
+THREADS=12 BACKEND_CORES=12`` in the same clone, at commit 0e5bff5,
+resumes at the sign-off. At a later commit the repair stage's
 stamp differs, because ``flow/eco.mk`` allows more attempts, and the stage
 runs again.
 

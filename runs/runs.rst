@@ -100,7 +100,7 @@ C11    changes 13 and 14           function only   \-       \-           \-     
 F29a   change 13 without the hold  clock tree      -16.5    \-           6.1       \-        \-       \-              `c11_f29_cancelled_writes.rst`_
 F29    changes 13 and 14           repair, part    -117.1   \-           -53.5     0         16       \-              `c11_f29_cancelled_writes.rst`_
 C12    change 15                   function only   \-       \-           \-        \-        \-       \-              `c12_f30_replayed_writes.rst`_
-F30    change 15                   repair          12.2     \-           0.5       0         4        \-              `c12_f30_replayed_writes.rst`_
+F30    change 15                   trim            12.2     \-           5.9       0         4        \-              `c12_f30_replayed_writes.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -169,9 +169,9 @@ queue hold. F29 is given by the repair stage's own figures before its
 repair (the routed design on its extraction, setup at SS and hold at FF),
 with the global route's overflow and the detailed router's markers; its
 repair stage had not finished.
-F30 is given by the repair stage's own figures after its repair, on its
-own extraction, with the global route's overflow and the detailed router's
-markers before the repair.
+F30 is given by the trim stage's own figures on its extraction, setup at
+SS and hold at FF, with the global route's overflow and the detailed
+router's markers before the repair; its sign-off had not run.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _c11_f29_cancelled_writes.rst: c11_f29_cancelled_writes.rst

@@ -47,9 +47,12 @@ was run on by hand from its fourth attempt, with the commands that make
 gives for it, and its fifth route finished. On its new extraction the
 stage reads +12.2 ps of setup at SS and +0.5 ps of hold at FF, with no
 failing endpoint at any corner. Its route left 25 more wire shapes within
-72 nm of the clock trunk than it found. The trim stage and the sign-off of
-F30 had not finished when this commit was made, so F28 stays the present
-layout.
+72 nm of the clock trunk than it found. The trim stage then swapped 22
+drivers to SL for slew, made 115 clock drivers slower for skew and ended at
++12.2 ps of setup at SS and +5.9 ps of hold at FF on its extraction, with
+no failing endpoint and 19 pins over the slew limit by its own count. The
+sign-off of F30 had not started its groups when this commit was made, so
+F30 has no sign-off figures and F28 stays the present layout.
 
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
@@ -180,9 +183,10 @@ Closed:
 
 Open (also in `signoff/pending`, with figures):
 - No layout of changes 13 to 15 is signed off. Run F30 meets setup and
-  hold at every corner on the repair stage's own extraction (+12.2 ps at
-  SS, +0.5 ps at FF), but its trim stage and sign-off had not finished when
-  this commit was made.
+  hold at every corner on the trim stage's own extraction (+12.2 ps at SS,
+  +5.9 ps at FF), but its sign-off had not run when this commit was made,
+  and its repair route left 25 wire shapes beside the clock trunk, where
+  F28 has its M6 spacing faults.
   (`runs/c12_f30_replayed_writes.rst`). Run F29, of changes 13 and 14,
   reached its repair stage with -117.1 ps of setup at SS before the
   repair (`runs/c11_f29_cancelled_writes.rst`).
