@@ -13,9 +13,7 @@ ASAP7 at 800 MHz, with 8 data, 8 check and 4 tag fakeram macros.
 and the outline is fixed from its synthesis. Fifteen changes have been
 made since, each with its reason (`doc/plan.rst`, section 17). The present
 layout is run F28 (`runs/f25_trim_stage.rst`), `make signoff` of commit
-`8cc65cb`, with the RTL before changes 13 to 15. The head's flow inputs
-differ from that commit's only in the repair stage's number of route
-attempts (`flow/eco.mk`). Its stages up
+`8cc65cb`, with the RTL before changes 13 to 15. F28's stages up
 to the repair stage are those of run F24 (`make signoff` of `3dca5e1`,
 `runs/c10_f24_drops_and_tag_checks.rst`), kept by their stamps. The
 repair stage on the finished layout mends clock slew, puts delay buffers
@@ -30,7 +28,9 @@ hold at every corner (+3.1 ps at FF), and misses on signal slew on
 14 pins at SS, 3 at TT and 2 at FF, 18 M6 spacing faults beside the clock trunk and one on M3 (as F24), and the read-hit
 throughput goal (127.49 against 128 bits per cycle). The project's clock
 report misses on insertion at SS (372.8 ps) and on skew (91.1 and 91.1 ps).
-Every miss stands in `signoff/pending`.
+Every miss stands in `signoff/pending`. The head's flow inputs differ from
+those of `8cc65cb` only in the repair stage's number of route attempts
+(`flow/eco.mk`).
 
 No layout of the head's RTL, with changes 13 to 15, has been signed off.
 Run F30 (`runs/c12_f30_replayed_writes.rst`) is `make signoff THREADS=12
@@ -186,8 +186,7 @@ Open (also in `signoff/pending`, with figures):
   hold at every corner on the trim stage's own extraction (+12.2 ps at SS,
   +5.9 ps at FF), but its sign-off had not run when this commit was made,
   and its repair route left 25 wire shapes beside the clock trunk, where
-  F28 has its M6 spacing faults.
-  (`runs/c12_f30_replayed_writes.rst`). Run F29, of changes 13 and 14,
+  F28 has its M6 spacing faults (`runs/c12_f30_replayed_writes.rst`). Run F29, of changes 13 and 14,
   reached its repair stage with -117.1 ps of setup at SS before the
   repair (`runs/c11_f29_cancelled_writes.rst`).
 - Setup at SS and hold at every corner are met in F28 (+8.4 ps at SS,
