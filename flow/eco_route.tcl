@@ -147,6 +147,124 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
     log_cmd detailed_route {*}$route_arguments
   }
 }
+# --------------------------------------------------------------
+#  Clean-up rounds
+# --------------------------------------------------------------
+
+# Two kinds of fault can stand after the route:
+#   - wires of other nets closer than the LEF's 72 nm to a wide trunk wire
+#     on M6 or M7 (flow/trunk_spacing.tcl), which the router's own check
+#     does not report while it routes, on nets that it routed or moved;
+#   - the markers of the router's report, such as a signal wire against the
+#     M3 bar of a supply stack (flow/pdn.tcl) that the router's last rounds
+#     could not clear.
+# Each round removes the wiring of the nets beside the trunk, of the signal
+# nets of each marker and of the other signal nets with a wire on M1 to M4
+# within the window of a marker, moves their guides off M6 and M7
+# (trunk_spacing::lower_guides), so that they route on M2 to M5 away from
+# the trunk, and routes them again in detail. The clock nets are left to
+# the tree, unless a marker names them. A fault that outlives the last
+# round is reported below and left to the sign-off.
+set cleanup_rounds 3
+set cleanup_window 0.6
+
+# Markers of a report of the router, each as {type layer xl yl xh yh nets}
+# with the box in um and the names of the nets that it names
+proc route_markers {file_name} {
+  set markers {}
+  if {![file exists $file_name]} {
+    error "The router's report $file_name is missing."
+  }
+  set source_file [open $file_name]
+  set text [read $source_file]
+  close $source_file
+  set blocks [lrange [regexp -all -inline -indices {violation type:} $text] 0 end]
+  set starts [lmap item $blocks {lindex $item 0}]
+  lappend starts [string length $text]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set chunk [string range $text [lindex $starts $i] [expr {[lindex $starts $i+1] - 1}]]
+    if {![regexp {violation type: ([^\n]+)} $chunk -> type]} {
+      error "Unread marker in $file_name: $chunk"
+    }
+    if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} \
+            $chunk -> xl yl xh yh layer]} {
+      error "Unread marker in $file_name: $chunk"
+    }
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $chunk] { lappend nets $name }
+    lappend markers [list [string trim $type] $layer $xl $yl $xh $yh [lsort -unique $nets]]
+  }
+  return $markers
+}
+
+# Signal nets, clock nets left out, with a wire on M1 to M4 that meets one
+# of the boxes {xl yl xh yh} in um
+proc nets_in_boxes {block boxes} {
+  set dbu [$block getDbUnitsPerMicron]
+  set windows [lmap box $boxes {lmap v $box {expr {round($v * $dbu)}}}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$net getNonDefaultRule] ne "NULL"} continue
+    foreach box [trunk_spacing::net_boxes $net {M1 M2 M3 M4}] {
+      lassign $box - oxl oyl oxh oyh
+      foreach window $windows {
+        lassign $window xl yl xh yh
+        if {$oxh >= $xl && $oxl <= $xh && $oyh >= $yl && $oyl <= $yh} {
+          dict set found [$net getName] 1
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} break
+    }
+  }
+  return [dict keys $found]
+}
+
+set drc_report $::env(REPORTS_DIR)/7_eco_route_drc.rpt
+for {set round 1} {$round <= $cleanup_rounds} {incr round} {
+  lassign [trunk_spacing::near_wires $block] near_count near_nets
+  set markers [route_markers $drc_report]
+  utl::info FLW 823 "Clean-up round $round: $near_count shapes of [llength $near_nets] nets beside the trunk, [llength $markers] markers of the router."
+  if {$near_count == 0 && [llength $markers] == 0} break
+  set names $near_nets
+  set windows {}
+  foreach marker $markers {
+    lassign $marker type layer xl yl xh yh nets
+    utl::info FLW 824 "Marker $type on $layer at ($xl, $yl) - ($xh, $yh) um: [join $nets {, }]."
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::warn FLW 827 "The router's marker names $name, which is not a net of the database."
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+      lappend names $name
+    }
+    lappend windows [list [expr {$xl - $cleanup_window}] [expr {$yl - $cleanup_window}] \
+                       [expr {$xh + $cleanup_window}] [expr {$yh + $cleanup_window}]]
+  }
+  if {[llength $windows]} {
+    lappend names {*}[nets_in_boxes $block $windows]
+  }
+  set names [lsort -unique $names]
+  set lowered 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr lowered [trunk_spacing::lower_guides $net]
+  }
+  utl::info FLW 825 "Clean-up round $round: [llength $names] nets routed again, $lowered of their guides moved off M6 and M7: [join $names {, }]."
+  log_cmd detailed_route {*}$route_arguments
+}
+if {$round > $cleanup_rounds} {
+  lassign [trunk_spacing::near_wires $block] near_count near_nets
+  set markers [route_markers $drc_report]
+  utl::warn FLW 826 "After $cleanup_rounds clean-up rounds: $near_count shapes of [llength $near_nets] nets beside the trunk, [llength $markers] markers of the router."
+}
+
 # The same count after the route: the rerouted nets stay below M6
 # (flow/eco.tcl), so any wire found here is one that the router moved
 set near_after [lindex [trunk_spacing::near_wires $block] 0]

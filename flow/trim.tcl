@@ -13,6 +13,8 @@
 #   2. signal slew: drivers of nets over the slew limit to SL;
 #   3. clock skew: leaf clock drivers whose registers lead the rest by more
 #      than the skew bar to a slower flavour (L, then R);
+#      clock slew: drivers of clock pins over the typical corner's bar back
+#      to SL;
 #   4. hold: cells on failing hold paths to the slowest flavour (R), where
 #      their pins keep setup slack and their nets keep the slew limit.
 # Every swap is kept only where the timer, on the extraction, finds it
@@ -365,6 +367,72 @@ dict for {driver_name pins} $groups { lappend arrivals {*}[group_arrivals $pins]
 utl::info FLW 843 [format "Clock skew: %d drivers slower; registers of clk from %.1f to %.1f ps at the slow corner." \
   $skew_swaps [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 report_figures "After the clock swaps"
+
+# --------------------------------------------------------------
+#  Clock slew
+# --------------------------------------------------------------
+
+# Clock pins of registers and macros over the typical corner's bar, each as
+# {pin slew_ps driver_pin}. The slew over all corners, which the slow corner
+# gives, picks the pins to look at.
+proc clock_slews_over {bar} {
+  set over {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] <= $bar} continue
+    set slew [typical_slew $pin]
+    if {$slew <= $bar} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    lappend over [list [get_full_name $pin] $slew [expr {$driver eq "" ? "" : [get_full_name $driver]}]]
+  }
+  return $over
+}
+
+# A clock pin over the bar at the typical corner, which the sign-off judges
+# at 60 ps, has its driver moved back to SL, the fastest flavour, where that
+# lowers the count of such pins. The repair stage mended the clock slew
+# before its route, and nothing after it looks again, so a leaf net that the
+# route lengthened is found here.
+set clock_slew_final_bar 58.0
+set clock_slew_swaps 0
+set clock_slew_left {}
+set clock_over [clock_slews_over $clock_slew_final_bar]
+utl::info FLW 846 "Clock slew: [llength $clock_over] clock pins over $clock_slew_final_bar ps at the typical corner."
+set drivers {}
+foreach item $clock_over {
+  lassign $item pin_name slew driver_name
+  dict lappend drivers $driver_name [list $pin_name $slew]
+}
+dict for {driver_name pins} $drivers {
+  if {$driver_name eq "" || [[get_pins $driver_name] is_top_level_port]} {
+    dict set clock_slew_left $driver_name "driven by a port"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver_name]]]
+  if {[flavour $inst] in {"" SL}} {
+    dict set clock_slew_left $driver_name "driver [$inst getName] ([[$inst getMaster] getName]) already SL"
+    continue
+  }
+  set count_before [llength $clock_over]
+  set old [[$inst getMaster] getName]
+  swap $inst SL clock_slew
+  set clock_after [clock_slews_over $clock_slew_final_bar]
+  if {[llength $clock_after] >= $count_before} {
+    unswap $inst $old
+    dict set clock_slew_left $driver_name "SL driver [$inst getName] did not serve"
+  } else {
+    set clock_over $clock_after
+    incr clock_slew_swaps
+  }
+}
+set clock_over [clock_slews_over $clock_slew_final_bar]
+utl::info FLW 847 "Clock slew: $clock_slew_swaps drivers back to SL; [llength $clock_over] clock pins over $clock_slew_final_bar ps at the typical corner."
+foreach item [lrange [lsort -real -decreasing -index 1 $clock_over] 0 19] {
+  lassign $item pin_name slew driver_name
+  set reason [expr {[dict exists $clock_slew_left $driver_name] ? [dict get $clock_slew_left $driver_name] : ""}]
+  utl::warn FLW 848 [format "Clock slew left at %s: %.1f ps at the typical corner, driven by %s%s." \
+    $pin_name $slew $driver_name [expr {$reason eq "" ? "" : ", $reason"}]]
+}
+report_figures "After the clock slew swaps"
 
 # --------------------------------------------------------------
 #  4. Hold

@@ -129,3 +129,41 @@ proc trunk_spacing::near_wires {block {layers {M6 M7}}} {
   }
   return [list $count [lsort [dict keys $nets]] $examples]
 }
+
+# Moves each of a net's global-route guides on M6 or M7 to the layer two
+# below, which runs the same way (M6 to M4, M7 to M5), and its via layer
+# likewise, as flow/eco.tcl does for the nets that it routes again. A guide
+# keeps its box, so it still meets the guides next to it. Returns the number
+# of guides moved.
+proc trunk_spacing::lower_guides {net} {
+  set lower_layer {M6 M4 M7 M5}
+  set tech [[ord::get_db] getTech]
+  set upper {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set via_layer [$guide getViaLayer]
+    set via [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}]
+    if {[dict exists $lower_layer $layer] || [dict exists $lower_layer $via]} {
+      lappend upper $guide
+    }
+  }
+  foreach guide $upper {
+    set layer [[$guide getLayer] getName]
+    if {[dict exists $lower_layer $layer]} { set layer [dict get $lower_layer $layer] }
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via [$via_layer getName]
+      if {[dict exists $lower_layer $via]} { set via [dict get $lower_layer $via] }
+      set via_layer [$tech findLayer $via]
+    }
+    set box [$guide getBox]
+    set congested [$guide isCongested]
+    set jumper [$guide isJumper]
+    set to_term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set copy [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+  }
+  return [llength $upper]
+}
