@@ -11,7 +11,9 @@
 # eco.tcl repairs and routes globally; eco_route.tcl routes in detail in a
 # process of its own, and runs again, up to eight times in all, while the
 # router names a new pin without an access point in each. Runs F29 and F30
-# stopped on a third such pin.
+# stopped on a third such pin. After its route, eco_route.tcl routes again
+# the nets beside the clock trunk and those at the router's last markers,
+# in up to two clean-up rounds.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(ECO_VARIANT)
 
@@ -25,7 +27,7 @@ ECO_CORNERS = CORNERS='slow typical fast' \
 
 eco: final
 	@mkdir -p $(FLOW_STAMPS)
-	@stamp=$$($(call flow_hash,final,$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl trunk_spacing.tcl regions.tcl region_buffers.tcl eco.mk) $(FLOW_SDC),Corners Placement Routing Finishing)); \
+	@stamp=$$($(call flow_hash,final,$(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_route.tcl trunk_spacing.tcl trunk_keepout.tcl regions.tcl region_buffers.tcl eco.mk) $(FLOW_SDC),Corners Placement Routing Finishing)); \
 	if [ -f $(FLOW_RESULTS)/7_eco.gds ] && [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/eco.sha 2>/dev/null)" ]; then \
 	    echo "eco: inputs unchanged, 7_eco.gds kept"; \
 	else \

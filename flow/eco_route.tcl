@@ -9,6 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 source [file join [file dirname [info script]] trunk_spacing.tcl]
+source [file join [file dirname [info script]] trunk_keepout.tcl]
 
 set results $::env(RESULTS_DIR)
 
@@ -122,11 +123,13 @@ lappend route_arguments -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt
 # On a routed block, detailed routing can stop with DRT-1231 (a pin without
 # an access point) on a net that the repair did not touch. The pin is
 # written down, and the stage runs this script again in a new process
-# (flow/eco.mk), which removes that net's wiring before it routes.
-utl::teeStringBegin
-set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
+# (flow/eco.mk), which removes that net's wiring before it routes. The
+# clean-up rounds below route through the same procedure.
+proc route_in_detail {route_arguments results} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} return
   set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
   if {[llength $stuck] == 0} {
     error $message
@@ -140,6 +143,7 @@ if {$failed} {
   close $marker
   error "Detailed routing stopped on [expr {[llength $stuck] / 2}] pins without access; their nets are routed afresh in the next attempt."
 }
+route_in_detail $route_arguments $results
 
 # Antennas as in the flow's routing step
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
@@ -160,12 +164,13 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
 #     could not clear.
 # Each round removes the wiring of the nets beside the trunk, of the signal
 # nets of each marker and of the other signal nets with a wire on M1 to M4
-# within the window of a marker, moves their guides off M6 and M7
-# (trunk_spacing::lower_guides), so that they route on M2 to M5 away from
-# the trunk, and routes them again in detail. The clock nets are left to
-# the tree, unless a marker names them. A fault that outlives the last
-# round is reported below and left to the sign-off.
-set cleanup_rounds 3
+# within the window of a marker, and routes them again in detail from
+# their guides, with the track beside each wide trunk shape within 20 um
+# of them blocked while they route (flow/trunk_keepout.tcl, which cleared
+# the M6 faults in run F25 and left the trunk's wiring as it was). The
+# clock nets are left to the tree, unless a marker names them. A fault
+# that outlives the last round is reported below and left to the sign-off.
+set cleanup_rounds 2
 set cleanup_window 0.6
 
 # Markers of a report of the router, each as {type layer xl yl xh yh nets}
@@ -248,16 +253,27 @@ for {set round 1} {$round <= $cleanup_rounds} {incr round} {
     lappend names {*}[nets_in_boxes $block $windows]
   }
   set names [lsort -unique $names]
-  set lowered 0
+  set around {}
   foreach name $names {
     set net [$block findNet $name]
+    set boxes [trunk_spacing::net_boxes $net {M1 M2 M3 M4 M5 M6 M7}]
+    if {[llength $boxes]} {
+      lassign [lindex $boxes 0] - xl yl xh yh
+      foreach box $boxes {
+        lassign $box - bxl byl bxh byh
+        set xl [expr {min($xl, $bxl)}]; set yl [expr {min($yl, $byl)}]
+        set xh [expr {max($xh, $bxh)}]; set yh [expr {max($yh, $byh)}]
+      }
+      lappend around [list $xl $yl $xh $yh]
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr lowered [trunk_spacing::lower_guides $net]
   }
-  utl::info FLW 825 "Clean-up round $round: [llength $names] nets routed again, $lowered of their guides moved off M6 and M7: [join $names {, }]."
-  log_cmd detailed_route {*}$route_arguments
+  utl::info FLW 825 "Clean-up round $round: [llength $names] nets routed again: [join $names {, }]."
+  set keepout [trunk_keepout::create $block $around]
+  route_in_detail $route_arguments $results
+  trunk_keepout::remove $keepout
 }
 if {$round > $cleanup_rounds} {
   lassign [trunk_spacing::near_wires $block] near_count near_nets

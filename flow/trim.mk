@@ -8,12 +8,13 @@
 # layout is the trim stage's, in a flow variant of its own, as in eco.mk.
 #
 # A route of the nets beside the clock trunk ahead of the swaps
-# (flow/trim_route.tcl, flow/trunk_keepout.tcl, flow/trim_nets.txt) ran as
-# a step of this stage at commit 4550881 (runs F25 and F26). It cleared the
-# M6 spacing faults, but the router's repair turned F24's M3 spacing fault
-# into a short against VSS, and the sign-off found eight places where the
-# database and the GDS disagree (runs/f25_trim_stage.rst). It is kept in the
-# tree and is not part of the flow.
+# (flow/trim_route.tcl, flow/trim_nets.txt) ran as a step of this stage at
+# commit 4550881 (runs F25 and F26). It cleared the M6 spacing faults, but
+# the router's repair turned F24's M3 spacing fault into a short against
+# VSS, and the sign-off found eight places where the database and the GDS
+# disagree (runs/f25_trim_stage.rst). It is kept in the tree and is not part
+# of the flow. Its keep-out strips (flow/trunk_keepout.tcl) serve the repair
+# stage's clean-up rounds (flow/eco_route.tcl).
 TRIM_VARIANT = trim
 TRIM_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(TRIM_VARIANT)
 
