@@ -203,10 +203,52 @@ log_cmd global_route -start_incremental
 # extraction.
 est::set_parasitics_src placement
 
+# The points {x y} in the given number of groups by place (k-means from
+# centres spread along x, 20 rounds); returns each point's group
+proc pin_groups {points count} {
+  set sorted [lsort -integer -index 0 $points]
+  set centres {}
+  for {set group 0} {$group < $count} {incr group} {
+    lappend centres [lindex $sorted [expr {int(($group + 0.5) * [llength $points] / $count)}]]
+  }
+  set assignment {}
+  for {set round 0} {$round < 20} {incr round} {
+    set assignment {}
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      for {set group 0} {$group < $count} {incr group} {
+        lassign [lindex $centres $group] cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+      }
+      lappend assignment $best
+    }
+    for {set group 0} {$group < $count} {incr group} {
+      set sx 0
+      set sy 0
+      set n 0
+      foreach point $points member $assignment {
+        if {$member != $group} continue
+        incr sx [lindex $point 0]
+        incr sy [lindex $point 1]
+        incr n
+      }
+      if {$n} { lset centres $group [list [expr {$sx / $n}] [expr {$sy / $n}]] }
+    }
+  }
+  return $assignment
+}
+
 # Clock slew at the typical corner. A clock driver whose pins are over the
 # bar less 2 ps is made stronger; where it is already the strongest of its
-# kind, a copy of it placed among them takes the pins over 10 ps below the
-# bar, so that their wire is short and their arrival stays near the rest.
+# kind, copies of it take the pins over 10 ps below the bar, in groups of
+# at most 8 by place, each copy at its group's centre, so that their wires
+# are short and their arrival stays near the rest.
 set clock_slew_bar 58.0
 set clock_fixes 0
 set by_driver {}
@@ -249,38 +291,55 @@ dict for {driver_name pin_names} $by_driver {
     $inst swapMaster [[ord::get_db] findMaster $choice]
     utl::info FLW 811 "Clock driver [$inst getName] made stronger, [$master getName] to $choice."
   } else {
-    # The copy takes every pin of the net within 10 ps of the bar
+    # The copies take every pin of the net within 10 ps of the bar. The
+    # pins are split by place into groups of at most 8, each with a copy of
+    # its own at the group's centre: a single copy of ICGx8DC for 28 pins
+    # spread over 18 by 25 um left 24 clock pins at up to 98.0 ps at TT in
+    # the sign-off, against 60 ps.
     set moved {}
+    set points {}
     foreach item [clock_slews_over [expr {$clock_slew_bar - 10.0}]] {
       set iterm [sta::sta_to_db_pin [get_pins [lindex $item 0]]]
       if {[$iterm getNet] eq $net} {
         lappend moved $iterm
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    set copy [odb::dbInst_create $block $master "[$inst getName]_eco_copy"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_eco_copy"]
-    $copy_net setSigType CLOCK
-    foreach iterm [$inst getITerms] {
-      set other [$iterm getNet]
-      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
-      if {$other eq $net} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
-      } else {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect $other
+    set groups [expr {int(ceil([llength $moved] / 8.0))}]
+    set assignment [pin_groups $points $groups]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members {}
+      for {set i 0} {$i < [llength $moved]} {incr i} {
+        if {[lindex $assignment $i] == $group} { lappend members $i }
       }
+      if {[llength $members] == 0} continue
+      set copy [odb::dbInst_create $block $master "[$inst getName]_eco_copy$group"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_eco_copy$group"]
+      $copy_net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+        if {$other eq $net} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+        } else {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $other
+        }
+      }
+      set x 0
+      set y 0
+      foreach i $members {
+        set iterm [lindex $moved $i]
+        $iterm disconnect
+        $iterm connect $copy_net
+        lassign [lindex $points $i] px py
+        incr x $px
+        incr y $py
+      }
+      $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      utl::info FLW 812 "Clock driver [$inst getName] is the strongest of its kind: copy $group drives [llength $members] of its pins."
     }
-    set x 0
-    set y 0
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $copy_net
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-    $copy setPlacementStatus PLACED
-    utl::info FLW 812 "Clock driver [$inst getName] is the strongest of its kind: a copy drives [llength $moved] of its pins."
   }
   incr clock_fixes
 }
