@@ -246,9 +246,10 @@ proc pin_groups {points count} {
 
 # Clock slew at the typical corner. A clock driver whose pins are over the
 # bar less 2 ps is made stronger; where it is already the strongest of its
-# kind, copies of it take the pins over 10 ps below the bar, in groups of
-# at most 8 by place, each copy at its group's centre, so that their wires
-# are short and their arrival stays near the rest.
+# kind, copies of it take the pins over 10 ps below the bar, split by place
+# into one group for every 8 pins or part of 8, each copy at its group's
+# centre, so that their wires are short and their arrival stays near the
+# rest.
 set clock_slew_bar 58.0
 set clock_fixes 0
 set by_driver {}
@@ -292,10 +293,13 @@ dict for {driver_name pin_names} $by_driver {
     utl::info FLW 811 "Clock driver [$inst getName] made stronger, [$master getName] to $choice."
   } else {
     # The copies take every pin of the net within 10 ps of the bar. The
-    # pins are split by place into groups of at most 8, each with a copy of
-    # its own at the group's centre: a single copy of ICGx8DC for 28 pins
-    # spread over 18 by 25 um left 24 clock pins at up to 98.0 ps at TT in
-    # the sign-off, against 60 ps.
+    # pins are split by place (pin_groups) into one group for every 8 pins
+    # or part of 8, so a group can hold more than 8 (run F32: 6, 5, 7 and
+    # 10 of 28), each with a copy of its own at the group's centre. In the
+    # sign-off of a build of commit 8a2108f, where a single copy of
+    # ICGx8DC took 28 such pins spread over 18 by 25 um, one of them
+    # (u_refill.buffer_q[436]) read 98.0 ps at TT against 60 ps, and 24
+    # clock pins were over the limit.
     set moved {}
     set points {}
     foreach item [clock_slews_over [expr {$clock_slew_bar - 10.0}]] {
