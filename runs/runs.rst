@@ -101,6 +101,8 @@ F29a   change 13 without the hold  clock tree      -16.5    \-           6.1    
 F29    changes 13 and 14           repair, part    -117.1   \-           -53.5     0         16       \-              `c11_f29_cancelled_writes.rst`_
 C12    change 15                   function only   \-       \-           \-        \-        \-       \-              `c12_f30_replayed_writes.rst`_
 F30    change 15                   trim            12.2     \-           5.9       0         4        \-              `c12_f30_replayed_writes.rst`_
+F31    8a2108f, default threads    repair route    -37.4    \-           -36.5     0         4        \-              `f31_f32_cleanup_rounds.rst`_
+F32    F31 route, clean-up rounds  repair route    -37.4    \-           -36.5     0         4        \-              `f31_f32_cleanup_rounds.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -172,10 +174,15 @@ repair stage had not finished.
 F30 is given by the trim stage's own figures on its extraction, setup at
 SS and hold at FF, with the global route's overflow and the detailed
 router's markers before the repair; its sign-off had not run.
+F31, ``make signoff`` of 8a2108f at the default thread counts, and F32,
+the flow of 9b12a5a on a copy of F31's build, are given as F29 is, by the
+repair stage's own figures before its repair; F31 was stopped in its
+repair route and F32 had not finished it.
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _c11_f29_cancelled_writes.rst: c11_f29_cancelled_writes.rst
 .. _c12_f30_replayed_writes.rst: c12_f30_replayed_writes.rst
+.. _f31_f32_cleanup_rounds.rst: f31_f32_cleanup_rounds.rst
 .. _f19_repair_in_signoff.rst: f19_repair_in_signoff.rst
 .. _f20_f21_rerouted_below_m6.rst: f20_f21_rerouted_below_m6.rst
 .. _c9_f22_hazards.rst: c9_f22_hazards.rst

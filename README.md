@@ -28,9 +28,10 @@ hold at every corner (+3.1 ps at FF), and misses on signal slew on
 14 pins at SS, 3 at TT and 2 at FF, 18 M6 spacing faults beside the clock trunk and one on M3 (as F24), and the read-hit
 throughput goal (127.49 against 128 bits per cycle). The project's clock
 report misses on insertion at SS (372.8 ps) and on skew (91.1 and 91.1 ps).
-Every miss stands in `signoff/pending`. The head's flow inputs differ from
-those of `8cc65cb` only in the repair stage's number of route attempts
-(`flow/eco.mk`).
+Every miss of F28 stands in `signoff/pending`. The head's flow inputs
+differ from those of `8cc65cb` in the repair stage (`flow/eco.mk`,
+`flow/eco.tcl`, `flow/eco_route.tcl`) and the trim stage (`flow/trim.tcl`),
+as the next paragraphs say.
 
 No layout of the head's RTL, with changes 13 to 15, has been signed off.
 Run F30 (`runs/c12_f30_replayed_writes.rst`) is `make signoff THREADS=12
@@ -53,6 +54,25 @@ drivers to SL for slew, made 115 clock drivers slower for skew and ended at
 no failing endpoint and 19 pins over the slew limit by its own count. The
 sign-off of F30 had not started its groups when this commit was made, so
 F30 has no sign-off figures and F28 stays the present layout.
+
+A build of commit `8a2108f` from a clean checkout with `make signoff` at
+the default thread counts fails the sign-off on items that
+`signoff/pending` now lists with its figures: a short between VSS and
+`_11266_` on M3 (lvs and routing groups), two corner-spacing and two
+end-of-line faults on M6 between the trunk net `clk_top_7` and `net15713`,
+and 24 of 14,685 clock pins over the 60 ps slew limit at TT (98.0 ps at
+`u_refill.buffer_q[436]`); its routing group fails on one more item that
+its summary does not name. Run F31 (`runs/f31_f32_cleanup_rounds.rst`)
+repeats that build's route: the detailed router leaves four shorts on M3
+against the bars of supply stacks, that of `_11266_` among them, and the
+repair stage gives one copy of an overloaded clock gate to 28 registers
+spread over 18 by 25 um. The repair stage now routes the nets beside the
+trunk and those at the router's last markers again, in up to two
+clean-up rounds, and splits such registers into groups of about 8 with
+a copy each; the trim stage moves the drivers of clock pins over 58 ps
+at TT back to SL. Run F32, that flow on F31's route, had not finished
+its repair route when this commit was made, so whether these changes
+clear the items is not known, and the pending rows stand.
 
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
@@ -182,6 +202,14 @@ Closed:
   the west bank's inner column from their registers to those registers.
 
 Open (also in `signoff/pending`, with figures):
+- `make signoff` of the head is not known to pass: a build of `8a2108f`
+  fails on a short against VSS, M6 spacing beside the trunk and clock
+  slew at TT (pending rows, run F31), and run F32 of the head's repair
+  and trim stages had not finished (`runs/f31_f32_cleanup_rounds.rst`).
+  The M3 bars that the supply stacks leave at every rail under each M9
+  strap (`flow/pdn.tcl`) are where the detailed router leaves its last
+  shorts in F31 and F32; keeping them clear would change the grid or the
+  placement, and has not been tried.
 - No layout of changes 13 to 15 is signed off. Run F30 meets setup and
   hold at every corner on the trim stage's own extraction (+12.2 ps at SS,
   +5.9 ps at FF), but its sign-off had not run when this commit was made,
@@ -213,7 +241,8 @@ Open (also in `signoff/pending`, with figures):
   trunk's wiring and met setup and hold, but its router turned the M3
   fault into a short against VSS, and that layout, written after an
   extraction that reordered its wiring, failed the lvs, drc and routing
-  groups. The scripts stay in the tree, outside the flow.
+  groups. The scripts stay in the tree, outside the flow, and the
+  keep-out strips serve the repair stage's clean-up rounds.
 - Insertion at SS is 372.8 ps against 350 ps, and skew 91.1 ps at SS and
   91.1 ps at FF against 80 ps (F28; F24: 372.8, 102.5 and 95.5 ps; F23:
   370.0, 92.2 and 90.7 ps). The trim stage moved the leaf drivers and
@@ -321,8 +350,8 @@ The project needs these installed tools.
 | `make own-checks` | the own checks on the routed design: scan shift, four-state reset, clocks, SLVT share, floorplan, hit latency |
 | `make views` | the hand-off views: GDS, netlist, SPEF, SDC, LEF abstract and a late and an early timing model for each mode and corner |
 | `make views-check` | the views against the final database: LEF, GDS, and port timing of the models and of the netlist with its SPEF |
-| `make eco` | the repair stage, on the finished layout and its extraction, at SS, TT and FF: mends clock slew, puts delay buffers at the clock pins of tag macros whose inputs miss setup, swaps threshold voltages for setup and mends hold with buffers, legalises through the tag regions, moves the guides of the nets it routes again below M6, routes them in a process of its own, counts other wires within 72 nm of the clock trunk before and after, extracts again, lists every endpoint left failing and worse, and writes `7_eco.*` beside the final results |
-| `make trim` | the trim stage, on the repair stage's database and extraction: at SS, TT and FF swaps threshold-voltage flavours only (setup, signal slew, clock skew, hold), so that no wire changes; writes `8_trim.*` and the flow variant `trim`, which the sign-off, the own checks and the views read |
+| `make eco` | the repair stage, on the finished layout and its extraction, at SS, TT and FF: mends clock slew (a stronger driver, or copies of a driver at its strongest, one for every 8 slow clock pins or part of 8), puts delay buffers at the clock pins of tag macros whose inputs miss setup, swaps threshold voltages for setup and mends hold with buffers, legalises through the tag regions, moves the guides of the nets it routes again below M6, routes them in a process of its own, counts other wires within 72 nm of the clock trunk before and after, routes again in up to two clean-up rounds the nets beside the trunk and at the router's last markers with the track beside the trunk blocked, extracts again, lists every endpoint left failing and worse, and writes `7_eco.*` beside the final results |
+| `make trim` | the trim stage, on the repair stage's database and extraction: at SS, TT and FF swaps threshold-voltage flavours only (setup, signal slew, clock skew, clock slew at TT, hold), so that no wire changes; writes `8_trim.*` and the flow variant `trim`, which the sign-off, the own checks and the views read |
 | `make images IMAGE_RUN=f9` | pictures of the clock tree of the final database and of the sign-off's static drop, written to `runs/images` under the run's name |
 | `make grid-solve` | a static drop estimate of the grid in `flow/pdn.tcl`, built afresh on the placed design (not a sign-off figure) |
 
