@@ -128,11 +128,23 @@ name the same pins.
 The fourth attempt's router read 20 markers after 5 rounds
 (``7_eco_route_drc.rpt-5.rpt``), 10 of them shorts on M3 between a signal
 net and a supply stack's bar across the block, three of those on the new
-clock copy net ``beat_clk_copy2_eco_copy2``, the short of ``_11266_``
-among them, and 2 after its 7th round. When this record was written the
-router was in its 9th of 30 rounds, and the clean-up rounds, the trim
-stage and the sign-off had not run. So it is not known whether the
-changes of section 2 clear the items above.
+clock copy net ``beat_clk_copy2_eco_copy2``, and 2 after its 7th round.
+It ended its 30 rounds with one marker, and the stage's clean-up step
+read (``7_2_eco_route_4.log``)::
+
+    [INFO FLW-0823] Clean-up round 1: 38 shapes of 10 nets beside the trunk, 1 markers of the router.
+    [INFO FLW-0824] Marker Short on M3 at (193.6080, 179.8030) - (193.6260, 179.8370) um: VSS, _11266_.
+    [INFO FLW-0825] Clean-up round 1: 73 nets routed again: _00513_, _01111_, ...
+    [INFO FLW-0830] Keep-out beside the clock trunk: 139 wide shapes of 15 nets near the nets routed again, 291 strips on M6, M7.
+
+So the repair route of F32, like that of 8a2108f's build, leaves the short
+of ``_11266_`` against VSS, and wires beside the trunk on M6 (among them
+``_17380_`` and ``_27797_``, 32 nm from it at (194.4, 178.3) and
+(192.3, 177.8) um, beside the place of 8a2108f's M6 faults). The first
+clean-up round's router read 1,306 markers after its first round; when
+this record was written it was in its second round, and the second
+clean-up round, the trim stage and the sign-off had not run. So it is not
+known whether the changes of section 2 clear the items above.
 
 -------------------
 4. Not checked

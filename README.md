@@ -70,9 +70,12 @@ spread over 18 by 25 um. The repair stage now routes the nets beside the
 trunk and those at the router's last markers again, in up to two
 clean-up rounds, and splits such registers into groups of about 8 with
 a copy each; the trim stage moves the drivers of clock pins over 58 ps
-at TT back to SL. Run F32, that flow on F31's route, had not finished
-its repair route when this commit was made, so whether these changes
-clear the items is not known, and the pending rows stand.
+at TT back to SL. In run F32, that flow on F31's route, the repair
+route again ended with the short of `_11266_` and with 38 wire shapes of
+10 nets within 72 nm of the trunk, and the first clean-up round, which
+routes 73 nets again, had not finished when this commit was made. So
+whether these changes clear the items is not known, and the pending rows
+stand.
 
 Release 1.0 is the layout of run F17, built by `make signoff` from the
 flow inputs of commit `4b1e348` and released at commit `ec45fe3`. Its RTL
