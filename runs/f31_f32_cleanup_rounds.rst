@@ -141,8 +141,8 @@ So the repair route of F32, like that of 8a2108f's build, leaves the short
 of ``_11266_`` against VSS, and wires beside the trunk on M6 (among them
 ``_17380_`` and ``_27797_``, 32 nm from it at (194.4, 178.3) and
 (192.3, 177.8) um, beside the place of 8a2108f's M6 faults). The first
-clean-up round's router read 1,306 markers after its first round; when
-this record was written it was in its second round, and the second
+clean-up round's router read 1,306 markers after its first round, then
+192, 170 and 68; when this record was written it was in its fifth round, and the second
 clean-up round, the trim stage and the sign-off had not run. So it is not
 known whether the changes of section 2 clear the items above.
 
