@@ -55,12 +55,13 @@ add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.19 -pitch 0.54 -offse
 # edge that no such strap crosses, so that its halo can hold it (run I3).
 add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.728 -extend_to_boundary
 
-# The stacked cuts stand 0.34 um apart along the rails, for the V6 spacing,
-# and 0.114 um across, for V8. Two columns of cuts keep a stack as narrow as
-# under the former 0.48 um straps, so that the stacks block few vertical
-# tracks on M3, M5 and M7 (14% at this pitch, against 12% before).
+# One column of cuts on each rail, 0.114 um apart across it for V8. With two
+# columns 0.34 um apart, each stack's pads on M3, M5 and M7 spanned 0.38 um
+# across the vertical tracks at every rail under a strap, and the detailed
+# router left signal wires shorted to those M3 pads among dense registers
+# (run F31). A single cut carries a rail's few microamps with little drop.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.114} -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # --------------------------------------------------------------
