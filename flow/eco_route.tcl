@@ -67,6 +67,61 @@ proc endpoints_made_worse {before_file after_file} {
   return [lsort -real -index 4 $worse]
 }
 
+# Signal nets, clock nets left out, with a wire on the layers that meets
+# one of the boxes {xl yl xh yh} in um
+proc nets_in_boxes {block boxes {layers {M1 M2 M3 M4}}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set windows [lmap box $boxes {lmap v $box {expr {round($v * $dbu)}}}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$net getNonDefaultRule] ne "NULL"} continue
+    foreach box [trunk_spacing::net_boxes $net $layers] {
+      lassign $box - oxl oyl oxh oyh
+      foreach window $windows {
+        lassign $window xl yl xh yh
+        if {$oxh >= $xl && $oxl <= $xh && $oyh >= $yl && $oyl <= $yh} {
+          dict set found [$net getName] 1
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} break
+    }
+  }
+  return [dict keys $found]
+}
+
+# The nets around a pin that had no access point: its own net and the
+# signal nets with a wire on M1 to M3 within 0.5 um of its cell. The router
+# names a pin with the database's escaped brackets.
+proc nets_around_pin {block pin} {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "DRT-1231 named $pin, which is not in the database."
+  }
+  set names {}
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {$net ne "NULL"} { lappend names [$net getName] }
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lappend names {*}[nets_in_boxes $block [list [list \
+    [expr {[$box xMin] / double($dbu) - 0.5}] [expr {[$box yMin] / double($dbu) - 0.5}] \
+    [expr {[$box xMax] / double($dbu) + 0.5}] [expr {[$box yMax] / double($dbu) + 0.5}]]] {M1 M2 M3}]
+  return [lsort -unique $names]
+}
+
+# Wiring removed from nets, which then route from their guides
+proc remove_wiring {block names reason} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 808 "Wiring of [llength $names] nets removed ($reason): [join $names {, }]."
+}
+
 # --------------------------------------------------------------
 #  Repaired design
 # --------------------------------------------------------------
@@ -76,22 +131,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db {*}[hier_options] $results/7_eco_placed.odb
 set block [ord::get_db_block]
 
-# Nets whose pins had no access point in an earlier attempt are routed
-# afresh. The router names a pin with the database's escaped brackets.
+# Pins without an access point in an earlier attempt: the nets around
+# them are routed afresh
 if {[file exists $results/7_eco_no_access.txt]} {
   set source_file [open $results/7_eco_no_access.txt]
-  foreach pin [split [string trim [read $source_file]] "\n"] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 named $pin, which is not in the database."
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 808 "Wiring of [$net getName] removed: its pin $pin had no access point."
+  foreach pin [lsort -unique [split [string trim [read $source_file]] "\n"]] {
+    remove_wiring $block [nets_around_pin $block $pin] "around $pin, without an access point before"
   }
   close $source_file
 }
@@ -121,27 +166,36 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 lappend route_arguments -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt
 
 # On a routed block, detailed routing can stop with DRT-1231 (a pin without
-# an access point) on a net that the repair did not touch. The pin is
-# written down, and the stage runs this script again in a new process
-# (flow/eco.mk), which removes that net's wiring before it routes. The
-# clean-up rounds below route through the same procedure.
+# an access point) on a net that the repair did not touch, and the same
+# input stops it again. The wiring of the nets around each such pin is
+# removed and the route is made again, up to three times in this process.
+# The pins are also written down: if the stage still fails, it runs this
+# script again in a new process (flow/eco.mk), which clears around them
+# before its first route. The clean-up rounds below route through the same
+# procedure.
 proc route_in_detail {route_arguments results} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} return
-  set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {[llength $stuck] == 0} {
-    error $message
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} return
+    set stuck [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {[llength $stuck] == 0} {
+      error $message
+    }
+    set marker [open $results/7_eco_no_access.txt a]
+    foreach {line pin} $stuck {
+      puts $marker $pin
+    }
+    close $marker
+    if {$try == 3} {
+      error "Detailed routing stopped on pins without access in $try routes; the next attempt clears around them."
+    }
+    foreach {line pin} $stuck {
+      remove_wiring $block [nets_around_pin $block $pin] "around $pin, without an access point"
+    }
   }
-  # The pins are kept for the next attempt, which removes their nets'
-  # wiring before it routes
-  set marker [open $results/7_eco_no_access.txt a]
-  foreach {line pin} $stuck {
-    puts $marker $pin
-  }
-  close $marker
-  error "Detailed routing stopped on [expr {[llength $stuck] / 2}] pins without access; their nets are routed afresh in the next attempt."
 }
 route_in_detail $route_arguments $results
 
@@ -200,30 +254,6 @@ proc route_markers {file_name} {
     lappend markers [list [string trim $type] $layer $xl $yl $xh $yh [lsort -unique $nets]]
   }
   return $markers
-}
-
-# Signal nets, clock nets left out, with a wire on M1 to M4 that meets one
-# of the boxes {xl yl xh yh} in um
-proc nets_in_boxes {block boxes} {
-  set dbu [$block getDbUnitsPerMicron]
-  set windows [lmap box $boxes {lmap v $box {expr {round($v * $dbu)}}}]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-        || [$net getNonDefaultRule] ne "NULL"} continue
-    foreach box [trunk_spacing::net_boxes $net {M1 M2 M3 M4}] {
-      lassign $box - oxl oyl oxh oyh
-      foreach window $windows {
-        lassign $window xl yl xh yh
-        if {$oxh >= $xl && $oxl <= $xh && $oyh >= $yl && $oyl <= $yh} {
-          dict set found [$net getName] 1
-          break
-        }
-      }
-      if {[dict exists $found [$net getName]]} break
-    }
-  }
-  return [dict keys $found]
 }
 
 set drc_report $::env(REPORTS_DIR)/7_eco_route_drc.rpt
