@@ -1394,8 +1394,9 @@ M8 over cells              0.08 um per gap     stack pads on both rails, 80 nm
                                                spacing to a pad edge under 120 nm
 M8 over macros             0.16 um per gap     stack pads on both strips
 Stack cuts, V4 to V8       two columns         M7 pad at most 640 nm wide (M7.W.2)
-Vertical tracks taken      16 to 19% on M3,    two-cut stacks (five-cut stacks took
-                           M5 and M7           half over the banks)
+Stack cuts, V2 to V8       one column          M3 pad 40 nm across a rail, against
+under a rail                                   380 nm with two columns, where the
+                                               router left shorts (run F31)
 =========================  ==================  =====================================
 
 With this grid the estimate reads 0.89% (6.2 mV) on VDD and 1.26% (8.8 mV)
