@@ -333,7 +333,6 @@ module l2c_tag_pipe
   logic [2:0] evict_way;
   logic [2:0] broken_way;
   logic [2:0] corrected_way;
-  logic [6:0] error_syndrome;
 
   always_comb begin
     evict_way = '0;
@@ -350,7 +349,6 @@ module l2c_tag_pipe
         corrected_way = 3'(way);
       end
     end
-    error_syndrome = (|broken_q) ? syndrome_q[broken_way] : syndrome_q[corrected_way];
   end
 
   // ------------------------------------------------------------
@@ -635,24 +633,30 @@ module l2c_tag_pipe
   //  Stage D: tag error reports
   // ------------------------------------------------------------
 
-  logic reporting;
   logic any_broken;
   logic any_corrected;
+  logic broken_reported;
+  logic corrected_rewritten;
 
   assign any_broken = |broken_q;
   assign any_corrected = |corrected_q;
-  assign reporting = active & (port_active | ((kind == KIND_TAG_CHECK) & result_lookup_q.report));
+  assign broken_reported = any_broken & (is_port(result_lookup_q.source) | ((kind == KIND_TAG_CHECK) & result_lookup_q.report));
 
-  assign tag_log = reporting & (any_broken | any_corrected);
-  assign tag_log_cause = any_broken ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
-  assign tag_log_way = any_broken ? broken_way : corrected_way;
-  assign tag_log_syndrome = error_syndrome;
-  // Only the set of a tag error's address is defined, and a check's tag bits are whatever its
-  // requester left there, so a check logs tag bits 0
+  // A correctable entry is logged and counted by the lookup whose tag write rewrites it,
+  // because several lookups can read it before that write. Every tag write rewrites the
+  // whole set corrected, and a lookup that writes no tags asks for a check that does.
+  assign corrected_rewritten = tag_write & any_corrected;
+
+  assign tag_log = (active & broken_reported) | corrected_rewritten;
+  assign tag_log_cause = broken_reported ? CAUSE_TAG_UNCORRECTABLE : CAUSE_TAG_CORRECTED;
+  assign tag_log_way = broken_reported ? broken_way : corrected_way;
+  assign tag_log_syndrome = broken_reported ? syndrome_q[broken_way] : syndrome_q[corrected_way];
+  // Only the set of a tag error's address is defined, so lookups other than those of the
+  // core ports log tag bits 0
   assign tag_log_address = {is_port(result_lookup_q.source) ? result_lookup_q.tag : 23'd0, result_lookup_q.set, result_lookup_q.half};
-  assign tag_count = reporting & any_corrected;
+  assign tag_count = corrected_rewritten;
   assign tag_count_way = corrected_way;
-  assign tag_retire = reporting & any_broken;
+  assign tag_retire = active & broken_reported;
   assign tag_retire_way = broken_way;
   assign tag_fault_corrected = active & any_corrected;
   assign tag_fault_uncorrectable = active & (any_broken | (port_active & (result_outcome_q == OUTCOME_ERROR) & poison_hit_q));
