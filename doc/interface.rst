@@ -361,6 +361,17 @@ one correction. A write hit corrects the row as it writes it. A repair that
 finds the maintenance queue full is dropped, and the error is then found,
 logged and counted again by the next read or by the scrubber.
 
+A correctable tag entry is logged and counted by the lookup whose tag write
+rewrites it. Every tag write rewrites the eight entries of its set
+corrected, so an entry is counted once however many lookups read it before
+that write. Each of them sets ``fault_corrected``. A lookup that writes no
+tags, a read hit for example, asks for a tag check of the set, and that
+check rewrites and logs the entry. A check that is dropped because the
+maintenance queue is full, or that is replayed, leaves the entry in the
+array until the next tag write of its set, which then logs and counts it.
+The next lookup that reads the entry asks for a check again, and the
+scrubber's tag check of the set makes one in every pass.
+
 A poisoned line holds the tag state valid 0, dirty 1. It leaves the cache only
 by a write-back with ``mem_req_poison`` at 1, either as a victim or when the
 scrubber clears a retired way. The memory must keep the poison of such a line
@@ -650,11 +661,10 @@ in the word as it is written, after its check bits were computed. A write
 hit behind an older request of its port that is looked up again or waits
 for a refill does not write its dirty bit, so the injection stays armed for
 the write's next lookup. A write hit that finds an uncorrectable word in its
-clean row has its dirty bit cleared again, and its own next lookup finds
-the flip first and logs it as a correctable tag entry (section 4). A write
-hit cancelled behind an older request that found such a word has its entry
-restored, and a flip that no lookup read before the restore is lost without
-a log entry.
+clean row has its dirty bit cleared again by a drop of its entry, and a
+write hit cancelled behind an older request that found such a word has its
+entry restored by one. A flip that the dirty bit took is logged and counted
+once, by that drop or by an earlier tag write of the set (section 4).
 
 ``SELFTEST`` arms the lockstep self-test. Writing bit 0 as 1 corrupts one
 input of the checker copy for the first core-port lookup granted after the

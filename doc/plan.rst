@@ -430,8 +430,13 @@ word. A core read returns a correctable word corrected, logs the correction,
 counts it for the way and queues a maintenance request that rewrites the row
 without logging again. A write hit logs and counts a correctable word
 anywhere in its row, and its own row write repairs it.
-A correctable tag entry is used corrected, rewritten in the same way and
-counted for the entry's way. A correctable word in the eviction read of a
+A correctable tag entry is used corrected. Every tag write rewrites all eight
+entries of its set from their corrected payloads, and the lookup that makes
+the write logs the entry and counts it for the entry's way. That lookup read
+the tags after the last tag write of the set (sections 4.2 and 4.4), so it
+finds every flip in the set, and a flip is counted once however many lookups
+read it before. A lookup that finds one and writes no tags asks for a tag
+check of the set from stage D. A correctable word in the eviction read of a
 dirty line, for a victim or for a tag check, is logged as a data correction
 and counted for its way, and the write-back carries the corrected data. Every
 correction sets ``fault_corrected``.
@@ -458,10 +463,8 @@ when an older hit of its port finds an uncorrectable word in a clean line
 and is replayed (section 4.4). It writes no data, so its restore writes the
 entry valid and clean again, and the write sets the bit anew when it is
 issued again. A tag injection that the write's dirty-bit write took is
-logged by the next core-port lookup that reads the entry before the drop
-rewrites it. After a failed write that is the write's own next pass. A
-restore that is granted before any such lookup rewrites the entry with
-fresh check bits, and the flip is then lost without a log entry.
+logged and counted by the drop's tag write, or by an earlier tag write of
+the set (section 6.1).
 
 These clearing drops and restores do not enter the maintenance queue. Each
 is taken into a drop register of four entries at the edge after the write
@@ -1612,6 +1615,18 @@ Change  What changed                                Reason
                                                     cancelled 1 edges behind a miss: INJECT[0]
                                                     read 0 with the miss held, and no error was
                                                     logged for 76dc20400 afterwards".
+16      A correctable tag entry is logged and       Bench run ``hazards``, case
+        counted by the lookup whose tag write       ``restored_tag_flip``: "tag bit 8 of
+        rewrites it, no longer by the core-port     0177d0940 armed over a write 2 edges behind
+        lookups and reporting tag checks that read  a failed read of 5e3661780: INJECT[0] read 0
+        it. A lookup that writes no tags asks for   after the write, fault_corrected is 1, but no
+        a check of the set as before (section       cause 3 entry for set 25, no error lost
+        6.1).                                       (ERR_INFO[23:16] 0) and 0 corrections
+                                                    counted"; "correction counts rose by 0 in
+                                                    all, expected 1 for the way of 0177d0940";
+                                                    the same for two other lines. The restore of
+                                                    change 13 rewrote the flipped entry without
+                                                    a log entry.
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and
