@@ -3746,6 +3746,214 @@
     register_write(REG_CONTROL, CONTROL_RESET);
   endtask
 
+  // Port p's read of clean line X, whose row holds a two-bit error, then its read hit of F and
+  // its write hit on clean line L, accepted at three consecutive edges, the write two edges
+  // behind X. A one-bit tag injection is armed for L. X fails in E after L's dirty-bit write in
+  // D took the flip, so the write is cancelled and its entry restored (plan 6.2). The flip must
+  // then show once: a cause 3 entry for L's set, counted once for L's way, or one error lost
+  // while the log still holds X's cause 2 entry; or the cancelled write leaves the injection
+  // armed for its next pass, which takes it and whose flip the reads of L then find. X's refetch
+  // is held until INJECT and X's entry have been read. L's way is learnt beforehand from a
+  // one-bit data correction in its half 1, and a line ahead of L in its set keeps L off X's way.
+  // Interface 7.5 and plan 6.2 still let a restore granted before any lookup of the entry lose
+  // the flip; the case asks for what the defect report says should have come out.
+  task automatic restored_write_injection(int variant, int port, int tag_bit, bit [35:0] x_beat, int first,
+                                          int second, bit f_ahead);
+    bit [35:0]  line_x  = at(24'h5a1e30 + variant, 8'h5e);
+    bit [35:0]  line_l  = at(24'h1d47b0 + variant, 8'h2a + 5 * variant);
+    bit [35:0]  ahead   = at(24'h1d47c0 + variant, 8'h2a + 5 * variant);
+    bit [35:0]  line_f  = f_ahead ? ahead : at(24'h3f0c70 + variant, 8'h19 + variant);
+    bit [35:0]  read_x  = line_x | x_beat;
+    bit [35:0]  read_f  = line_f | 36'h10;
+    bit [35:0]  target  = line_l | 36'h10;
+    bit [127:0] data = random_data();
+    bit [15:0]  strobe = 16'h3cc3;
+    string      what = $sformatf("tag bit %0d of %h armed over a write on port %0d two edges behind the failing read of %h",
+                                 tag_bit, line_l, port, read_x);
+    string      outcome;
+    bit [127:0] value;
+    bit [127:0] expected;
+    bit [31:0]  inject;
+    bit [31:0]  where;
+    bit [31:0]  info;
+    bit [31:0]  count;
+    bit [7:0]   counts [8];
+    bit [7:0]   mask;
+    bit [7:0]   after;
+    bit [29:0]  refetched;
+    bit         error;
+    bit         logged = 0;
+    longint     x_accepted;
+    int         tickets [3];
+    int         overflow_before;
+    int         overflow_held;
+    int         lost = 0;
+    int         x_way = -1;
+    int         l_way;
+    int         added = 0;
+    int         reads;
+
+    restart();
+    register_write(REG_CONTROL, 32'h0000_0000);
+    allow_corrected = 1;
+    empty_log();
+
+    // two-bit flip in the row of X that its read reads, installed by a read of its other half
+    arm_injection(read_x, TARGET_DATA, 1, first, second);
+    load('{(line_x | 36'(!x_beat[5]) << 5)});
+    expect_injected(what);
+
+    // the line ahead of L, F, then L with a one-bit flip in word 0 of its half 1
+    if (f_ahead)
+      load('{ahead});
+    else
+      load('{ahead, line_f});
+    arm_injection(line_l | 36'h20, TARGET_DATA, 0, 17, 0);
+    load('{line_l | 36'h20});
+    expect_injected(what);
+    settle(20);
+    expect_log(line_l | 36'h20, CAUSE_DATA_CORRECTED, 1, l_way, {what, ", way of L"});
+    clear_faults(3'b100);
+    settle(20);
+    empty_log();
+
+    retire_mask(mask);
+    if (mask != 0 || fault_uncorrectable !== 1'b0 || fault_corrected !== 1'b0)
+      report($sformatf("%s: retire mask %h, fault_uncorrectable %b, fault_corrected %b before the requests",
+                       what, mask, fault_uncorrectable, fault_corrected));
+    for (int k = 0; k < 8; k++) begin
+      register_read(REG_CORR_COUNT + 8'(k), count);
+      counts[k] = count[7:0];
+    end
+    register_read(REG_ERR_INFO, info);
+    overflow_before = info[23:16];
+
+    arm_injection(line_l, TARGET_TAG, 0, tag_bit, 0);
+    expect_register(REG_INJECT, 32'h1, 32'h1, {what, ", after arming"});
+
+    // read X, read F, write L at consecutive edges
+    reads = memory.reads_seen;
+    memory.hold_reads = 1;
+    next_edge();
+    tickets[0] = push(port, read_x);
+    next_edge();
+    tickets[1] = push(port, read_f);
+    next_edge();
+    tickets[2] = push(port, target, 1, data, strobe);
+    wait_until_reads(reads + 1, 400, what);
+    refetched = memory.last_read_line;
+    wait_cycles(40);
+    register_read(REG_INJECT, inject);
+
+    // X's entry, with its refetch still held
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    overflow_held = info[23:16];
+    if (!where[31] || info[13:11] != CAUSE_DATA_UNCORRECTABLE || where[30:0] != read_x[35:5]) begin
+      report($sformatf("%s: with the refetch held the log holds valid %0d, cause %0d, address %h; expected cause %0d for %h (set %0d)",
+                       what, where[31], info[13:11], where[30:0], CAUSE_DATA_UNCORRECTABLE, read_x[35:5], line_x[12:6]));
+    end else begin
+      x_way = info[2:0];
+      register_write(REG_ERR_POP, 32'h1);
+    end
+    if (refetched != line_x[35:6])
+      report($sformatf("%s: first read sent to the memory was of %h, expected the refetch of %h", what,
+                       {refetched, 6'h0}, line_x));
+    memory.hold_reads = 0;
+
+    foreach (tickets[k])
+      wait_done(port, tickets[k], 2000, $sformatf("%s, request %0d", what, k));
+    if (!answered(port, tickets[0]) || !answered(port, tickets[1]) || !answered(port, tickets[2])) begin
+      $display("case restored_write_injection: read of %h answered %0d, read of %h answered %0d, write of %h answered %0d, INJECT[0] %0d with the refetch held",
+               read_x, answered(port, tickets[0]), read_f, answered(port, tickets[1]), target,
+               answered(port, tickets[2]), inject[0]);
+      return;
+    end
+    x_accepted = accepted_edge(port, tickets[0]);
+    if (accepted_edge(port, tickets[1]) - x_accepted != 1 || accepted_edge(port, tickets[2]) - x_accepted != 2)
+      report($sformatf("%s: reads of %h and %h and write of %h accepted at edges %0d, %0d and %0d; the case needs three consecutive edges",
+                       what, read_x, read_f, target, x_accepted, accepted_edge(port, tickets[1]),
+                       accepted_edge(port, tickets[2])));
+
+    // the responses: X from its refetch, F, and the write
+    result(port, tickets[0], value, error);
+    expected = memory.latest_beat(read_x[35:4]);
+    if (error !== 1'b0 || value != expected)
+      report($sformatf("%s: read of %h got rsp_error %b and data %h, the memory holds %h; the line was clean",
+                       what, read_x, error, value, expected));
+    result(port, tickets[1], value, error);
+    if (error !== 1'b0)
+      report($sformatf("%s: read hit of %h got rsp_error", what, read_f));
+    result(port, tickets[2], value, error);
+    if (error !== 1'b0)
+      report($sformatf("%s: write of %h got rsp_error; the line was clean", what, target));
+    settle(20);
+
+    // the written beat, then every beat of the three lines
+    read(1 - port, target, value, error);
+    if (error !== 1'b0 || ((value ^ data) & byte_mask(strobe)) != 0)
+      report($sformatf("%s: read of %h after the write got rsp_error %b and data %h, written %h under strobe %h",
+                       what, target, error, value, data, strobe));
+    read_back('{line_x, line_f, line_l});
+    settle(20);
+    expect_injected({what, ", after the reads of L"});
+
+    // The flip, whichever pass of the write took it, must show as one tag correction in L's way
+    register_read(REG_ERR_ADDR, where);
+    register_read(REG_ERR_INFO, info);
+    lost = int'(info[23:16]) - overflow_before;
+    if (where[31]) begin
+      logged = 1;
+      if (info[13:11] != CAUSE_TAG_CORRECTED || where[7:1] != line_l[12:6] || info[2:0] != l_way || info[10:3] == 0)
+        report($sformatf("%s: logged cause %0d for set %0d in way %0d, syndrome %h; expected cause %0d for set %0d in way %0d",
+                         what, info[13:11], where[7:1], info[2:0], info[10:3], CAUSE_TAG_CORRECTED, line_l[12:6], l_way));
+      register_write(REG_ERR_POP, 32'h1);
+      register_read(REG_ERR_ADDR, where);
+      register_read(REG_ERR_INFO, info);
+      if (where[31])
+        report($sformatf("%s: a further error logged, cause %0d for address %h", what, info[13:11], where[30:0]));
+    end
+    if (!logged && lost == 0)
+      report($sformatf("%s: INJECT[0] read %0d with the refetch of %h held, and afterwards no cause %0d entry for set %0d was logged and no error was lost (overflow %0d): the flip was neither logged nor counted",
+                       what, inject[0], line_x, CAUSE_TAG_CORRECTED, line_l[12:6], info[23:16]));
+    else if (int'(logged) + lost != 1)
+      report($sformatf("%s: flip shown %0d times, %0d logged and %0d lost (overflow %0d while X's entry was held, %0d at the end), expected once",
+                       what, int'(logged) + lost, logged, lost, overflow_held, info[23:16]));
+    for (int k = 0; k < 8; k++) begin
+      register_read(REG_CORR_COUNT + 8'(k), count);
+      added += int'(count[7:0]) - int'(counts[k]);
+      if (count[7:0] != counts[k] + (k == l_way ? 1 : 0))
+        report($sformatf("%s: correction count of way %0d went from %0d to %0d, expected +%0d (L in way %0d)", what, k,
+                         counts[k], count[7:0], k == l_way ? 1 : 0, l_way));
+    end
+    if (added != 1)
+      report($sformatf("%s: correction counts rose by %0d in all, expected 1 for way %0d of %h", what, added, l_way, line_l));
+    expect_fault(2, 1, what);
+    expect_fault(1, 0, what);
+
+    // X's way retired, L's kept
+    retire_mask(after);
+    if (x_way >= 0 && after != (mask | (8'h1 << x_way)))
+      report($sformatf("%s: retire mask %h, was %h; expected way %0d of %h retired and way %0d of %h kept", what, after,
+                       mask, x_way, line_x, l_way, line_l));
+    empty_log();
+
+    outcome = inject[0] ? "left armed by the cancelled write" : "taken by the cancelled write";
+    $display("case restored_write_injection: port %0d, read of %h at edge %0d, write of %h answered at edge %0d, tag bit %0d %s, X in way %0d, L in way %0d, %0d corrections, %s, %0d lost",
+             port, read_x, x_accepted, target, port == 0 ? port0.results[tickets[2]].answered : port1.results[tickets[2]].answered,
+             tag_bit, outcome, x_way, l_way, added, logged ? "logged" : "not logged", lost);
+  endtask
+
+  // X's two-bit error in the beat that its read reads: word 0, word 2, word 1 and word 3 of its row.
+  // In the third variant F is the line ahead of L, so F's lookup reads L's set before the restore.
+  task automatic restored_write_injections();
+    restored_write_injection(0, 1, 2, 36'h00, 3, 40, 0);
+    restored_write_injection(1, 0, 13, 36'h30, 130, 190, 0);
+    restored_write_injection(2, 1, 22, 36'h00, 70, 100, 1);
+    restored_write_injection(3, 0, 28, 36'h20, 70, 100, 0);
+    register_write(REG_CONTROL, CONTROL_RESET);
+  endtask
+
   task automatic run_hazards();
     string scenario = "all";
 
@@ -3788,4 +3996,6 @@
       restore_loops();
     if (scenario inside {"all", "cancelled_write_injection"})
       cancelled_write_injections();
+    if (scenario inside {"all", "restored_write_injection"})
+      restored_write_injections();
   endtask
