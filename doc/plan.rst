@@ -1616,17 +1616,18 @@ Change  What changed                                Reason
                                                     read 0 with the miss held, and no error was
                                                     logged for 76dc20400 afterwards".
 16      A correctable tag entry is logged and       Bench run ``hazards``, case
-        counted by the lookup whose tag write       ``restored_tag_flip``: "tag bit 8 of
-        rewrites it, no longer by the core-port     0177d0940 armed over a write 2 edges behind
-        lookups and reporting tag checks that read  a failed read of 5e3661780: INJECT[0] read 0
-        it. A lookup that writes no tags asks for   after the write, fault_corrected is 1, but no
-        a check of the set as before (section       cause 3 entry for set 25, no error lost
-        6.1).                                       (ERR_INFO[23:16] 0) and 0 corrections
-                                                    counted"; "correction counts rose by 0 in
-                                                    all, expected 1 for the way of 0177d0940";
-                                                    the same for two other lines. The restore of
-                                                    change 13 rewrote the flipped entry without
-                                                    a log entry.
+        counted by the lookup whose tag write       ``restored_write_injection``: "tag bit 2 of
+        rewrites it, no longer by the core-port     3a8f60a80 armed over a write on port 1 two
+        lookups and reporting tag checks that read  edges behind the failing read of b43c61780:
+        it. A lookup that writes no tags asks for   INJECT[0] read 0 with the refetch of
+        a check of the set as before (section       b43c61780 held, and afterwards no cause 3
+        6.1).                                       entry for set 42 was logged and no error was
+                                                    lost (overflow 0): the flip was neither
+                                                    logged nor counted"; "correction counts rose
+                                                    by 0 in all, expected 1 for way 4 of
+                                                    3a8f60a80"; the same for tag bits 13 and 28.
+                                                    The restore of change 13 rewrote the flipped
+                                                    entry without a log entry.
 ======  ==========================================  ==============================================
 
 The codes of section 5 are linear, so the split leaves every check bit and

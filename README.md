@@ -307,18 +307,24 @@ Open (also in `signoff/pending`, with figures):
   succeeds, so a long run of such writes delays the maintenance queue;
   only port 1 writes in the bench cases, so the third and fourth entries
   of the drop register are not known to be exercised; a scrubber tag check
-  that is replayed logs but neither rewrites nor clears its set until the
-  next pass; and the scrubber's input
+  that is replayed neither rewrites nor clears its set until the next pass,
+  and logs only an uncorrectable entry; and the scrubber's input
   to the maintenance queue has the lowest priority, so with the correction
   threshold at 0 a hard fault read at full rate can keep the queue full and
   hold the walk.
 - The pipeline model leaves out what the specification lists in section
   11.4, among them sets and halves that differ and the scrubber.
-- By reading of the RTL of changes 13 and 15: a write hit cancelled after
-  stage D behind an older hit whose row holds an uncorrectable word still
-  has its entry restored, and a one-bit flip that its dirty-bit write took
-  from an armed tag injection is lost without a log entry when the restore
-  comes before any lookup reads the entry. No case reaches it.
+- By reading of the RTL of change 16: a correctable tag entry is logged
+  and counted by the next tag write of its set. When the tag check that a
+  reading lookup asks for is dropped at a full maintenance queue or
+  replayed, the entry is logged only at the next tag write of the set, and
+  with the scrubber off and no further lookup of the set it is never
+  counted. Two flipped entries of one set rewritten by one tag write are
+  logged and counted once. No case reaches either.
+- By reading of the data path: a write hit can write a row, and take a
+  data injection there, between a read's correction of that row and the
+  rewrite that the read queued. The rewrite, which does not log, then
+  removes the new flip without a log entry. No case reaches it.
 - Change 7 holds the refill entry for about 7 cycles after each install,
   until the requests that waited for the line have looked up, and hands it
   to the other port's waiting miss. Bench runs with many misses take 2% to
