@@ -197,6 +197,38 @@ proc route_in_detail {route_arguments results} {
     }
   }
 }
+# The cells of each net without wiring, as {xl yl xh yh} in database units
+proc unrouted_areas {block} {
+  set areas {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] < 2} continue
+    lassign [lindex $boxes 0] xl yl xh yh
+    foreach box $boxes {
+      lassign $box bxl byl bxh byh
+      set xl [expr {min($xl, $bxl)}]; set yl [expr {min($yl, $byl)}]
+      set xh [expr {max($xh, $bxh)}]; set yh [expr {max($yh, $byh)}]
+    }
+    lappend areas [list $xl $yl $xh $yh]
+  }
+  return $areas
+}
+
+# The track beside each wide trunk shape near the nets that route afresh
+# is blocked while they route (flow/trunk_keepout.tcl). The strips must
+# stand before the first route of the process: in run F33 the strips that
+# the clean-up rounds laid after it did not keep the router off that track,
+# which laid _27745_ through one in both rounds.
+set keepout [trunk_keepout::create $block [unrouted_areas $block]]
 route_in_detail $route_arguments $results
 
 # Antennas as in the flow's routing step
@@ -205,6 +237,7 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
     log_cmd detailed_route {*}$route_arguments
   }
 }
+trunk_keepout::remove $keepout
 # --------------------------------------------------------------
 #  Clean-up rounds
 # --------------------------------------------------------------
@@ -219,11 +252,12 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
 # Each round removes the wiring of the nets beside the trunk, of the signal
 # nets of each marker and of the other signal nets with a wire on M1 to M4
 # within the window of a marker, and routes them again in detail from
-# their guides, with the track beside each wide trunk shape within 20 um
-# of them blocked while they route (flow/trunk_keepout.tcl, which cleared
-# the M6 faults in run F25 and left the trunk's wiring as it was). The
-# clock nets are left to the tree, unless a marker names them. A fault
-# that outlives the last round is reported below and left to the sign-off.
+# their guides. The rounds lay keep-out strips beside the trunk shapes
+# within 20 um of them as well, although in run F33 such strips, laid after
+# the process's first route, did not keep the router off the trunk's
+# track. The clock nets are left to the tree, unless a marker names them.
+# A fault that outlives the last round is reported below and left to the
+# sign-off.
 set cleanup_rounds 2
 set cleanup_window 0.6
 

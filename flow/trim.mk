@@ -14,7 +14,7 @@
 # VSS, and the sign-off found eight places where the database and the GDS
 # disagree (runs/f25_trim_stage.rst). It is kept in the tree and is not part
 # of the flow. Its keep-out strips (flow/trunk_keepout.tcl) serve the repair
-# stage's clean-up rounds (flow/eco_route.tcl).
+# stage's route and clean-up rounds (flow/eco_route.tcl).
 TRIM_VARIANT = trim
 TRIM_RESULTS = $(FLOW_WORK)/results/asap7/l2c_slice/$(TRIM_VARIANT)
 

@@ -98,9 +98,9 @@ figures.
   at the typical corner has its driver moved back to SL where that lowers
   the count, and the pins left are reported with their drivers (FLW-0848).
 
---------------------
-3. F32: in progress
---------------------
+--------------------------------
+3. F32: the first clean-up round
+--------------------------------
 
 F32 is the flow of commit 9b12a5a in a clean clone, started on a copy of
 F31's build folder with every stage up to the final database kept by its
@@ -142,9 +142,16 @@ of ``_11266_`` against VSS, and wires beside the trunk on M6 (among them
 ``_17380_`` and ``_27797_``, 32 nm from it at (194.4, 178.3) and
 (192.3, 177.8) um, beside the place of 8a2108f's M6 faults). The first
 clean-up round's router read 1,306 markers after its first round, then
-192, 170 and 68; when this record was written it was in its fifth round, and the second
-clean-up round, the trim stage and the sign-off had not run. So it is not
-known whether the changes of section 2 clear the items above.
+192, 170 and 68, and stopped at the start of its fifth round::
+
+    [ERROR DRT-1231] Pin u_writeback.buffer_q\[141\]$_DFF_P_/SE does not have access point
+
+That is one of the four pins whose nets the attempt had routed afresh, so
+a new attempt would have met the same input. F32 went no further: its
+second clean-up round, the trim stage and the sign-off did not run, and it
+does not show whether the changes of section 2 clear the items above.
+Run F33 (``f33_f34_single_cut_stacks.rst``) takes up both faults at their
+cause.
 
 -------------------
 4. Not checked
@@ -153,7 +160,6 @@ known whether the changes of section 2 clear the items above.
 - No sign-off run of the head's flow; the items above stand as the last
   measured figures (``signoff/pending``).
 - The item that 8a2108f's sign-off left unnamed in its routing group.
-- Whether the M3 bars of the supply stacks can be kept clear by the
-  router's removal of supply vias (the flow's ``-repair_pdn_vias``
-  argument is not set), or by a placement blockage under each bar; either
-  changes the grid or the placement and needs a full run.
+- The router's removal of supply vias (the flow's ``-repair_pdn_vias``
+  argument is not set) and a placement blockage under each M3 bar, the
+  other two ways to keep the bars clear; F33 narrows the bars instead.
