@@ -158,9 +158,13 @@ stage is that of the head. Its stages up to the tree inserted 9,134 hold
 buffers; after global routing the flow read -100.0 ps of setup at SS,
 against +0.3 ps at the end of the repair there, after the regions'
 legalisation moved cells by up to 22.7 um (``post_global_route.tcl``).
-F33 read +1.3 ps at the same point. Its detailed route was in its later
-rounds with 66 markers when this record was written, and its repair
-stage, trim stage and sign-off had not run.
+F33 read +1.3 ps at the same point. Its detailed route took 1 h 6 min
+with 8 threads and ended its 13 rounds with no marker, as F33's did.
+Before its repair, the repair stage read -142.0 ps of setup at SS, at
+``u_datapath.payload_q[210]``, with the next ten worst endpoints also
+``payload_q`` registers of the datapath region, and -24.0 ps of hold at
+FF (F33: -15.1 and -51.9 ps). Its repair stage was running when this
+record was written, and its trim stage and sign-off had not run.
 
 ----------------
 5. Not checked
@@ -174,4 +178,6 @@ stage, trim stage and sign-off had not run.
   driver.
 - A delay buffer at ``u_mem_port.mem_req_wdata[108]/SI``, the one hold
   miss.
-- The setup path of F34 after global routing.
+- The setup paths of F34 into ``u_datapath.payload_q`` after global
+  routing and after the route, and whether they follow from the regions'
+  legalisation or from change 16.

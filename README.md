@@ -28,8 +28,10 @@ project's clock report misses on insertion (392.6 ps at SS) and skew
 (110.4 and 111.2 ps). Every miss stands in `signoff/pending`.
 
 Run F34, `make signoff` of commit `cdf2a48`, which holds change 16, from an
-empty build folder at the default thread counts, had reached its detailed
-route when this commit was made. The head's repair stage differs from
+empty build folder at the default thread counts, routed with no marker
+and was in its repair stage when this commit was made, which read
+-142.0 ps of setup at SS into the datapath's `payload_q` registers before
+its repair. The head's repair stage differs from
 F33's in one step: it lays the keep-out strips beside the clock trunk
 before its first route (`flow/eco_route.tcl`), because the strips of
 F33's clean-up rounds, laid after that route, left 17 wire shapes of 4
@@ -167,7 +169,7 @@ Open (also in `signoff/pending`, with figures):
 - `make signoff` of the head is not known to pass, and no layout of
   changes 13 to 16 is signed off. F33, of `7543498` with the RTL before
   change 16, fails on the items below. F34, of change 16 with the head's
-  repair stage, had reached its detailed route when this commit was made
+  repair stage, was in its repair stage when this commit was made
   (`runs/f33_f34_single_cut_stacks.rst`).
 - Hold at FF misses by 9.9 ps in both modes at one scan input,
   `u_mem_port.mem_req_wdata[108]/SI` from
