@@ -121,7 +121,10 @@ The port skew is set by ``u_mem_port.sending_q``, clocked by
 trim stage changed, at 359.8 ps at SS against a mean of 294.6 ps over the
 4,020 port registers. The three V1.S.2 markers lie at (252.50, 212.05),
 (59.78, 228.59) and (190.40, 116.27) um, in the 149 of 744 windows that
-the deck drew; which nets the router gave them is not yet read. The worst
+the deck drew. Each is at the V1 that the router laid on the clock pin of
+a clock-gate cell (``ICGx8DC``) for the middle clock net that feeds it
+(``clk_middle_177``, ``clk_middle_106`` and ``clk_middle_45``); the other
+cut of each pair is not yet identified. The worst
 VDD node is now the tag macros' clock tap buffer
 ``clk_macro_tag_tap_buf``. The drop figures rest on the typical-only
 macro views and are estimates. The rows of ``signoff/pending`` that F33
@@ -173,7 +176,7 @@ record was written, and its trim stage and sign-off had not run.
 - Whether the strips laid before the repair route (58fb4a0) keep that
   route off the trunk's track, and whether the router honours obstructions
   added after its first route at all, as the F33 results suggest.
-- The nets and cause of the three V1.S.2 markers.
+- The second cut and the cause of each of the three V1.S.2 markers.
 - The cause of the port skew at ``u_mem_port.sending_q`` beyond its
   driver.
 - A delay buffer at ``u_mem_port.mem_req_wdata[108]/SI``, the one hold

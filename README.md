@@ -202,8 +202,9 @@ Open (also in `signoff/pending`, with figures):
   routing groups. Those scripts stay in the tree, outside the flow.
 - The DRC group finds 3 markers of rule V1.S.2 (corner spacing of two V1
   cuts with 5 nm M2 end-caps) in F33, in the 149 of 744 windows that the
-  deck ran on, a rule that stock blocks do not break. Which nets the
-  router gave them is not yet read.
+  deck ran on, a rule that stock blocks do not break. Each lies at the V1
+  of a middle clock net on the clock pin of an `ICGx8DC` clock gate; the
+  other cut of each pair is not yet identified.
 - Insertion at SS is 392.6 ps against 350 ps, and skew 110.4 ps at SS and
   111.2 ps at FF against 80 ps (F33; F28: 372.8, 91.1 and 91.1 ps; F23:
   370.0, 92.2 and 90.7 ps). The tree of F33's placement read 313.1 to
