@@ -166,16 +166,27 @@ with 8 threads and ended its 13 rounds with no marker, as F33's did.
 Before its repair, the repair stage read -142.0 ps of setup at SS, at
 ``u_datapath.payload_q[210]``, with the next ten worst endpoints also
 ``payload_q`` registers of the datapath region, and -24.0 ps of hold at
-FF (F33: -15.1 and -51.9 ps). Its repair stage was running when this
-record was written, and its trim stage and sign-off had not run.
+FF (F33: -15.1 and -51.9 ps). The repair stage added 576 cells (85 hold
+buffers) and routed 1,120 nets again, with the keep-out strips laid
+before its route (436 strips). That route ended with no marker and no
+wire shape within 72 nm of a trunk wire, so the first clean-up round had
+nothing to do (``7_2_eco_route_1.log``)::
+
+    [INFO FLW-0820] Beside the clock trunk: 217 wide shapes of 15 nets on M6, M7, 0 shapes of 0 other nets within 72 nm.
+    [INFO FLW-0823] Clean-up round 1: 0 shapes of 0 nets beside the trunk, 0 markers of the router.
+    [INFO FLW-0801] After ECO, 7_eco.spef, slow: worst setup -29.0 ps, worst hold 30.1 ps.
+    [INFO FLW-0801] After ECO, 7_eco.spef, fast: worst setup 200.3 ps, worst hold 3.1 ps.
+    [INFO FLW-0802] After ECO, 7_eco.spef: 4 setup and 0 hold endpoints, 64 slew and 0 load pins over the limit.
+
+Its trim stage and sign-off had not run when this record was written.
 
 ----------------
 5. Not checked
 ----------------
 
-- Whether the strips laid before the repair route (58fb4a0) keep that
-  route off the trunk's track, and whether the router honours obstructions
-  added after its first route at all, as the F33 results suggest.
+- Whether the router honours obstructions added after its first route at
+  all; F33's clean-up rounds suggest not, and F34's route, with the strips
+  laid before it, left no wire beside the trunk.
 - The second cut and the cause of each of the three V1.S.2 markers.
 - The cause of the port skew at ``u_mem_port.sending_q`` beyond its
   driver.

@@ -28,10 +28,11 @@ project's clock report misses on insertion (392.6 ps at SS) and skew
 (110.4 and 111.2 ps). Every miss stands in `signoff/pending`.
 
 Run F34, `make signoff` of commit `cdf2a48`, which holds change 16, from an
-empty build folder at the default thread counts, routed with no marker
-and was in its repair stage when this commit was made, which read
--142.0 ps of setup at SS into the datapath's `payload_q` registers before
-its repair. The head's repair stage differs from
+empty build folder at the default thread counts, routed with no marker.
+Its repair stage read -142.0 ps of setup at SS into the datapath's
+`payload_q` registers before its repair, and -29.0 ps at SS and +3.1 ps of
+hold at FF after it, with no wire left beside the clock trunk. Its trim
+stage and sign-off had not run when this commit was made. The head's repair stage differs from
 F33's in one step: it lays the keep-out strips beside the clock trunk
 before its first route (`flow/eco_route.tcl`), because the strips of
 F33's clean-up rounds, laid after that route, left 17 wire shapes of 4
@@ -169,8 +170,8 @@ Open (also in `signoff/pending`, with figures):
 - `make signoff` of the head is not known to pass, and no layout of
   changes 13 to 16 is signed off. F33, of `7543498` with the RTL before
   change 16, fails on the items below. F34, of change 16 with the head's
-  repair stage, was in its repair stage when this commit was made
-  (`runs/f33_f34_single_cut_stacks.rst`).
+  repair stage, had finished its repair stage but not its trim stage or
+  sign-off when this commit was made (`runs/f33_f34_single_cut_stacks.rst`).
 - Hold at FF misses by 9.9 ps in both modes at one scan input,
   `u_mem_port.mem_req_wdata[108]/SI` from
   `u_port1.g_response[4].rdata[84]` (1 of 32,483 endpoints). The repair
@@ -195,7 +196,8 @@ Open (also in `signoff/pending`, with figures):
   clean-up rounds left 17 shapes of 4 nets, because their keep-out
   strips were laid after the process's first route, which the router did
   not honour. The head's repair stage lays the strips before that route;
-  F34 is the first run with it. A route of such nets in the trim stage
+  in F34, the first run with it, that route left no wire beside the
+  trunk. A route of such nets in the trim stage
   (`flow/trim_route.tcl`, `flow/trim_nets.txt`, run at commit `4550881`,
   runs F25 and F26) left none of them, but its router turned an M3 fault
   into a short against VSS, and that layout failed the lvs, drc and
