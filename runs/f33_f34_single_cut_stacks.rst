@@ -178,7 +178,18 @@ nothing to do (``7_2_eco_route_1.log``)::
     [INFO FLW-0801] After ECO, 7_eco.spef, fast: worst setup 200.3 ps, worst hold 3.1 ps.
     [INFO FLW-0802] After ECO, 7_eco.spef: 4 setup and 0 hold endpoints, 64 slew and 0 load pins over the limit.
 
-Its trim stage and sign-off had not run when this record was written.
+The trim stage moved 9 cells to SL for setup, 32 drivers to SL for slew
+and 6 clock drivers slower for skew, and read on its extraction +7.6 ps of
+setup at SS and +3.1 ps of hold at FF, with no failing endpoint, 8 pins
+over the slew limit by its own count, and the registers of ``clk`` between
+273.4 and 361.0 ps at SS (F33: 282.1 to 392.6 ps). It left one clock pin
+over 58 ps at TT::
+
+    [WARNING FLW-0848] Clock slew left at u_tag_ram2.u_macro/clk: 62.5 ps at the typical corner, driven by clock_tag_delay_buf32028/Y, driver clock_tag_delay_buf32028 (BUFx4f_ASAP7_75t_SL) already SL.
+
+That driver is one of the two delay buffers that the repair stage put at
+the tag macros' clock pins (FLW-0817). F34's sign-off had not run when
+this record was written.
 
 ----------------
 5. Not checked

@@ -32,7 +32,12 @@ empty build folder at the default thread counts, routed with no marker.
 Its repair stage read -142.0 ps of setup at SS into the datapath's
 `payload_q` registers before its repair, and -29.0 ps at SS and +3.1 ps of
 hold at FF after it, with no wire left beside the clock trunk. Its trim
-stage and sign-off had not run when this commit was made. The head's repair stage differs from
+stage read +7.6 ps of setup at SS and +3.1 ps of hold at FF with no
+failing endpoint, 8 pins over the slew limit, one clock pin over 58 ps at
+TT (62.5 ps at `u_tag_ram2`, behind a delay buffer of the repair stage)
+and the registers of `clk` between 273.4 and 361.0 ps at SS. Its sign-off
+had not run when this commit was made, so these figures are the trim
+stage's own. The head's repair stage differs from
 F33's in one step: it lays the keep-out strips beside the clock trunk
 before its first route (`flow/eco_route.tcl`), because the strips of
 F33's clean-up rounds, laid after that route, left 17 wire shapes of 4
@@ -170,8 +175,8 @@ Open (also in `signoff/pending`, with figures):
 - `make signoff` of the head is not known to pass, and no layout of
   changes 13 to 16 is signed off. F33, of `7543498` with the RTL before
   change 16, fails on the items below. F34, of change 16 with the head's
-  repair stage, had finished its repair stage but not its trim stage or
-  sign-off when this commit was made (`runs/f33_f34_single_cut_stacks.rst`).
+  repair stage, had finished its trim stage but not its sign-off when this
+  commit was made (`runs/f33_f34_single_cut_stacks.rst`).
 - Hold at FF misses by 9.9 ps in both modes at one scan input,
   `u_mem_port.mem_req_wdata[108]/SI` from
   `u_port1.g_response[4].rdata[84]` (1 of 32,483 endpoints). The repair
