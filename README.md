@@ -27,8 +27,10 @@ read-hit throughput goal (127.53 against 128 bits per cycle). The
 project's clock report misses on insertion (392.6 ps at SS) and skew
 (110.4 and 111.2 ps). Every miss stands in `signoff/pending`.
 
-Run F34, `make signoff` of commit `cdf2a48`, which holds change 16, from an
-empty build folder at the default thread counts, routed with no marker.
+Run F34 is `make signoff` of commit `cdf2a48`, which holds change 16, from
+an empty build folder at the default thread counts; its clone moved on to
+`58fb4a0`, which changes only the repair stage, during its detailed route.
+It routed with no marker.
 Its repair stage read -142.0 ps of setup at SS into the datapath's
 `payload_q` registers before its repair, and -29.0 ps at SS and +3.1 ps of
 hold at FF after it, with no wire left beside the clock trunk. Its trim
