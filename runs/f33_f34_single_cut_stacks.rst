@@ -188,8 +188,30 @@ over 58 ps at TT::
     [WARNING FLW-0848] Clock slew left at u_tag_ram2.u_macro/clk: 62.5 ps at the typical corner, driven by clock_tag_delay_buf32028/Y, driver clock_tag_delay_buf32028 (BUFx4f_ASAP7_75t_SL) already SL.
 
 That driver is one of the two delay buffers that the repair stage put at
-the tag macros' clock pins (FLW-0817). F34's sign-off had not run when
-this record was written.
+the tag macros' clock pins (FLW-0817).
+
+F34's sign-off was running when this record was written. The groups that
+had reported:
+
+==============  ======  =====================================================
+Group           Result  Items
+==============  ======  =====================================================
+slack           PASS    42 of 42: setup and hold met at every corner, both
+                        modes
+lvs             FAIL    only on the pending row of 8a2108f's short, which
+                        matches nothing (no short)
+electrical      FAIL    slew over 320 ps on 8 pins at SS (worst 390.5 ps at
+                        ``place15546/A``) and 1 at TT (337.1 ps at
+                        ``u_bank_east/place18297/A``); the rows of FF slew
+                        match nothing
+others          PASS    size, structure, placement, crossings, grid,
+                        design, equiv, parasitics, corners, macros, bench
+                        and power
+==============  ======  =====================================================
+
+The clone of F34 holds the pending list of 58fb4a0, before F33's rows.
+The routing, drc, clocks, ir, gatesim, mutants and goals groups and the
+project's own checks had not reported.
 
 ----------------
 5. Not checked

@@ -105,7 +105,7 @@ F31    8a2108f, default threads    repair route    -37.4    \-           -36.5  
 F32    F31 route, clean-up rounds  repair route    -37.4    \-           -36.5     0         4        \-              `f31_f32_cleanup_rounds.rst`_
 F33    one cut a rail stack        GDS, sign-off   5.1      0            -9.9      0         7        39,314          `f33_f34_single_cut_stacks.rst`_
 C13    change 16                   function only   \-       \-           \-        \-        \-       \-              `f33_f34_single_cut_stacks.rst`_
-F34    F33 flow, change 16         trim            7.6      \-           3.1       0         0        \-              `f33_f34_single_cut_stacks.rst`_
+F34    F33 flow, change 16         sign-off, part  7.6      \-           3.1       0         0        \-              `f33_f34_single_cut_stacks.rst`_
 =====  ==========================  ==============  =======  ===========  ========  ========  =======  ==============  =========================
 
 Areas include the 26,598 um2 of the 20 macros. For P1, P3 and P4, overflow
@@ -184,7 +184,7 @@ repair route and F32 had not finished it.
 F33 is given by its sign-off, with the markers of its routing group (6
 on M6 and 1 on M7; the DRC group found 3 more, of V1.S.2). F34 is given as F30
 is, by the trim stage's own figures on its extraction; its sign-off had
-not run.
+not finished (its slack group passes).
 
 .. _s1_first_synthesis.rst: s1_first_synthesis.rst
 .. _c11_f29_cancelled_writes.rst: c11_f29_cancelled_writes.rst

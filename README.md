@@ -38,8 +38,14 @@ stage read +7.6 ps of setup at SS and +3.1 ps of hold at FF with no
 failing endpoint, 8 pins over the slew limit, one clock pin over 58 ps at
 TT (62.5 ps at `u_tag_ram2`, behind a delay buffer of the repair stage)
 and the registers of `clk` between 273.4 and 361.0 ps at SS. Its sign-off
-had not run when this commit was made, so these figures are the trim
-stage's own. The head's repair stage differs from
+was running when this commit was made. Of its groups that had finished,
+slack passes (42 of 42 items: setup and hold met at every corner in both
+modes), lvs finds no short, and electrical fails on signal slew (8 pins at
+SS, worst 390.5 ps, and 1 at TT); size, structure, placement, crossings,
+grid, design, equiv, parasitics, corners, macros, bench and power pass.
+The routing, drc, clocks, ir, gatesim and mutants groups and the
+project's own checks had not reported, so F33 stays the last finished
+layout. The head's repair stage differs from
 F33's in one step: it lays the keep-out strips beside the clock trunk
 before its first route (`flow/eco_route.tcl`), because the strips of
 F33's clean-up rounds, laid after that route, left 17 wire shapes of 4
@@ -177,23 +183,25 @@ Open (also in `signoff/pending`, with figures):
 - `make signoff` of the head is not known to pass, and no layout of
   changes 13 to 16 is signed off. F33, of `7543498` with the RTL before
   change 16, fails on the items below. F34, of change 16 with the head's
-  repair stage, had finished its trim stage but not its sign-off when this
-  commit was made (`runs/f33_f34_single_cut_stacks.rst`).
-- Hold at FF misses by 9.9 ps in both modes at one scan input,
+  repair stage, meets setup and hold in its sign-off, whose other groups
+  had not all reported when this commit was made
+  (`runs/f33_f34_single_cut_stacks.rst`). The rows of `signoff/pending`
+  for hold and signal slew carry F34's figures; the others F33's.
+- In F33, hold at FF misses by 9.9 ps in both modes at one scan input,
   `u_mem_port.mem_req_wdata[108]/SI` from
   `u_port1.g_response[4].rdata[84]` (1 of 32,483 endpoints). The repair
   stage's hold repair ended with RSZ-0064 after 63 buffers and left
   -18.7 ps there, and the trim stage's hold swaps -9.9 ps. A delay buffer
-  at that pin has not been tried. Setup at SS is met (+5.1 ps; F28:
-  +8.4 ps, F23: -34.0 ps).
+  at that pin has not been tried. F34 meets hold at every corner. Setup
+  at SS is met (F33: +5.1 ps; F28: +8.4 ps, F23: -34.0 ps).
 - The port skew of `clk` is 65.3 ps at SS, 64.6 ps at TT and 65.8 ps at
   FF against 62.5 ps, set by `u_mem_port.sending_q`, whose leaf driver
   `clk_leaf_66_buf` neither the repair nor the trim stage changed (F28
   met it).
-- 4 pins exceed the slew limit at SS and 1 at TT in F33, worst 369.5 ps
-  at `_50705_/A` (F28: 14, 3 and 2 at FF; F23: 58 and 2). The trim stage
-  moved 17 drivers to SL; the pins left have SL drivers that did not
-  serve, or drivers that are SL already. They need stronger drivers or
+- 8 pins exceed the slew limit at SS and 1 at TT in F34, worst 390.5 ps
+  at `place15546/A` (F33: 4 and 1, worst 369.5 ps; F28: 14, 3 and 2 at
+  FF; F23: 58 and 2). The trim stage moved 32 drivers to SL; the pins left
+  have drivers that are SL already, or an SL driver that did not serve. They need stronger drivers or
   buffers, which change wires.
 - The sign-off finds 6 M6 and 1 M7 spacing faults in F33 between the
   trunk nets and signal nets beside them, 32 nm apart where the
