@@ -185,8 +185,9 @@ Open (also in `signoff/pending`, with figures):
   change 16, fails on the items below. F34, of change 16 with the head's
   repair stage, meets setup and hold in its sign-off, whose other groups
   had not all reported when this commit was made
-  (`runs/f33_f34_single_cut_stacks.rst`). The rows of `signoff/pending`
-  for hold and signal slew carry F34's figures; the others F33's.
+  (`runs/f33_f34_single_cut_stacks.rst`). `signoff/pending` has no row
+  for hold, which F34 meets, and its signal slew rows carry F34's figures;
+  the other rows carry F33's.
 - In F33, hold at FF misses by 9.9 ps in both modes at one scan input,
   `u_mem_port.mem_req_wdata[108]/SI` from
   `u_port1.g_response[4].rdata[84]` (1 of 32,483 endpoints). The repair
